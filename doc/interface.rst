@@ -1,0 +1,610 @@
+..
+   ===========================================================================
+   interface.rst    ports, formats, registers and outcomes at the pins
+   ===========================================================================
+
+#####################
+miastko_ilb Interface
+#####################
+
+miastko_ilb is the interleave bridge between a compute-die mesh stop and four
+die-to-die links. It accepts read and write requests on the request channel,
+sends each one to the link that an address hash selects, and returns the
+responses of every ID on the response channel in the order in which that ID's
+requests were accepted. Configuration and status are reached over a register
+ring. This document states what is seen at the ports and registers. The design
+behind them is described in the miastko_ilb Specification.
+
+===================
+1. Clocks and modes
+===================
+
+The block has five clock inputs. The functional clocks are asynchronous to
+each other, and clocks keep running while any reset is asserted.
+
+======== ========= ========================================= =======
+Clock    Frequency Source                                    Mode
+======== ========= ========================================= =======
+core_clk 850 MHz   compute-die fabric PLL                    func
+phy0_clk 1.0 GHz   forwarded by the PHY module of links 0, 1 func
+phy1_clk 1.0 GHz   forwarded by the PHY module of links 2, 3 func
+ring_clk 100 MHz   register ring                             func
+scan_clk 100 MHz   tester                                    shift
+======== ========= ========================================= =======
+
+The two modes are set by static pins as follows.
+
+===== ========= ======= =========================================================
+Mode  scan_mode scan_en Clocking
+===== ========= ======= =========================================================
+func  0         0       each domain runs on its own functional clock
+shift 1         1       scan_clk clocks every flop, through a mux at each root
+===== ========= ======= =========================================================
+
+scan_mode may change only while all four resets are asserted.
+
+========
+2. Ports
+========
+
+Every port name starts with the prefix of its interface. The module header
+lists the ports in the order of the tables below. The top has one parameter,
+ORDER_QUEUE_DEPTH, whose range and default are set in the miastko_ilb
+Specification, section 15.1. The testbench keeps the default.
+
+2.1 Clocks and resets
+---------------------
+
+The resets are asynchronous at the pin and active low. Section 7 gives their
+synchronization and effect.
+
+========== === ===== ==========================================================
+Port       Dir Width Description
+========== === ===== ==========================================================
+core_clk   in  1     core clock
+phy0_clk   in  1     PHY clock of links 0 and 1
+phy1_clk   in  1     PHY clock of links 2 and 3
+ring_clk   in  1     register ring clock
+scan_clk   in  1     shift clock
+core_rst_n in  1     reset of the core domain
+phy0_rst_n in  1     reset of the PHY domain of links 0 and 1
+phy1_rst_n in  1     reset of the PHY domain of links 2 and 3
+ring_rst_n in  1     reset of the ring node and the ring registers
+========== === ===== ==========================================================
+
+2.2 Request channel
+-------------------
+
+The request channel is clocked by core_clk.
+
+========== === ===== ==========================================================
+Port       Dir Width Description
+========== === ===== ==========================================================
+req_valid  in  1     a request is presented
+req_ready  out 1     the bridge takes a request (driven by a flop)
+req_addr   in  48    byte address
+req_id     in  6     request ID
+req_write  in  1     1 for a write, 0 for a read
+req_wdata  in  128   write data (not used for a read)
+========== === ===== ==========================================================
+
+2.3 Response channel
+--------------------
+
+The response channel is clocked by core_clk.
+
+========== === ===== ==========================================================
+Port       Dir Width Description
+========== === ===== ==========================================================
+rsp_valid  out 1     a response beat is presented
+rsp_ready  in  1     the mesh stop takes the beat
+rsp_data   out 128   read data, zero in any other beat
+rsp_id     out 6     ID of the request
+rsp_last   out 1     last beat of the response
+rsp_write  out 1     kind of the request (1 write, 0 read)
+rsp_error  out 1     the response did not come from the link
+========== === ===== ==========================================================
+
+2.4 Link channels
+-----------------
+
+Each of the four links has the ports below, with N from 0 to 3. Links 0 and 1
+are clocked by phy0_clk, and links 2 and 3 by phy1_clk.
+
+============== === ===== ======================================================
+Port           Dir Width Description
+============== === ===== ======================================================
+lnkN_tx_valid  out 1     a request flit is presented
+lnkN_tx_ready  in  1     the adapter takes the flit
+lnkN_tx_flit   out 64    request flit
+lnkN_rx_valid  in  1     a response flit is presented (no ready)
+lnkN_rx_flit   in  64    response flit
+lnkN_up        out 1     the link is up on both sides (driven by a flop)
+lnkN_idle      in  1     the adapter has nothing in flight for this link
+============== === ===== ======================================================
+
+2.5 Register ring
+-----------------
+
+The ring ports are clocked by ring_clk.
+
+============== === ===== ======================================================
+Port           Dir Width Description
+============== === ===== ======================================================
+ring_in_valid  in  1     a ring word enters
+ring_in_data   in  48    ring word
+ring_out_valid out 1     a ring word leaves (driven by a flop)
+ring_out_data  out 48    ring word (driven by flops)
+============== === ===== ======================================================
+
+2.6 Scan
+--------
+
+The scan ports serve the shift mode only.
+
+========== === ===== ==========================================================
+Port       Dir Width Description
+========== === ===== ==========================================================
+scan_mode  in  1     static, selects scan_clk at every clock root
+scan_en    in  1     shift enable
+scan_in    in  8     chain inputs
+scan_out   out 8     chain outputs, tied low in the RTL until the chains are
+                     stitched
+========== === ===== ==========================================================
+
+================
+3. Mesh channels
+================
+
+3.1 Handshake
+-------------
+
+A transfer takes place on a rising edge of core_clk at which valid and ready
+are both high. Valid never depends on ready. While valid is high and ready is
+low, the payload holds. req_ready is the output of a flop, so it never depends
+on req_valid in the same cycle, and the bridge may lower it in any cycle.
+
+3.2 Requests
+------------
+
+req_addr is a byte address. A read asks for the 64-byte line addr[47:6] and is
+answered by four beats, where beat k holds bytes 16k to 16k + 15 of the line
+and beat 0 comes first. A write carries one 128-bit beat, which is written to
+beat addr[5:4] of line addr[47:6]. Bits addr[3:0] are passed to the link but
+not used by the bridge.
+
+3.3 Responses
+-------------
+
+Every accepted request receives exactly one response. The beats of each kind
+of response are listed below, and rsp_id always carries the request's ID.
+
+================= ===== ========= =============== ========= =================
+Response          Beats rsp_write rsp_last        rsp_error rsp_data
+================= ===== ========= =============== ========= =================
+Read data         4     0         1 on beat 3     0         beat k of the line
+Write acknowledge 1     1         1               0         0
+Error             1     kind      1               1         0
+================= ===== ========= =============== ========= =================
+
+No beat of another response is placed between the four beats of a read.
+rsp_valid can be low between those beats, and the testbench must accept such
+gaps. An error for a write means that the write may or may not have been
+performed. An error for a read carries no data.
+
+3.4 Order
+---------
+
+For one ID, responses leave in the order in which the requests were accepted,
+whichever links they used. Between different IDs the order is free.
+
+3.5 Throughput and latency
+--------------------------
+
+The bridge takes one request and returns one response beat per core cycle
+while its order queue has room. Without contention, a request is written into
+its link's transmit FIFO at most 7 core cycles after its transfer at the
+request port.
+
+===============
+4. Address hash
+===============
+
+The link of a request is chosen from the line address by two masks of 42 bits,
+mask0 and mask1, which are held in the ring registers of section 6.2.
+
+.. code-block:: text
+
+   link[b] = XOR over i = 0..41 of (req_addr[6 + i] AND mask_b[i]),  b = 0, 1
+   link    = {link[1], link[0]}
+
+With the default masks, link[0] is the parity of the even address bits from 6
+to 46, and link[1] the parity of the odd bits from 7 to 47. Address
+0x0000_0000_1040, for example, has bits 6 and 12 set, both even, so it goes to
+link 0. A given address uses one link for as long as the masks stay unchanged.
+
+================
+5. Link channels
+================
+
+5.1 Request flits
+-----------------
+
+The transmit side follows the rules of section 3.1 on the link's clock.
+lnkN_tx_valid is low while lnkN_up is low. A link receives its requests in
+the order in which they were accepted at the request port. The flits of one
+request are the next transfers on the channel, with no flit of another request
+between them. A read is one header flit, and a write is a header flit followed
+by two data flits, laid out as follows.
+
+=========== ======= ==========================================================
+Flit        Bits    Content
+=========== ======= ==========================================================
+Header      [63:62] kind: 2'b01 read, 2'b10 write
+Header      [61:56] request ID
+Header      [55:48] zero
+Header      [47:0]  req_addr
+Write data1 [63:0]  req_wdata[63:0]
+Write data2 [63:0]  req_wdata[127:64]
+=========== ======= ==========================================================
+
+A reset that takes a link down can stop a request after some of its flits.
+
+5.2 Response flits
+------------------
+
+The receive side has no ready. lnkN_rx_valid marks each flit, and the flits of
+one response may have idle cycles between them. The adapter answers every
+request exactly once, in the order in which the link received them, with the
+request's kind. A write is answered by a header flit, and a read by a header
+flit followed by eight data flits, numbered 0 to 7, laid out as follows.
+
+=========== ======= ==========================================================
+Flit        Bits    Content
+=========== ======= ==========================================================
+Header      [63:62] kind: 2'b01 read data, 2'b10 write acknowledge
+Header      [61:56] request ID
+Header      [55:0]  zero
+Data 2k     [63:0]  beat k, bits [63:0], k = 0 to 3  
+Data 2k + 1 [63:0]  beat k, bits [127:64]
+=========== ======= ==========================================================
+
+The bridge does not check the ID in a response header. It matches responses
+to requests by their order on the link. A header whose kind is 2'b00 or 2'b11
+is a protocol error: the flit is dropped and the link's protocol-error flag in
+STATUS is set. Any other deviation of the adapter from this section has an
+undefined outcome.
+
+5.3 Link state
+--------------
+
+lnkN_up is driven by a flop in the link's PHY domain and tells the adapter
+that the link is up on both sides. lnkN_idle is high when the adapter holds no
+request of that link in flight and the next receive flit will be a header. The
+following rules hold for each link.
+
+* While lnkN_up is low, the bridge sends no flit and ignores every received
+  flit.
+* When lnkN_up falls, the adapter answers or discards every request that it
+  has taken, and then raises lnkN_idle. Answers sent while lnkN_up is low are
+  ignored.
+* lnkN_up rises only while lnkN_idle is high. The adapter keeps lnkN_idle high
+  until lnkN_up has risen.
+* lnkN_up is low while the link's PHY reset or core_rst_n is asserted, and
+  stays low after the reset until the bridge has returned the link's error
+  beats and re-based its pointers (section 7.2).
+
+================
+6. Register ring
+================
+
+6.1 Ring transfers
+------------------
+
+The ring carries at most one 48-bit word per ring_clk cycle and has no
+back-pressure. Outside ring reset, every word that enters leaves exactly one
+ring_clk cycle later, so ring_out_valid in cycle t + 1 equals ring_in_valid in
+cycle t. The word is laid out as follows.
+
+======= =================================================================
+Bits    Field
+======= =================================================================
+[47:45] hop count
+[44:43] op: 0 write, 1 read, 2 reply, 3 idle
+[42:40] zero
+[39:32] register address
+[31:0]  data
+======= =================================================================
+
+A write or read word with a hop count other than zero leaves with the count
+decreased by one. A write or read word with a hop count of zero is taken by
+this node and leaves as a reply word (op 2, hop count 0, same address) whose
+data is the register's value after the access. An unmapped address replies
+with zero. A write to a read-only or unmapped register changes nothing. Reply
+and idle words leave unchanged.
+
+6.2 Registers
+-------------
+
+The registers are listed below. The default of a read-write register is its
+value after ring reset. The default of a status field is its value in the core
+after core reset, which the snapshot shows within the refresh time given
+below. Bits not named in the table read as unspecified values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 10 36 14
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Content
+     - Default
+   * - 0x00
+     - HASH_MASK0_LO
+     - RW
+     - [31:0]
+     - mask0[31:0]
+     - 0x5555_5555
+   * - 0x01
+     - HASH_MASK0_HI
+     - RW
+     - [9:0]
+     - mask0[41:32]
+     - 0x155
+   * - 0x02
+     - HASH_MASK1_LO
+     - RW
+     - [31:0]
+     - mask1[31:0]
+     - 0xAAAA_AAAA
+   * - 0x03
+     - HASH_MASK1_HI
+     - RW
+     - [9:0]
+     - mask1[41:32]
+     - 0x2AA
+   * - 0x04
+     - HASH_UPDATE
+     - RW
+     - [0]
+     - write 1 to apply the four mask registers, reads 1 while an update is
+       pending
+     - 0
+   * - 0x08
+     - STATUS
+     - RO
+     - [7:0]
+     - order-queue occupancy
+     - 0
+   * - 0x08
+     - STATUS
+     - RO
+     - [11:8]
+     - lnkN_up of link N in bit 8 + N
+     - 0
+   * - 0x08
+     - STATUS
+     - RO
+     - [12]
+     - update pending, as seen by the core
+     - 1
+   * - 0x08
+     - STATUS
+     - RO
+     - [19:16]
+     - protocol-error flag of link N in bit 16 + N
+     - 0
+   * - 0x10 + N
+     - LINK_REQUESTSN
+     - RO
+     - [31:0]
+     - requests issued to link N since core reset, wrapping
+     - 0
+
+A write of 1 to HASH_UPDATE is ignored while an update is pending. Mask
+registers written while an update is pending take effect at the next update.
+STATUS and LINK_REQUESTS are a snapshot from the core domain, refreshed
+continuously and at most 16 ring_clk cycles old. A protocol-error flag is
+cleared by its link's PHY reset and by core reset.
+
+6.3 Hash-mask update
+--------------------
+
+An update is made pending by a write of 1 to HASH_UPDATE, by a ring reset
+(which applies the defaults) and by a core reset (which applies the values
+then held in the four mask registers). A pending update is applied only when
+the request pipeline and the order queue are empty and every link that has
+gone down has reported lnkN_idle high since it went down. While it is pending,
+the bridge takes no further requests into the hash stage, so req_ready falls
+once its input buffer is full. Both masks are then loaded together, and the
+bridge resumes. The following outcomes result.
+
+* In acceptance order, every request hashed with the old masks comes before
+  every request hashed with the new masks.
+* A request hashed with the new masks is sent on a link only after every
+  request hashed with the old masks has received its response from its link.
+* Two requests to one address therefore never use different links while
+  either of them is outstanding.
+
+=========
+7. Resets
+=========
+
+7.1 Synchronization and pulse width
+-----------------------------------
+
+Each reset pin is sampled in every domain that it resets by two plain flops,
+for assertion and for release alike. A reset therefore takes effect, and
+likewise ends, two or three cycles of the destination clock after the pin
+changes. A reset pulse must last at least 4 cycles of the slowest clock into
+which it is synchronized, as listed below.
+
+========== ================================= ============= =================
+Reset      Synchronized into                 Slowest clock Minimum low time
+========== ================================= ============= =================
+core_rst_n core_clk, phy0_clk, phy1_clk      core_clk      4.71 ns
+phy0_rst_n phy0_clk, core_clk                core_clk      4.71 ns
+phy1_rst_n phy1_clk, core_clk                core_clk      4.71 ns
+ring_rst_n ring_clk, core_clk                ring_clk      40 ns
+========== ================================= ============= =================
+
+While its reset is in effect, each control output has the value below.
+
+============== ============================================= =====
+Output         While                                         Value
+============== ============================================= =====
+req_ready      core reset                                    0
+rsp_valid      core reset                                    0
+lnkN_up        core reset or the link's PHY reset            0
+lnkN_tx_valid  lnkN_up low                                   0
+ring_out_valid ring reset                                    0
+============== ============================================= =====
+
+No port accepts a transfer while the logic behind it is in reset.
+
+7.2 Outcome of each reset alone
+-------------------------------
+
+The table below gives the result at the ports of each reset asserted alone
+while traffic runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Outcome at the ports
+   * - core_rst_n
+     - Every outstanding request is dropped without a response, including the
+       remaining beats of a read that has begun on the response port.
+       lnkN_up falls on all four links. After release, req_ready stays low
+       until the hash masks have been reloaded from the ring registers
+       (section 6.3) and every link whose PHY is not in reset is up again.
+       Normal service then resumes. The ring keeps passing words.
+   * - phy0_rst_n or phy1_rst_n
+     - lnkN_up of the two links of that PHY falls. A response whose last flit
+       was received before the reset took effect returns normally with its
+       data. Every other outstanding request on those links, and every new
+       request hashed to them while they are down, receives one error beat in
+       its place in the ID's order. Requests for the other links are not
+       affected. Once the PHY reset has ended and lnkN_idle is high, the link
+       is recovering: requests hashed to it are held (req_ready can fall)
+       until its error beats have been returned, the bridge has re-based its
+       pointers and lnkN_up is high, and the held requests are then served
+       normally.
+   * - ring_rst_n
+     - The ring registers return to their defaults, ring_out_valid is low and
+       entering words are dropped. The default masks then reach the core
+       through a pending update (section 6.3). Mesh and link traffic continue.
+
+Within the two or three cycles in which a reset takes effect or ends (section
+7.1), a request whose outcome is decided in that window may receive either an
+error beat or normal service, and a ring word may pass or be dropped.
+
+7.3 First cycle after a reset ends
+----------------------------------
+
+The first cycle after a reset ends is the first rising edge of the port's
+clock after the reset pin rises. An access in that cycle has the outcome
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Access in the first cycle after it ends
+   * - core_rst_n
+     - req_ready is still low, so a request presented then is not taken. It
+       is taken once the conditions of section 7.2 are met, and served
+       normally. rsp_valid is low. Each lnkN_up is low.
+   * - phy0_rst_n or phy1_rst_n
+     - lnkN_up of those links is low, the bridge sends no flit and ignores
+       received flits. A request hashed to those links receives an error
+       beat, or is held and then served normally, as section 7.2 allows.
+       Requests for other links are served normally.
+   * - ring_rst_n
+     - A word entering in that cycle is dropped, because the ring domain is
+       still in reset. ring_out_valid stays low.
+
+===================================
+8. Outcomes where requests can meet
+===================================
+
+8.1 Same ID, address or resource
+--------------------------------
+
+Wherever two requests can meet on one ID, address or resource, the outcome is
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two requests of one ID on one link
+     - Responses in acceptance order. Back-to-back requests of one ID are
+       taken at full rate.
+   * - One ID on several links
+     - Responses in acceptance order across the links. A response that
+       arrives early on one link waits for the earlier responses of its ID.
+   * - Requests of different IDs
+     - No order between them at the response port.
+   * - Read and write to one address, same or different IDs
+     - Both use one link and are sent in acceptance order, and the link
+       answers in that order, so a read accepted after the write returns the
+       written data and a read accepted before it does not.
+   * - One address across a hash-mask change or a ring reset
+     - As for one link, because of the rules of section 6.3. A later request
+       is sent only after every request hashed with the old masks has been
+       answered by its link.
+   * - A read of an address after a write to it that received an error
+     - The read returns the data from before or after the write.
+   * - Link down by a PHY reset with requests outstanding
+     - As in section 7.2. Error beats take the place of the missing responses
+       in each ID's order.
+   * - Core reset with requests outstanding
+     - Every outstanding request is dropped without a response (section 7.2).
+   * - Protocol-error header
+     - The flit is dropped and the link's flag is set. No response is made
+       for it.
+   * - Order queue full
+     - req_ready falls until an entry retires.
+   * - Request that waits for room in its link (transmit FIFO, or for a read
+       a free line in the link's response buffer)
+     - Requests are taken into the hash stage in acceptance order, so a
+       waiting request also holds every later request, whatever its link.
+   * - Hash-mask update pending
+     - Requests stop at the hash stage until the update is applied (section
+       6.3).
+   * - Ring write to a mask register while an update is pending
+     - The new value waits for the next update.
+
+8.2 Back-pressure
+-----------------
+
+Every channel with a ready may be held by its receiver for any number of
+cycles. The result on each channel is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Channel
+     - Result of back-pressure
+   * - Request (req_ready low)
+     - The testbench holds the request. Nothing is lost.
+   * - Response (rsp_ready low)
+     - The beat holds and no beat is lost. Once the order queue is full,
+       req_ready falls.
+   * - Link transmit (lnkN_tx_ready low)
+     - The flit holds. When the link's transmit FIFO is full, requests for
+       that link wait as in section 8.1.
+   * - Link receive
+     - None. Buffer space is reserved when a request is issued, so the bridge
+       takes every flit while lnkN_up is high.
+   * - Register ring
+     - None. Every word leaves one cycle after it enters.

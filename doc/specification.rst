@@ -1,0 +1,775 @@
+..
+   ===========================================================================
+   specification.rst    design, floorplan, clocking and budgets of the bridge
+   ===========================================================================
+
+#########################
+miastko_ilb Specification
+#########################
+
+===========
+1. Function
+===========
+
+miastko_ilb is the interleave bridge at the I/O-die boundary of the compute
+die. Each request from the mesh stop is hashed to one of four die-to-die
+links, counted per ID in the tracker, entered in the order queue and sent to
+that link's PHY adapter as 64-bit flits. Each link answers in the order in
+which it received its requests. Read data is written straight into the link's
+response buffer on the PHY clock, and the merge unit reads it on the core
+clock and returns the responses of every ID in issue order. At one 128-bit beat
+per core cycle each way the bridge carries 108.8 Gb/s in each direction.
+
+The block is one flat level, miastko_ilb, in ASAP7, with about 50,000 placed
+instances and ten SRAM macros. There are no hardened partitions, so flat
+timing is the sign-off timing. The product has eight compute dies with one
+bridge each, and all eight use the same layout because a ring node finds its
+registers by hop count. The ports, flit formats, registers and the outcome of
+every reset and collision are given in the miastko_ilb Interface.
+
+===========================
+2. Clocks, modes and resets
+===========================
+
+The four functional clocks are asynchronous to each other. Each clocks the
+logic below, and scan_clk replaces all four in shift mode.
+
+========= ==================================================================
+Clock     Registers and macro ports
+========= ==================================================================
+core_clk  ingress to merge, write side and storage of the transmit FIFOs,
+          count macros, read ports of the response macros, core side of the
+          ring node
+phy0_clk  read side of the transmit FIFOs, packers, receive units and write
+          ports of the response macros of links 0 and 1
+phy1_clk  the same for links 2 and 3
+ring_clk  ring node and the ring registers
+========= ==================================================================
+
+Every signal that crosses between domains does so through one of the
+crossings below. The bits of a Gray pointer must arrive within one period of
+the destination clock of each other, so the constraints bound each crossing
+by a maximum delay instead of cutting it.
+
+========================== ============= ==================================
+Crossing                   Direction     Form
+========================== ============= ==================================
+Transmit FIFO pointers     core to PHY,  Gray-coded, two flops
+                           PHY to core
+Count of received          PHY to core   Gray-coded, two flops
+responses
+Response data              PHY to core   through the response macros,
+                                         read only after the count shows it
+Link state (up, idle,      both ways     two flops, level handshake
+down, re-based)
+Configuration and status   ring to core, four-phase request and acknowledge
+                           core to ring
+Resets                     pin to every  two plain flops per destination
+                           domain        domain
+========================== ============= ==================================
+
+The modes are func and shift. scan_mode selects scan_clk at the mux of each
+clock root and is held by case analysis in each mode's constraints.
+
+Each domain has its own active-low reset. Functional flops use synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. Each reset pin
+reaches every domain that it resets through two plain flops, which
+synchronize both its assertion and its release (section 7). These 18 flops
+(two for each of the nine reset and domain pairs) are the only flops without
+scan.
+
+=====================
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+Each module is in its own file. SRAMs, clock gates, clock muxes and
+synchronizers are used only through the wrappers in the second table.
+
+================= =========== ====================================================
+Module            Domain      Function
+================= =========== ====================================================
+ilb_ingress       core        port registers and a two-entry skid buffer
+ilb_hash          core        two 42-bit masks, XOR fold to a link number
+ilb_tracker       core        count tables, completion counters, predecessor
+                              table, the one-cycle update loop
+ilb_order_queue   core        entries in issue order, per-link lists, wait flags,
+                              wake-up
+ilb_link_tx (x4)  core, PHY   eight-entry asynchronous request FIFO, flit packer
+ilb_link_rx (x4)  PHY         flit decode, buffer writes, Gray count of received
+                              responses
+ilb_rsp_buffer    PHY, core   two line RAMs, even and odd halves of 32 lines
+(x4)
+ilb_merge         core        choice of an eligible link head, beat streaming,
+                              retirement, output FIFO
+ilb_ring_node     ring, core  ring protocol, registers, handshake to core copies
+ilb_clock_root    each        scan clock mux and root clock gate
+(x4)
+miastko_ilb       all         top level
+================= =========== ====================================================
+
+The wrappers and their contents are listed below.
+
+================= ========================================================
+Wrapper           Contents
+================= ========================================================
+ilb_count_ram     fakeregfile_64x64, one-cycle read
+ilb_line_ram      fakeregfile_128x64, write and read on separate clocks
+ilb_clock_gate    integrated clock gate of the kit
+ilb_clock_mux     functional and scan clock mux
+ilb_sync          two flops per bit
+ilb_reset_sync    two plain flops
+================= ========================================================
+
+3.2 Request pipeline
+--------------------
+
+The request path has six core stages. Together with one cycle for the root
+clock gate to open, they make up the latency bound of the Interface, section
+3.5.
+
+===== ======================================================================
+Stage Work
+===== ======================================================================
+S0    port registers and skid buffer, so req_ready is a flop
+S1    hash, read of both count macros at req_id, credit check (order-queue
+      room, transmit FIFO room, and for a read a free line in the link's
+      buffer), link state check
+S2    one-cycle count update (section 6.2), wait decision
+S3    order-queue entry written and appended to its link's list,
+      predecessor table updated
+S4    request carried south to its link
+S5    transmit FIFO write, or discard if the link went down (section 7.2)
+===== ======================================================================
+
+Credits are taken in S1 and S2, so a request that passes S2 never stalls. S1
+takes requests in order, so a request that waits in S1 holds every later one.
+
+3.3 Response path
+-----------------
+
+The receive unit decodes each header. It writes each data flit of a read to
+the even or odd macro of its link at address {line, beat}, and after the last
+flit of a response, or after a write acknowledge, it advances a Gray-coded
+count of received responses, which crosses to the core. Lines of a link are
+used in circular order. The core allocates them in S1 and the receive unit
+follows with its own line pointer, so the two advance in step.
+
+In the core, a link head is eligible once its response has been received and
+it is not waiting (section 6). The merge chooses among eligible heads
+round-robin and reads both macros of the chosen link for each beat. The data
+is registered beside the macros and again at the north edge, and then written
+into the output FIFO. A beat chosen in cycle t reaches the FIFO in cycle t + 4.
+The FIFO has at least five entries, one for every beat in that pipeline and one
+at the port, and the merge issues a read only against a free entry. rsp_ready
+can therefore stall the channel without losing a beat or a cycle. A line is
+free again once its fourth beat has been read. Acknowledge and error beats
+need no macro read. The merge keeps one beat per cycle across changes of link.
+
+===========
+4. Memories
+===========
+
+The ten macros are the two count tables and the eight response-buffer halves.
+All are two-port kit macros with one write port, one read port and a clock pin
+for each.
+
+================== ===== ============== ============= ========== ======================
+Macro              Count Wrapper        Write clock   Read clock Contents
+================== ===== ============== ============= ========== ======================
+fakeregfile_64x64  2     ilb_count_ram  core_clk      core_clk   reads table, writes
+                                                                 table, a word per ID
+fakeregfile_128x64 8     ilb_line_ram   phy0_clk or   core_clk   even or odd halves of
+                                        phy1_clk                 32 lines of one link
+================== ===== ============== ============= ========== ======================
+
+Every write stores a whole word, so the per-bit write mask is tied active in
+the wrappers. The kit ships Liberty views of these macros at the typical corner
+only, so every path through them carries the 10% derate for single-corner
+views, and figures that rest on them are estimates. The kit's Verilog models
+have the wrong ports, so the testbench has its own model of each macro, with
+exactly the LEF's pins.
+
+===============
+5. Address hash
+===============
+
+ilb_hash computes the link number in S1 from the two core copies of the masks.
+The core copies change only on the single load pulse of section 8, so a
+request is never hashed with one old and one new mask.
+
+========================
+6. Ordering and tracking
+========================
+
+6.1 Why tracking is needed
+--------------------------
+
+Each link answers in request order, so two requests of one ID on one link
+stay in order without help. Only an ID spread over several links needs the
+order queue. This happens whenever one ID uses addresses that hash to
+different links, and after a change of hash mask.
+
+6.2 Counts and the update loop
+------------------------------
+
+Each word of a count table holds, for one ID, four 8-bit counts of requests
+issued on links 0 to 3, in the reads table for reads and in the writes table
+for writes. Registers in the tracker hold the matching counts of completed
+responses. Outstanding is the difference, and a link holds an ID when the
+difference is not zero in either table. Only issue writes the macros, with one
+read-modify-write per cycle. Completions update registers, so a full-rate
+write stream with a full-rate acknowledge stream needs no second write port.
+Per-ID valid flags, cleared by reset, make a word read as zero until its first
+write, so no clearing pass is needed after reset.
+
+In S2 the tracker compares req_id with the update that it wrote in the
+previous cycle and with the completions in flight, forwards them over the
+words read in S1, checks the hashed link against the links that hold the ID,
+and increments the count of the hashed link. If any other link holds the ID,
+the new entry is marked waiting on its predecessor, which the predecessor
+table gives as the order-queue position of the ID's youngest request.
+
+6.3 Completion and wake-up
+--------------------------
+
+A request completes when the merge reads its last beat from the macros, or
+reads out its acknowledge or error beat. That one event increments the
+completion register, is forwarded in S2 as a completion in flight, and wakes
+the waiters, all in the same cycle. A waiting entry is woken by a broadcast
+that also reaches the entry being written in that cycle. Wake-up, eligibility
+and choice close in one cycle, so an ID that alternates between links still
+gets one acknowledge per cycle.
+
+Dependencies always point to older entries and the oldest outstanding entry
+never waits, so the merge cannot deadlock.
+
+6.4 Order queue and address order
+---------------------------------
+
+An order-queue entry holds the ID, kind, link, line, wait flag, error mark and
+predecessor. Entries are allocated in issue order and retire in order once
+complete, so the queue depth bounds the outstanding requests. Each link's
+buffer bounds its outstanding reads to 32.
+
+The order queue keeps responses in order but cannot keep requests in order,
+so two requests to one address must never be outstanding on different links.
+A new pair of masks is therefore loaded only when the pipeline and the order
+queue are empty and every link that went down has since reported lnkN_idle,
+which also covers a write still held by the adapter of a link that was reset.
+The update sequence and its outcomes at the ports are given in the Interface,
+section 6.3.
+
+====================
+7. Resets and errors
+====================
+
+7.1 Synchronization
+-------------------
+
+Each reset is synchronized into each domain that it resets, for assertion and
+release alike, by ilb_reset_sync. Only the synchronizer outputs drive reset
+logic and root-gate enables, so no flop or gate enable sees the asynchronous
+pin. The minimum pulse width in the Interface, section 7.1, follows from these
+two stages. Every reset forces the root clock gates of each domain that it
+reaches open, so gated flops see the reset edges. A core reset therefore also
+opens both PHY root gates.
+
+7.2 Effect of each reset inside the block
+-----------------------------------------
+
+The internal effect of each reset alone is given below. The outcomes at the
+ports are in the Interface, section 7.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Internal effect
+   * - core_rst_n
+     - Clears all core state. In both PHY domains it resets both sides of
+       every transmit FIFO, every receive unit and every pointer that
+       crosses, so all links go down. After release, the ring node reloads
+       the core copies of the masks, and S1 takes requests once the masks
+       are loaded and every link whose PHY is not in reset is up.
+   * - phy0_rst_n, phy1_rst_n
+     - Resets the packers and the receive units' flit state of the two
+       links, but no pointer that the core reads, so the received count
+       stays valid. In the core, the two links are marked down. Requests
+       already received keep their data. Every other outstanding request on
+       those links, and every new one hashed to them, is marked for an error
+       beat. Requests already past S2 are discarded at S5. The transmit FIFOs
+       are emptied.
+   * - ring_rst_n
+     - Returns the ring node and the ring registers to their defaults and
+       makes an update pending, which the core applies by the drained load of
+       section 6.4.
+
+7.3 Link recovery
+-----------------
+
+When a PHY reset has ended and the adapter reports lnkN_idle, the link is
+recovering. S1 then holds requests for that link, so that steady traffic
+cannot keep it from returning. The merge returns the remaining error beats,
+the core re-bases its line and response pointers to the values on the PHY
+side, and only then is lnkN_up raised and the held requests issued.
+
+7.4 Errors
+----------
+
+An entry marked for an error completes as a single error beat when it reaches
+its turn in its link's list, so error beats keep each ID's order. A header of
+an unknown kind sets the link's protocol-error flag and is dropped. It makes
+no error beat.
+
+=====================
+8. Configuration ring
+=====================
+
+The ring node takes a word whose hop count is zero and passes the others with
+the count decreased, so one layout serves all eight dies. It holds the mask
+registers, HASH_UPDATE and the status snapshot of the Interface, section 6.2.
+
+The core copies of the masks change through a four-phase request and
+acknowledge handshake. The ring node raises update_wanted when a load is
+pending (after core reset, ring reset or a HASH_UPDATE write). The core then
+stops S1, and raises update_allowed once the pipeline and order queue are
+empty and no link awaits lnkN_idle. The ring node answers with mask_load, a
+single core cycle in which both core copies take their new values. Its output
+config_loaded is low from core reset until the first load after it, and
+holds req_ready low. The status snapshot crosses the other way by the same
+kind of handshake.
+
+===============================
+9. Micro-architecture decisions
+===============================
+
+.. note::
+
+   This section records decisions that the RTL fixes within the rules above.
+   Each item states the choice and its reason.
+
+9.1 Pointer re-basing
+---------------------
+
+Not yet fixed in the RTL.
+
+9.2 Error-beat marking
+----------------------
+
+Not yet fixed in the RTL.
+
+9.3 Clock-gate enables
+----------------------
+
+Not yet fixed in the RTL.
+
+9.4 Wake-up and eligibility timing
+----------------------------------
+
+Not yet fixed in the RTL.
+
+==========
+10. Models
+==========
+
+Two Murphi models check the ordering protocol at the smallest size at which
+requests collide: two IDs, two links and a four-entry order queue. The message
+model treats an unexpected message as an error. The pipeline model steps S1 to
+S3 cycle by cycle with all tables and only the stalls and bypasses stated in
+sections 3 and 6. Both check ownership, data, order and deadlock. Their
+findings and what they leave out are recorded here once they have run.
+
+=============
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a 1.6:1 rectangle, long side north-south, sized to 54%
+utilization of the synthesized cells with scan flops plus the macros. The
+derivation is given below.
+
+================================= =============================================== ===========
+Quantity                          Derivation                                      Value
+================================= =============================================== ===========
+Scan flops                        18,000 at 0.3645 um2 (SDFHx1)                   6,561 um2
+Other cells                       32,000 at about 0.10 um2                        3,200 um2
+Response macros                   8 x 8.36 x 33.6 um                              2,247 um2
+Count macros                      2 x 8.36 x 28.0 um                              468 um2
+Core area at 54%                  (6,561 + 3,200 + 2,247 + 468) / 0.54            23,104 um2
+Core outline at 1.6:1             square root of (23,104 / 1.6), rounded          120 x 192 um
+Utilization of that outline       12,476 / 23,040                                 54.2%
+================================= =============================================== ===========
+
+The 120 x 192 um core is the planning outline until RTL freeze, when the exact
+outline is set from the synthesized scan netlist. Placement rows are 0.27 um
+high on a 0.054 um site. Signals route on M1 to M7.
+
+11.2 Regions
+------------
+
+The plan follows the data flow from north to south. Heights are measured from
+the south edge of the core.
+
+============== ============= ===============================================================
+Region         Height (um)   Contents
+============== ============= ===============================================================
+North band     170 to 192    ingress under the request pins (west half), merge output stage
+                             and output FIFO under the response pins (east half), core_clk
+                             entry at the center
+Upper middle   138 to 170    tracker between the two count macros
+Lower middle   92 to 138     order queue and S4, fanning out to the four links
+Link slices    0 to 92       four slices of 30 um in link order, link 0 at the west
+South band     0 to 20       link port registers, packers and receive units
+West side      full height   ring node, ring and scan pins
+============== ============= ===============================================================
+
+11.3 Link slice
+---------------
+
+Each link's two response macros stand in one column, placed MY so that both
+pin edges face east onto one channel. The channel holds the receive write
+registers and the merge read registers, so the macro paths stay a few
+microns long. The layout of slice k, measured from its west edge at 30k um, is
+as follows.
+
+=================== ============= ==========================================
+Part                x (um)        Purpose
+=================== ============= ==========================================
+Halo                0 to 2        tap and grid clearance
+Macro column        2 to 10.36    even half (south), odd half (north)
+Channel             10.36 to      write and read registers, pin-side halo
+                    22.36
+Remainder           22.36 to 30   transmit FIFO storage, packer, receive
+=================== ============= ==========================================
+
+The column runs from 20.0 to 89.2 um, the two macros 2 um apart. A slice
+needs 24.4 um (2 + 8.36 + 12, and the next column's 2 um halo), so 30 um
+leaves 5.6 um spare. The row segments between two columns are 19.64 um wide,
+above the 14 um under which rows beside a macro get no taps.
+
+11.4 Count macros
+-----------------
+
+The two count macros stand at 140.0 to 168.0 um, the reads table MY at x 40.00
+to 48.36 um and the writes table R0 at x 71.64 to 80.00 um, so their pin edges
+face the tracker in the 23.28 um between them. Every macro stands on the
+manufacturing grid in R0 or MY with a 2 um halo.
+
+11.5 Pins
+---------
+
+Ports sit on the edge of their interface, as counted below. Clock and reset
+pins sit beside their interface. North and south pins use M5, and west pins
+M4.
+
+====== ============================================= ===== ================
+Edge   Ports                                         Pins  Average pitch
+====== ============================================= ===== ================
+North  request (west half, 185), response (east      326   0.32 um request,
+       half, 139), core_clk and core_rst_n at the          0.43 um response
+       center
+South  four links of 133 in link order, phy0_clk     536   0.23 um
+       and phy0_rst_n between links 0 and 1,
+       phy1_clk and phy1_rst_n between links 2 and 3
+West   ring (98), ring_clk, ring_rst_n, scan (18),   119   1.6 um
+       scan_clk
+East   none                                          0
+====== ============================================= ===== ================
+
+The south edge is the densest, at about five M5 tracks (0.048 um) a pin.
+
+============
+12. Clocking
+============
+
+12.1 Roots and branches
+-----------------------
+
+Each of the four roots is an ilb_clock_root. Its scan mux feeds an ungated
+branch directly, and a gated branch through one clock gate within about 10 um
+of the clock pin. The gate's test enable is scan_en or scan_mode, so it is
+open in shift mode. The gated branch carries nearly all registers. The
+ungated branch keeps only what must see the first cycle of activity: the
+ingress port registers, the synchronizers, the receive input registers, the
+gate enables and the ring node. Finer gates on register banks with enables
+come from synthesis, below the root gate.
+
+core_clk enters at the north center and its trunk runs south to the transmit
+FIFOs and the read ports in the link slices. phy0_clk and phy1_clk enter on
+the south edge between their two links and stay within those two slices.
+
+12.2 Macro clock pins
+---------------------
+
+The macros need 50 ps of hold at every pin. Their clock pins are hung on the
+register tree of their own clock, about 40 ps ahead of the flops that drive
+them, which covers most of that hold without delay chains and adds 40 ps to
+the macro read paths. Without it each macro input would need about five hold
+buffers.
+
+12.3 Insertion and skew
+-----------------------
+
+The tree budgets at SS are listed below.
+
+================================= ===================== =========================
+Budget                            Limit                 Basis
+================================= ===================== =========================
+Skew in each domain               80 ps                 target, macro pins
+                                                        included
+Insertion, each functional clock  350 ps                target
+Core insertion estimate           about 310 ps          170 um trunk on M5 with
+                                                        large buffers
+PHY and ring insertion estimate   about 200 ps          trees within two slices or
+                                                        the west side
+Port registers                    within 30 ps of the   port budgets count from
+                                  domain's mean arrival the mean arrival
+Clock slew at register pins       60 ps at typical      ASAP7 sign-off limit
+================================= ===================== =========================
+
+The port registers are on the ungated branch, which is short, so that branch is
+delayed to the mean arrival of its gated branch. The tree builder balances
+gated against free branches coarsely, so this is checked after every tree.
+
+12.4 Hold estimate
+------------------
+
+Hold buffers must stay within 8% of the standard-cell area, about 10,400 um2
+after the tree, which is 830 um2 or about 14,000 HB1xp67 cells of 0.058 um2.
+No hold path crosses domains, because crossings are bounded in setup only and
+no chain crosses a domain. The estimate below counts one HB1xp67 as 15 ps at
+FF.
+
+================================ ============================== ======= =======
+Source                           Allowance                      Buffers Area
+================================ ============================== ======= =======
+Macro inputs (about 800)         one each, with early clocks    800     46 um2
+Scan shift, within each domain   0.3 per flop                   5,400   315 um2
+Functional short paths           synchronizers, FIFO storage    1,500   87 um2
+Total                                                           7,700   448 um2
+================================ ============================== ======= =======
+
+The total is 4.3% of the standard-cell area, against the 8% limit. The report
+is made by clock-domain pair, macro paths and scan paths.
+
+=========
+13. Power
+=========
+
+13.1 Full load
+--------------
+
+The full-load estimate, at the typical corner, sizes the grid. The workload
+run gives the sign-off figure.
+
+======================= ===================================================== ==========
+Part                    Basis                                                 Estimate
+======================= ===================================================== ==========
+SRAM macros             3 mW each at full rate, ten macros                    30 mW
+Flop clock pins and     about 2 fJ per flop and cycle (0.75 fJ in the scan    31 mW
+tree                    flop's clock pin, the same again in the tree), every
+                        flop of section 11.1 at core rate
+Data paths              flop data and logic under the sustained workload      about 15 mW
+Leakage                 35% SLVT at most, about 10 nW per SLVT cell           under 1 mW
+Total                                                                         about 77 mW
+======================= ===================================================== ==========
+
+13.2 Idle
+---------
+
+Idle standard-cell power must be at most 15% of full load. In idle the root
+gates are closed and only the ungated branch toggles. The flops on it are
+listed below.
+
+========================== ====== ===========
+Ungated flops              Flops  Clock
+========================== ====== ===========
+Ingress port registers     185    core_clk
+Receive input registers    260    PHY clocks
+Synchronizers              200    all
+Gate enables               10     all
+Ring node                  330    ring_clk
+========================== ====== ===========
+
+About 655 flops at core or PHY rate and 330 at ring rate keep toggling, 3.9%
+of the flop clock power, or about 1.2 mW. With the short tree above the gates
+and leakage, idle is about 2 mW, near 4% of the 46 mW of standard cells at
+full load, against the 15% limit.
+
+13.3 Power grid and IR drop
+---------------------------
+
+The grid uses M1 and M2 rails on every row, with M5 and M6 straps every 5.4
+um. M5 straps cross the macros and connect to their M4 supply pins. The block's
+supply pins are M7 straps of 0.544 um above the M6 straps, one VDD and one VSS
+strap every 24 um, 12 um apart, which takes about 5% of the M7 tracks.
+
+Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V. This
+is the block's own share. The drop in the parent grid adds to it and belongs
+to the parent's share. The IR check feeds each rail at the points where the
+parent's M8 straps cross the block's M7 straps, every 24 um in both
+directions, which gives 40 feed points on each rail. At about 110 mA a rail,
+each point carries under 3 mA. Integration must connect at least at these
+points.
+
+========
+14. Scan
+========
+
+Scan is inserted after the floorplan and stitched by location after global
+placement. There are eight chains, and none crosses a clock domain, because
+the four trees are not balanced to each other.
+
+============ ========== ========================
+Chain        Domain     Flops (estimate)
+============ ========== ========================
+scan_in[0-4] core_clk   about 3,300 each
+scan_in[5]   phy0_clk   about 550
+scan_in[6]   phy1_clk   about 550
+scan_in[7]   ring_clk   about 330
+============ ========== ========================
+
+The longest chain takes about 33 us to load at scan_clk. A chain never ends on
+the first stage of a synchronizer, and the reset synchronizers are not in any
+chain. scan_en and scan_mode are buffered as trees. Synthesis uses RVT first,
+with LVT and SLVT for repair, and SLVT at most 35% of cells.
+
+===========
+15. Budgets
+===========
+
+15.1 Sizes
+----------
+
+The main sizes are derived below. Cycle counts are in core cycles unless
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Size
+     - Derivation
+     - Value
+   * - Order queue depth (ORDER_QUEUE_DEPTH)
+     - At one request per cycle, the queue holds each request for its whole
+       round trip. The bridge's own share of a write's round trip is about 16
+       cycles (S1 to S5, the FIFO crossing, three flits, receive, count
+       synchronization and merge). 128 entries leave 112 cycles (132 ns) for
+       the adapters, links and I/O die. The accepted range after trial
+       synthesis is 96 to 192, which leaves 80 to 176 cycles.
+     - 128
+   * - Reads in flight
+     - At one beat per cycle a read leaves every four cycles, so 128 entries
+       cover a 512-cycle (602 ns) read round trip. The line buffers cover the
+       same time, as below.
+     - 128
+   * - Lines per link
+     - 128 words of a response macro hold four beats of 64 bits a line. At an
+       even spread each link frees a line every 16 cycles, so 32 lines cover
+       512 cycles.
+     - 32
+   * - Transmit FIFO depth
+     - The credit loop (S1 to the FIFO write, pointer synchronization into the
+       PHY, one flit, pointer synchronization back) is about 12 cycles, so 8
+       entries carry 0.67 requests per cycle into one link. An even spread needs
+       0.25, and one link's flits carry at most 0.39 writes per cycle. Eight is
+       also a power of two for the Gray pointers.
+     - 8
+   * - Output FIFO depth
+     - Four beats are in flight between the choice and the FIFO, and one is
+       at the port.
+     - at least 5
+   * - Count width
+     - Outstanding requests of one ID on one link never exceed the queue
+       depth, at most 192.
+     - 8 bits
+   * - Link flit rate
+     - One flit per PHY cycle per link. A write stream at full rate needs
+       2.55 flits per ns, and read data at full rate 1.91 flits per ns, so
+       full rate needs the hash to spread writes over at least three links
+       and reads over at least two.
+     - 1 flit per ns
+
+The order queue, its lists and its head muxes are about a third of the cells,
+so ORDER_QUEUE_DEPTH is set within its range after the first synthesis to come
+nearest 50,000 instances.
+
+15.2 Timing
+-----------
+
+Budgets are taken at SS (0.63 V, 100 C). The available time of a path is the
+period less 3% uncertainty and any external delay, divided by 1.05 for the 5%
+OCV derate on the path. Macro delays carry a further 10% for their typical-only
+views. Clock-to-output of a scan flop at SS is about 90 ps. Synthesis uses RVT
+first, with LVT and SLVT for repair, and SLVT at most 35% of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 11 11
+
+   * - Path
+     - Estimate
+     - Available
+     - Margin
+   * - Count macro read data to forward mux, increment, holding check, flop
+     - 240 ps macro (derated) + 300 ps logic = 540 ps
+     - 1087 ps
+     - 547 ps
+   * - Wake broadcast to 128 entries, eligibility, round-robin
+     - 350 ps
+     - 1087 ps
+     - 737 ps
+   * - Response line register to north output stage, up to 200 um
+     - 175 ps wire + 60 ps mux = 235 ps
+     - 1087 ps
+     - 852 ps
+   * - Response macro read data to register in the channel
+     - 240 ps + 30 ps wire = 270 ps
+     - 1087 ps
+     - 817 ps
+   * - Request input (470 ps outside) to S0 flop
+     - 100 ps wire + 20 ps setup = 120 ps
+     - 639 ps
+     - 519 ps
+   * - Response output stage to pin (470 ps outside)
+     - 90 ps + 50 ps FIFO mux and wire = 140 ps
+     - 639 ps
+     - 499 ps
+   * - Link input (500 ps outside) to port register
+     - 80 ps wire + 20 ps setup = 100 ps
+     - 448 ps
+     - 348 ps
+   * - Link output register to pin (500 ps outside)
+     - 90 ps + 30 ps wire = 120 ps
+     - 448 ps
+     - 328 ps
+   * - Receive write register to macro write pins
+     - 90 ps + 20 ps wire + 50 ps setup + 40 ps early clock = 200 ps
+     - 924 ps
+     - 724 ps
+   * - Ring ports (5 ns outside)
+     - 150 ps
+     - 4476 ps
+     - 4326 ps
+
+=============================
+16. Verification and sign-off
+=============================
+
+The specification and a transaction model come before the RTL. The
+self-checking testbench is written from the Interface by someone other than
+the RTL's author. Its runs are named in the Design Review, and its sustained
+workload reports requests and read beats per 1000 core cycles and gives the
+activity for power. The block's own scripts measure skew, insertion, hold
+buffers by domain pair, SLVT share, idle against full-load power and
+utilization, shift every scan chain, and run a four-state simulation in which
+no control output is unknown after reset. Figures marked as estimates in this
+document rest on the typical-only macro views or on allowances, and are
+replaced by measured figures in the run records.
