@@ -441,14 +441,14 @@ likewise ends, two or three cycles of the destination clock after the pin
 changes. A reset pulse must last at least 4 cycles of the slowest clock into
 which it is synchronized, as listed below.
 
-========== ================================= ============= =================
-Reset      Synchronized into                 Slowest clock Minimum low time
-========== ================================= ============= =================
-core_rst_n core_clk, phy0_clk, phy1_clk      core_clk      4.71 ns
-phy0_rst_n phy0_clk, core_clk                core_clk      4.71 ns
-phy1_rst_n phy1_clk, core_clk                core_clk      4.71 ns
-ring_rst_n ring_clk, core_clk                ring_clk      40 ns
-========== ================================= ============= =================
+========== ============= =================
+Reset      Slowest clock Minimum low time
+========== ============= =================
+core_rst_n core_clk      4.71 ns
+phy0_rst_n core_clk      4.71 ns
+phy1_rst_n core_clk      4.71 ns
+ring_rst_n ring_clk      40 ns
+========== ============= =================
 
 While its reset is in effect, each control output has the value below.
 

@@ -74,9 +74,11 @@ clock root and is held by case analysis in each mode's constraints.
 Each domain has its own active-low reset. Functional flops use synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each reset pin
 reaches every domain that it resets through two plain flops, which
-synchronize both its assertion and its release (section 7). These 18 flops
-(two for each of the nine reset and domain pairs) are the only flops without
-scan.
+synchronize both its assertion and its release (section 7). There are eight
+such pairs: core_rst_n into the core and both PHY domains, each PHY reset into
+its own domain and the core, and ring_rst_n into the ring domain. The ring
+reset reaches the core only as a pending mask update. These 16 flops are the
+only flops without scan.
 
 =====================
 3. Units and pipeline
