@@ -1,0 +1,110 @@
+# ==============================================================================
+# scan_insert.tcl    swap functional flops for scan flops
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc is_flop {inst} {
+    return [string match {DFF*} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# ------------------------------------------------------------------------------
+# Reset synchronizers
+# ------------------------------------------------------------------------------
+
+# The flops whose D a net reaches within four cells, through any gates or
+# through buffers and inverters only.
+proc flops_behind {net through} {
+    set found [dict create]
+    set nets [list $net]
+    for {set level 0} {$level < 4 && $nets ne {}} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set inst [$iterm getInst]
+                set inputs 0
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal]} { incr inputs }
+                }
+                if {[is_flop $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] $inst
+                    }
+                } elseif {[[$inst getMaster] isBlock] || [output_net $inst] eq "NULL"} {
+                    continue
+                } elseif {$through eq "gates" || $inputs == 1} {
+                    lappend next [output_net $inst]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Both stages of every reset synchronizer stay plain flops: their first stage
+# samples an asynchronous pin, and their output is the reset of a whole domain.
+set first_stages [dict create]
+foreach bterm [$block getBTerms] {
+    if {[string match {*_rst_n} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        set first_stages [dict merge $first_stages [flops_behind [$bterm getNet] gates]]
+    }
+}
+if {[dict size $first_stages] == 0} {
+    error "no reset synchronizer found"
+}
+set reset_flops $first_stages
+dict for {name inst} $first_stages {
+    set reset_flops [dict merge $reset_flops [flops_behind [output_net $inst] buffers]]
+}
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![is_flop $inst] || [dict exists $reset_flops [$inst getName]]} { continue }
+    set name      [[$inst getMaster] getName]
+    set scan_name [regsub {^DFFHQNx([0-9])} $name {SDFHx\1}]
+    set scan_master [$db findMaster $scan_name]
+    if {$scan_name eq $name || $scan_master eq "NULL"} {
+        error "[$inst getName]: $name has no scan flop"
+    }
+
+    # The scan flop has more pins, so the database can't swap the master in
+    # place: the flop is made anew under its own name.
+    set inst_name [$inst getName]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $inst_name]
+    dict for {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+puts "Scan insertion"
+puts [format "  scan flops          %6d" $swapped]
+puts [format "  plain flops         %6d" [dict size $reset_flops]]
+foreach name [lsort -dictionary [dict keys $reset_flops]] {
+    puts "    $name"
+}
