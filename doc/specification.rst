@@ -409,24 +409,26 @@ Utilization of that outline       12,476 / 23,040                               
 ================================= =============================================== ===========
 
 The 120 x 192 um core is the planning outline until RTL freeze, when the exact
-outline is set from the synthesized scan netlist. Placement rows are 0.27 um
-high on a 0.054 um site. Signals route on M1 to M7.
+outline is set from the synthesized scan netlist. On the placement grid it is
+2,222 sites of 0.054 um by 712 rows of 0.27 um (119.988 x 192.24 um), with
+four rows of margin to the die edge. Signals route on M1 to M7.
 
 11.2 Regions
 ------------
 
 The plan follows the data flow from north to south. Heights are measured from
-the south edge of the core.
+the south edge of the core and are approximate, except for the macros.
 
 ============== ============= ===============================================================
 Region         Height (um)   Contents
 ============== ============= ===============================================================
-North band     170 to 192    ingress under the request pins (west half), merge output stage
+North band     152 to 192    ingress under the request pins (west half), merge output stage
                              and output FIFO under the response pins (east half), core_clk
                              entry at the center
-Upper middle   138 to 170    tracker between the two count macros
-Lower middle   92 to 138     order queue and S4, fanning out to the four links
-Link slices    0 to 92       four slices of 30 um in link order, link 0 at the west
+Upper middle   120 to 152    tracker between the two count macros
+Lower middle   89 to 120     order queue and S4, fanning out to the four links
+Link slices    0 to 89       four slices of a quarter of the core width each, in link order,
+                             link 0 at the west
 South band     0 to 20       link port registers, packers and receive units
 West side      full height   ring node, ring and scan pins
 ============== ============= ===============================================================
@@ -434,57 +436,60 @@ West side      full height   ring node, ring and scan pins
 11.3 Link slice
 ---------------
 
-Each link's two response macros stand in one column, placed MY so that both
-pin edges face east onto one channel. The channel holds the receive write
-registers and the merge read registers, so the macro paths stay a few
-microns long. The layout of slice k, measured from its west edge at 30k um, is
-as follows.
+Each link's two response macros stand in one column at the east side of its
+slice, placed R0 so that both pin edges face west onto one channel. The
+channel holds the receive write registers and the merge read registers, so the
+macro paths stay a few microns long. The layout of a slice, measured from its
+west edge, is as follows.
 
-=================== ============= ==========================================
-Part                x (um)        Purpose
-=================== ============= ==========================================
-Halo                0 to 2        tap and grid clearance
-Macro column        2 to 10.36    even half (south), odd half (north)
-Channel             10.36 to      write and read registers, pin-side halo
-                    22.36
-Remainder           22.36 to 30   transmit FIFO storage, packer, receive
-=================== ============= ==========================================
+================ =============== ================================================
+Part             x (um)          Purpose
+================ =============== ================================================
+Logic            0 to 5.6        transmit FIFO storage, packer, receive logic
+Channel          5.6 to 17.6     receive write registers, merge read registers
+Halo             17.6 to 19.6    pin-side clearance
+Macro column     19.6 to 28.0    two macros, abutting
+Halo             28.0 to 30.0    tap and grid clearance
+================ =============== ================================================
 
-The column runs from 20.0 to 89.2 um, the two macros 2 um apart. A slice
-needs 24.4 um (2 + 8.36 + 12, and the next column's 2 um halo), so 30 um
-leaves 5.6 um spare. The row segments between two columns are 19.64 um wide,
-above the 14 um under which rows beside a macro get no taps.
+The column runs from 20.0 to 87.2 um. The two macros abut, because a row
+between them would be too short for a tap. A slice needs 24.4 um (2 + 8.36 + 2
++ 12), so a 30 um slice leaves 5.6 um for other logic. The row segments west
+of each column are 17.6 um wide, above the 14 um under which rows beside a
+macro get no taps. Positions are snapped down to the site and row grid.
 
 11.4 Count macros
 -----------------
 
-The two count macros stand at 140.0 to 168.0 um, the reads table MY at x 40.00
-to 48.36 um and the writes table R0 at x 71.64 to 80.00 um, so their pin edges
-face the tracker in the 23.28 um between them. Every macro stands on the
-manufacturing grid in R0 or MY with a 2 um halo.
+The two count macros are centered at 71% of the core height, at 122.3 to 150.3
+um, and face each other across a 24 um tracker at the center of the core. The
+west one is placed MY and the east one R0, so both pin edges face the tracker.
+Every macro stands on the manufacturing grid in R0 or MY with a 2 um halo.
 
 11.5 Pins
 ---------
 
-Ports sit on the edge of their interface, as counted below. Clock and reset
-pins sit beside their interface. North and south pins use M5, and west pins
-M4.
+Ports sit on the edge of their interface, spread evenly over the stretch
+listed below. North and south pins use M5, and west pins M4.
 
-====== ============================================= ===== ================
-Edge   Ports                                         Pins  Average pitch
-====== ============================================= ===== ================
-North  request (west half, 185), response (east      326   0.32 um request,
-       half, 139), core_clk and core_rst_n at the          0.43 um response
-       center
-South  four links of 133 in link order, phy0_clk     536   0.23 um
-       and phy0_rst_n between links 0 and 1,
-       phy1_clk and phy1_rst_n between links 2 and 3
-West   ring (98), ring_clk, ring_rst_n, scan (18),   119   1.6 um
-       scan_clk
-East   none                                          0
-====== ============================================= ===== ================
+====== ================================================ ===== ===============
+Edge   Ports and stretch                                Pins  Average pitch
+====== ================================================ ===== ===============
+North  request (185) from the west corner to 2 um west  326   0.31 um request
+       of the center, core_clk and core_rst_n within          0.42 um response
+       2 um of the center, response (139) from 2 um
+       east of the center to the east corner
+South  each link (133) over its slice, phy0_clk and     536   0.22 um
+       phy0_rst_n within 1 um of the boundary of links
+       0 and 1, phy1_clk and phy1_rst_n within 1 um of
+       the boundary of links 2 and 3
+West   ring (98 with ring_clk and ring_rst_n, 100) in   119   0.96 um ring
+       the upper half, scan (19 with scan_clk) in the         4.8 um scan
+       lower half
+East   none                                             0
+====== ================================================ ===== ===============
 
-The south edge is the densest, at about five M5 tracks (0.048 um) a pin.
+The south edge is the densest, at about 4.5 M5 tracks (0.048 um) a pin.
 
 ============
 12. Clocking
@@ -607,18 +612,17 @@ full load, against the 15% limit.
 13.3 Power grid and IR drop
 ---------------------------
 
-The grid uses M1 and M2 rails on every row, with M5 and M6 straps every 5.4
-um. M5 straps cross the macros and connect to their M4 supply pins. The block's
-supply pins are M7 straps of 0.544 um above the M6 straps, one VDD and one VSS
-strap every 24 um, 12 um apart, which takes about 5% of the M7 tracks.
+The grid uses M1 and M2 rails on every row, with M5 straps of 0.12 um and M6
+straps of 0.288 um, each every 5.4 um. The M5 straps cross the macros and
+connect to their M4 supply bars. The block's supply pins are its M6 straps.
 
 Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V. This
 is the block's own share. The drop in the parent grid adds to it and belongs
-to the parent's share. The IR check feeds each rail at the points where the
-parent's M8 straps cross the block's M7 straps, every 24 um in both
-directions, which gives 40 feed points on each rail. At about 110 mA a rail,
-each point carries under 3 mA. Integration must connect at least at these
-points.
+to the parent's share. The parent connects to the M6 straps at points every 24
+um in both directions, 40 on each rail, and the IR check feeds each rail at
+exactly those points. At about 110 mA a rail, each point carries under 3 mA.
+Integration must connect at least at these points, and the block's signal
+routing on M7 must leave them free.
 
 ========
 14. Scan
