@@ -1,0 +1,1281 @@
+// =============================================================================
+// miastko_ilb_tb.sv    self-checking top-level testbench of the bridge
+// =============================================================================
+`timescale 1ns/1ps
+
+module miastko_ilb_tb;
+  import ilb_ref_model_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real  core_period_ns = 1.17647;
+  logic core_clk       = 0;
+  logic phy0_clk       = 0;
+  logic phy1_clk       = 0;
+  logic ring_clk       = 0;
+  logic scan_clk       = 0;
+
+  logic core_rst_n     = 0;
+  logic phy0_rst_n     = 0;
+  logic phy1_rst_n     = 0;
+  logic ring_rst_n     = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.13;
+    forever #0.5 phy0_clk = ~phy0_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #0.5 phy1_clk = ~phy1_clk;
+  end
+
+  initial begin
+    #1.1;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic         req_valid   = 0;
+  logic         req_ready;
+  logic         req_write   = 0;
+  logic [47:0]  req_addr    = 0;
+  logic [5:0]   req_id      = 0;
+  logic [127:0] req_wdata   = 0;
+
+  logic         rsp_valid;
+  logic         rsp_ready   = 0;
+  logic         rsp_last;
+  logic         rsp_write;
+  logic         rsp_error;
+  logic [127:0] rsp_data;
+  logic [5:0]   rsp_id;
+
+  logic [3:0]   tx_valid;
+  logic [3:0]   tx_ready;
+  logic [63:0]  tx_flit [4];
+  logic [3:0]   rx_valid;
+  logic [63:0]  rx_flit [4];
+  logic [3:0]   link_up;
+  logic [3:0]   link_idle;
+
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+
+  logic         scan_mode   = 0;
+  logic         scan_en     = 0;
+  logic [7:0]   scan_in     = 0;
+  logic [7:0]   scan_out;
+
+  miastko_ilb dut (
+    .core_clk       (core_clk),
+    .phy0_clk       (phy0_clk),
+    .phy1_clk       (phy1_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .phy0_rst_n     (phy0_rst_n),
+    .phy1_rst_n     (phy1_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_id         (req_id),
+    .req_wdata      (req_wdata),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_last       (rsp_last),
+    .rsp_write      (rsp_write),
+    .rsp_error      (rsp_error),
+    .rsp_data       (rsp_data),
+    .rsp_id         (rsp_id),
+    .lnk0_tx_valid  (tx_valid[0]),
+    .lnk0_tx_ready  (tx_ready[0]),
+    .lnk0_tx_flit   (tx_flit[0]),
+    .lnk0_rx_valid  (rx_valid[0]),
+    .lnk0_rx_flit   (rx_flit[0]),
+    .lnk0_up        (link_up[0]),
+    .lnk0_idle      (link_idle[0]),
+    .lnk1_tx_valid  (tx_valid[1]),
+    .lnk1_tx_ready  (tx_ready[1]),
+    .lnk1_tx_flit   (tx_flit[1]),
+    .lnk1_rx_valid  (rx_valid[1]),
+    .lnk1_rx_flit   (rx_flit[1]),
+    .lnk1_up        (link_up[1]),
+    .lnk1_idle      (link_idle[1]),
+    .lnk2_tx_valid  (tx_valid[2]),
+    .lnk2_tx_ready  (tx_ready[2]),
+    .lnk2_tx_flit   (tx_flit[2]),
+    .lnk2_rx_valid  (rx_valid[2]),
+    .lnk2_rx_flit   (rx_flit[2]),
+    .lnk2_up        (link_up[2]),
+    .lnk2_idle      (link_idle[2]),
+    .lnk3_tx_valid  (tx_valid[3]),
+    .lnk3_tx_ready  (tx_ready[3]),
+    .lnk3_tx_flit   (tx_flit[3]),
+    .lnk3_rx_valid  (rx_valid[3]),
+    .lnk3_rx_flit   (rx_flit[3]),
+    .lnk3_up        (link_up[3]),
+    .lnk3_idle      (link_idle[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Adapters and ring master
+  // ===========================================================================
+
+  for (genvar link = 0; link < LINKS; link++) begin : adapter
+    ilb_link_adapter #(.LINK(link)) model (
+      .clk          (link < 2 ? phy0_clk : phy1_clk),
+      .phy_reset_n  (link < 2 ? phy0_rst_n : phy1_rst_n),
+      .core_reset_n (core_rst_n),
+      .tx_valid     (tx_valid[link]),
+      .tx_ready     (tx_ready[link]),
+      .tx_flit      (tx_flit[link]),
+      .rx_valid     (rx_valid[link]),
+      .rx_flit      (rx_flit[link]),
+      .up           (link_up[link]),
+      .idle         (link_idle[link])
+    );
+  end
+
+  ilb_ring_master ring (
+    .clk(ring_clk), .reset_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data));
+
+  // ===========================================================================
+  // Mesh channels
+  // ===========================================================================
+
+  typedef struct {
+    bit           write;
+    logic [5:0]   id;
+    logic [47:0]  address;
+    logic [127:0] data;
+  } request_t;
+
+  // Core reset acts within this many core cycles of the pin
+  localparam int CORE_GRACE = 4;
+
+  request_t     request_queue[$];
+  int           req_gap_percent     = 0;
+  int           req_spacing         = 0;
+  bit           present_next        = 0;
+  bit           random_idle_payload = 1;
+
+  int           rsp_ready_percent   = 100;
+  int           rsp_stall_percent   = 0;
+  int           rsp_stall_left      = 0;
+
+  int           core_cycle          = 0;
+  int           core_reset_cycles   = 0;
+  bit           ready_after_reset   = 0;
+  int           last_present_cycle  = 0;
+
+  logic         req_ready_seen      = 0;
+  logic         rsp_valid_seen      = 0;
+  logic         rsp_last_seen;
+  logic         rsp_write_seen;
+  logic         rsp_error_seen;
+  logic [127:0] rsp_data_seen;
+  logic [5:0]   rsp_id_seen;
+
+  int           burst_count         = 0;
+  logic [5:0]   burst_id;
+  logic [127:0] burst_beats [4];
+
+  // figures of the current phase
+  int           phase_accepts       = 0;
+  int           phase_first_accept  = -1;
+  int           phase_last_accept   = -1;
+  int           phase_beats         = 0;
+  int           phase_first_beat    = -1;
+  int           phase_last_beat     = -1;
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic void clear_phase();
+    phase_accepts      = 0;
+    phase_first_accept = -1;
+    phase_last_accept  = -1;
+    phase_beats        = 0;
+    phase_first_beat   = -1;
+    phase_last_beat    = -1;
+  endfunction
+
+  function automatic void request_accepted();
+    if (core_reset_cycles >= CORE_GRACE)
+      fail("request accepted while the core was in reset");
+    void'(scoreboard.accept(req_write, req_id, req_addr, req_wdata));
+    phase_accepts++;
+    if (phase_first_accept < 0)
+      phase_first_accept = core_cycle;
+    phase_last_accept = core_cycle;
+    req_valid = 0;
+  endfunction
+
+  function automatic void response_beat();
+    if (core_reset_cycles >= CORE_GRACE)
+      fail("response beat while the core was in reset");
+
+    if (burst_count > 0) begin
+      if (rsp_id_seen != burst_id || rsp_write_seen || rsp_error_seen)
+        fail($sformatf("beat of id %0d write %b error %b inside the read burst of id %0d",
+                       rsp_id_seen, rsp_write_seen, rsp_error_seen, burst_id));
+      burst_beats[burst_count] = rsp_data_seen;
+      burst_count++;
+      if (rsp_last_seen != (burst_count == 4))
+        fail($sformatf("rsp_last %b on beat %0d of a read of id %0d", rsp_last_seen,
+                       burst_count - 1, burst_id));
+      count_read_beat();
+      if (burst_count == 4) begin
+        scoreboard.read_response(burst_id, burst_beats);
+        burst_count = 0;
+      end
+    end else if (rsp_error_seen) begin
+      if (!rsp_last_seen || rsp_data_seen != 0)
+        fail($sformatf("error beat of id %0d with rsp_last %b data %h", rsp_id_seen,
+                       rsp_last_seen, rsp_data_seen));
+      scoreboard.error_response(rsp_id_seen, rsp_write_seen);
+    end else if (rsp_write_seen) begin
+      if (!rsp_last_seen || rsp_data_seen != 0)
+        fail($sformatf("write acknowledge of id %0d with rsp_last %b data %h", rsp_id_seen,
+                       rsp_last_seen, rsp_data_seen));
+      scoreboard.write_response(rsp_id_seen);
+    end else begin
+      if (rsp_last_seen)
+        fail($sformatf("read of id %0d ended after one beat", rsp_id_seen));
+      burst_id       = rsp_id_seen;
+      burst_beats[0] = rsp_data_seen;
+      burst_count    = 1;
+      count_read_beat();
+    end
+  endfunction
+
+  function automatic void count_read_beat();
+    phase_beats++;
+    if (phase_first_beat < 0)
+      phase_first_beat = core_cycle;
+    phase_last_beat = core_cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core cycle, on the falling edge so that nothing races the bridge's flops
+  // ---------------------------------------------------------------------------
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+
+    // transfers on the rising edge just passed
+    if (req_valid && req_ready_seen)
+      request_accepted();
+
+    if (rsp_valid_seen && rsp_ready)
+      response_beat();
+    else if (rsp_valid_seen && core_rst_n && core_reset_cycles == 0 &&
+             (rsp_valid !== 1'b1 || rsp_id !== rsp_id_seen || rsp_last !== rsp_last_seen ||
+              rsp_write !== rsp_write_seen || rsp_error !== rsp_error_seen ||
+              rsp_data !== rsp_data_seen))
+      fail($sformatf("response beat of id %0d withdrawn or changed while rsp_ready was low",
+                     rsp_id_seen));
+
+    // core reset
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles == CORE_GRACE) begin
+      scoreboard.core_reset_dropped();
+      burst_count = 0;
+    end
+
+    // sample
+    req_ready_seen = req_ready;
+    rsp_valid_seen = rsp_valid;
+    rsp_last_seen  = rsp_last;
+    rsp_write_seen = rsp_write;
+    rsp_error_seen = rsp_error;
+    rsp_data_seen  = rsp_data;
+    rsp_id_seen    = rsp_id;
+
+    if (core_cycle > 8 && ($isunknown(req_ready) || $isunknown(rsp_valid)))
+      fail($sformatf("mesh control output unknown: req_ready %b rsp_valid %b", req_ready, rsp_valid));
+    if (rsp_valid === 1'b1 &&
+        $isunknown({rsp_id, rsp_last, rsp_write, rsp_error, rsp_data}))
+      fail("response payload unknown while rsp_valid is high");
+    if (core_reset_cycles >= CORE_GRACE && (req_ready !== 1'b0 || rsp_valid !== 1'b0))
+      fail($sformatf("req_ready %b rsp_valid %b while the core is in reset", req_ready, rsp_valid));
+
+    if (ready_after_reset && req_ready === 1'b1) begin
+      ready_after_reset = 0;
+      for (int link = 0; link < LINKS; link++)
+        if ((link < 2 ? phy0_rst_n : phy1_rst_n) && link_up[link] !== 1'b1)
+          fail($sformatf("req_ready rose after core reset while lnk%0d_up was low", link));
+    end
+
+    // next request
+    if (!req_valid && request_queue.size() != 0 &&
+        core_cycle - last_present_cycle >= req_spacing &&
+        (present_next || !chance(req_gap_percent))) begin
+      request_t request;
+      request            = request_queue.pop_front();
+      req_valid          = 1;
+      req_write          = request.write;
+      req_id             = request.id;
+      req_addr           = request.address;
+      req_wdata          = request.data;
+      present_next       = 0;
+      last_present_cycle = core_cycle;
+    end else if (!req_valid && random_idle_payload) begin
+      req_write = 1'($urandom());
+      req_id    = 6'($urandom());
+      req_addr  = {$urandom(), 16'($urandom())};
+      req_wdata = {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+
+    // response back-pressure
+    if (rsp_stall_left > 0) begin
+      rsp_stall_left--;
+      rsp_ready = 0;
+    end else if (chance(rsp_stall_percent)) begin
+      rsp_stall_left = $urandom_range(40, 5);
+      rsp_ready      = 0;
+    end else
+      rsp_ready = chance(rsp_ready_percent);
+  end
+
+  // ===========================================================================
+  // Stimulus helpers
+  // ===========================================================================
+
+  function automatic void issue(bit write, logic [5:0] id, logic [47:0] address);
+    request_t request;
+    request.write   = write;
+    request.id      = id;
+    request.address = address;
+    request.data    = write ? new_write_data() : {$urandom(), $urandom(), $urandom(), $urandom()};
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    return {$urandom(), 16'($urandom())};
+  endfunction
+
+  function automatic logic [47:0] address_for(int link, logic [41:0] mask0, logic [41:0] mask1);
+    logic [47:0] address;
+    for (int tries = 0; tries < 1000; tries++) begin
+      address = random_address();
+      if (hash_link(address, mask0, mask1) == link)
+        return address;
+    end
+    fail($sformatf("no address hashes to link %0d", link));
+    return 0;
+  endfunction
+
+  function automatic logic [47:0] address_on(int link);
+    return address_for(link, scoreboard.core_mask0, scoreboard.core_mask1);
+  endfunction
+
+  // An address that moves from link_before to link_after between two mask pairs
+  function automatic logic [47:0] moving_address(int link_before, logic [41:0] before0,
+                                                 logic [41:0] before1, int link_after,
+                                                 logic [41:0] after0, logic [41:0] after1);
+    logic [47:0] address;
+    for (int tries = 0; tries < 4000; tries++) begin
+      address = random_address();
+      if (hash_link(address, before0, before1) == link_before &&
+          hash_link(address, after0, after1) == link_after)
+        return address;
+    end
+    fail("no address moves between the requested links");
+    return 0;
+  endfunction
+
+  // Line with bits 7:6 set so that the default hash picks the link
+  function automatic logic [47:0] spread_line(int index, int link);
+    logic [47:0] address = 48'(index) << 8;
+    int          base    = hash_link(address, DEFAULT_MASK0, DEFAULT_MASK1);
+    address[7:6] = 2'(base ^ link);
+    return address;
+  endfunction
+
+  function automatic logic [41:0] random_mask();
+    logic [41:0] mask;
+    do
+      mask = {10'($urandom()), $urandom()};
+    while (mask == 0);
+    return mask;
+  endfunction
+
+  // Pool of lines shared by several IDs and links
+  logic [47:0] pool [$];
+
+  function automatic void fill_pool(int lines);
+    pool.delete();
+    for (int i = 0; i < lines; i++)
+      pool.push_back(random_address() & ~48'h3F);
+  endfunction
+
+  function automatic logic [47:0] pool_address();
+    return pool[$urandom_range(pool.size() - 1)] | 48'($urandom_range(63));
+  endfunction
+
+  // Random traffic with ID collisions and back-to-back requests of one ID
+  function automatic void issue_random(int count, int id_span);
+    int issued = 0;
+    while (issued < count) begin
+      logic [5:0] id     = chance(75) ? 6'($urandom_range(id_span - 1)) : 6'($urandom());
+      int         repeat_count = chance(25) ? $urandom_range(6, 2) : 1;
+      for (int i = 0; i < repeat_count && issued < count; i++) begin
+        issue(chance(50), id, pool_address());
+        issued++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Waits
+  // ---------------------------------------------------------------------------
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  typedef enum {DRAINED, TAKEN, LINK_UP, READY, PAUSED} wait_kind_t;
+
+  function automatic bit waiting(wait_kind_t kind, int link);
+    case (kind)
+      DRAINED: return request_queue.size() != 0 || req_valid || scoreboard.outstanding.size() != 0;
+      TAKEN:   return request_queue.size() != 0 || req_valid;
+      LINK_UP: return link_up[link] !== 1'b1;
+      READY:   return req_ready !== 1'b1;
+      default: return !link_status[link].paused;
+    endcase
+  endfunction
+
+  task automatic wait_for(wait_kind_t kind, int link, realtime limit_ns, string where);
+    realtime start = $realtime;
+    while (waiting(kind, link)) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: still waiting for %s after %0.0f ns (%0d requests queued, %0d outstanding)",
+                       where, kind.name(), limit_ns, request_queue.size() + req_valid,
+                       scoreboard.outstanding.size()));
+        scoreboard.report_outstanding(6);
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_link_up(int link, realtime limit_ns);
+    wait_for(LINK_UP, link, limit_ns, $sformatf("lnk%0d_up", link));
+  endtask
+
+  task automatic wait_all_up(realtime limit_ns);
+    for (int link = 0; link < LINKS; link++)
+      wait_link_up(link, limit_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets, each alone
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    ring.core_reset_seen();
+    repeat (cycles) @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    scoreboard.core_reset_released();
+    for (int link = 0; link < LINKS; link++)
+      link_status[link].taken_since_core_reset = 0;
+    ready_after_reset = 1;
+  endtask
+
+  task automatic phy_reset(int phy, int cycles);
+    if (phy == 0) begin
+      @(negedge phy0_clk);
+      #0.1;
+      phy0_rst_n = 0;
+    end else begin
+      @(negedge phy1_clk);
+      #0.1;
+      phy1_rst_n = 0;
+    end
+    scoreboard.phy_reset_asserted(phy);
+    if (phy == 0) begin
+      repeat (cycles) @(negedge phy0_clk);
+      #0.1;
+      phy0_rst_n = 1;
+    end else begin
+      repeat (cycles) @(negedge phy1_clk);
+      #0.1;
+      phy1_rst_n = 1;
+    end
+    scoreboard.phy_reset_released(phy);
+  endtask
+
+  // A write sent while the ring logic is in reset must be lost
+  task automatic ring_reset(int cycles);
+    logic [31:0] reply;
+    bit          replied;
+    @(negedge ring_clk);
+    #0.1;
+    ring_rst_n = 0;
+    ring.reset_seen();
+    repeat (5) @(negedge ring_clk);
+    ring.access(2'd0, 8'(2 * $urandom_range(1)), $urandom(), reply, replied);
+    repeat (cycles - 7) @(negedge ring_clk);
+    #0.1;
+    ring_rst_n = 1;
+  endtask
+
+  // Releases every reset and waits for service
+  task automatic power_on();
+    core_rst_n = 0;
+    phy0_rst_n = 0;
+    phy1_rst_n = 0;
+    ring_rst_n = 0;
+    ring.reset_seen();
+    scoreboard.phy_reset_asserted(0);
+    scoreboard.phy_reset_asserted(1);
+    #60.1;
+    ring_rst_n = 1;
+    phy0_rst_n = 1;
+    phy1_rst_n = 1;
+    scoreboard.phy_reset_released(0);
+    scoreboard.phy_reset_released(1);
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    scoreboard.core_reset_released();
+    ready_after_reset = 1;
+    wait_for(READY, 0, 5000.0, "power-on");
+    wait_all_up(1000.0);
+    repeat (6) @(negedge ring_clk);
+    ring.wait_update(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register checks
+  // ---------------------------------------------------------------------------
+
+  // Status is a snapshot at most 16 ring cycles old, so read it after a quiet spell
+  task automatic check_status(bit [3:0] protocol_errors, bit check_counts);
+    logic [31:0] value;
+    repeat (20) @(negedge ring_clk);
+    ring.read_register(8'h08, value);
+    if (value[7:0] != 0)
+      fail($sformatf("STATUS occupancy %0d with nothing outstanding", value[7:0]));
+    if (value[11:8] != link_up)
+      fail($sformatf("STATUS lnk_up %b, ports show %b", value[11:8], link_up));
+    if (value[12])
+      fail("STATUS shows an update pending while none was asked for");
+    if (value[19:16] != protocol_errors)
+      fail($sformatf("STATUS protocol errors %b, expected %b", value[19:16], protocol_errors));
+    if (check_counts)
+      for (int link = 0; link < LINKS; link++) begin
+        ring.read_register(8'h10 + 8'(link), value);
+        if (value != 32'(link_status[link].taken_since_core_reset))
+          fail($sformatf("LINK_REQUESTS%0d reads %0d, the adapter took %0d", link, value,
+                         link_status[link].taken_since_core_reset));
+      end
+  endtask
+
+  // Writes to read-only and unmapped addresses change nothing
+  task automatic check_mask_registers();
+    logic [31:0] value;
+    ring.read_register(8'h00, value);
+    ring.read_register(8'h01, value);
+    ring.write_register(8'h01, 32'hFFFF_FC00 | value);
+    ring.read_register(8'h02, value);
+    ring.read_register(8'h03, value);
+    ring.write_register(8'h03, 32'h8000_0000 | value);
+    ring.write_register(8'h04, 0);
+    ring.write_register(8'h05, $urandom());
+    ring.read_register(8'h05, value);
+    ring.write_register(8'h08, $urandom());
+    ring.write_register(8'h10, $urandom());
+    ring.write_register(8'h13, $urandom());
+    ring.write_register(8'hFF, $urandom());
+    ring.read_register(8'hFF, value);
+    ring.read_register(8'h7F, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Knob sets
+  // ---------------------------------------------------------------------------
+
+  task automatic set_stress_knobs();
+    req_gap_percent   = 10;
+    rsp_ready_percent = 70;
+    rsp_stall_percent = 2;
+    for (int link = 0; link < LINKS; link++) begin
+      link_knobs[link].tx_ready_percent = 70;
+      link_knobs[link].gap_percent      = 20;
+    end
+    link_knobs[0].latency_min = 2;
+    link_knobs[0].latency_max = 10;
+    link_knobs[1].latency_min = 5;
+    link_knobs[1].latency_max = 40;
+    link_knobs[2].latency_min = 1;
+    link_knobs[2].latency_max = 4;
+    link_knobs[3].latency_min = 20;
+    link_knobs[3].latency_max = 80;
+    ring.noise_percent = 20;
+  endtask
+
+  task automatic set_quiet_knobs();
+    req_gap_percent     = 0;
+    rsp_ready_percent   = 100;
+    rsp_stall_percent   = 0;
+    random_idle_payload   = 0;
+    ring.random_idle_data = 0;
+    ring.noise_percent    = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      link_knobs[link].random_idle_payload = 0;
+      link_knobs[link].tx_ready_percent = 100;
+      link_knobs[link].gap_percent      = 0;
+      link_knobs[link].latency_min      = 8;
+      link_knobs[link].latency_max      = 16;
+    end
+  endtask
+
+  function automatic void set_latency(int link, int low, int high);
+    link_knobs[link].latency_min = low;
+    link_knobs[link].latency_max = high;
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  int requests = 3000;
+
+  // ---------------------------------------------------------------------------
+  // Random mixed traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_traffic();
+    set_stress_knobs();
+    fill_pool(48);
+    issue_random(requests, 6);
+    wait_for(DRAINED, 0, 100000.0, "random traffic");
+
+    // long stalls of rsp_ready fill the output stage
+    rsp_stall_percent = 10;
+    rsp_ready_percent = 40;
+    issue_random(requests / 4, 4);
+    wait_for(DRAINED, 0, 100000.0, "random traffic under stalls");
+
+    ring.noise_percent = 0;
+    check_mask_registers();
+    check_status(4'b0000, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One ID spread over links while an earlier link's head waits
+  // ---------------------------------------------------------------------------
+
+  task automatic test_spread();
+    for (int round = 0; round < 24; round++) begin
+      int         slow  = $urandom_range(3);
+      int         first = (slow + 1 + $urandom_range(2)) % 4;
+      int         other;
+      logic [5:0] id_a  = 6'($urandom());
+      logic [5:0] id_b  = id_a + 6'($urandom_range(62, 1));
+      do
+        other = $urandom_range(3);
+      while (other == first);
+
+      for (int link = 0; link < LINKS; link++)
+        set_latency(link, 1, 6);
+      set_latency(slow, 150, 250);
+
+      // head of link first waits on the slow link, read R queues behind it
+      issue(chance(50), id_a, address_on(slow));
+      issue(chance(50), id_a, address_on(first));
+      issue(0, id_b, address_on(first));
+      issue(1, id_b, address_on(other));
+      issue(chance(50), id_b, address_on(slow));
+      issue(0, id_b, address_on(first));
+      wait_for(DRAINED, 0, 20000.0, "spread round");
+    end
+
+    // few IDs, skewed link latencies, full rate
+    req_gap_percent   = 0;
+    rsp_ready_percent = 90;
+    set_latency(0, 1, 3);
+    set_latency(1, 60, 200);
+    set_latency(2, 5, 20);
+    set_latency(3, 1, 100);
+    fill_pool(16);
+    issue_random(requests, 2);
+    wait_for(DRAINED, 0, 100000.0, "spread traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hash-mask changes and ring reset
+  // ---------------------------------------------------------------------------
+
+  task automatic test_masks();
+    logic [41:0] old0, old1, new0, new1;
+    logic [47:0] address;
+    int          link_before, link_after;
+
+    set_stress_knobs();
+    ring.noise_percent = 10;
+    fill_pool(32);
+
+    // changes in mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      issue_random(requests / 8, 8);
+      core_cycles($urandom_range(400, 50));
+      ring.apply_masks(random_mask(), random_mask(), 400);
+    end
+    wait_for(DRAINED, 0, 100000.0, "traffic across mask changes");
+
+    // write pending on one link, masks move its address, read follows
+    for (int round = 0; round < 6; round++) begin
+      old0 = scoreboard.core_mask0;
+      old1 = scoreboard.core_mask1;
+      do begin
+        new0 = random_mask();
+        new1 = random_mask();
+      end while (new0 == new1);
+      link_before = $urandom_range(3);
+      link_after  = (link_before + 1 + $urandom_range(2)) % 4;
+      address     = moving_address(link_before, old0, old1, link_after, new0, new1);
+      set_latency(link_before, 150, 250);
+      issue(1, 6'($urandom()), address);
+      issue(0, 6'($urandom()), address);
+      wait_for(TAKEN, 0, 5000.0, "write before mask change");
+      ring.write_masks(new0, new1);
+      ring.write_register(8'h04, 1);
+      issue(0, 6'($urandom()), address);
+      issue(1, 6'($urandom()), address);
+      issue(0, 6'($urandom()), address);
+      ring.wait_update(400);
+      wait_for(DRAINED, 0, 20000.0, "read across mask change");
+      set_latency(link_before, 2, 10);
+    end
+
+    // write pending, ring reset restores the default masks
+    for (int round = 0; round < 3; round++) begin
+      do begin
+        new0 = random_mask();
+        new1 = random_mask();
+      end while (new0 == new1);
+      ring.apply_masks(new0, new1, 400);
+      link_before = $urandom_range(3);
+      link_after  = (link_before + 1 + $urandom_range(2)) % 4;
+      address     = moving_address(link_before, new0, new1, link_after, DEFAULT_MASK0, DEFAULT_MASK1);
+      set_latency(link_before, 200, 300);
+      issue(1, 6'($urandom()), address);
+      wait_for(TAKEN, 0, 5000.0, "write before ring reset");
+      ring.noise_percent = 0;
+      ring_reset(10);
+      ring.probe_register(8'h00);
+      issue(0, 6'($urandom()), address);
+      ring.wait_update(400);
+      issue(0, 6'($urandom()), address);
+      wait_for(DRAINED, 0, 20000.0, "read across ring reset");
+      set_latency(link_before, 2, 10);
+      ring.noise_percent = 10;
+    end
+
+    // write live in the adapter of a link that is reset while the update waits
+    for (int round = 0; round < 4; round++) begin
+      logic [5:0] id = 6'($urandom());
+      old0 = scoreboard.core_mask0;
+      old1 = scoreboard.core_mask1;
+      do begin
+        new0 = random_mask();
+        new1 = random_mask();
+      end while (new0 == new1);
+      address = moving_address(0, old0, old1, 2 + round % 2, new0, new1);
+      set_latency(0, 2, 6);
+      issue(1, id, address);
+      wait_for(DRAINED, 0, 5000.0, "first write");
+      set_latency(0, 400, 500);
+      link_knobs[0].drain_answer_percent  = 0;
+      link_knobs[0].drain_perform_percent = (round < 2) ? 100 : 0;
+      link_knobs[0].drain_delay_min       = 200;
+      link_knobs[0].drain_delay_max       = 300;
+      issue(1, id, address);
+      wait_for(TAKEN, 0, 5000.0, "live write");
+      core_cycles(20);
+      ring.write_masks(new0, new1);
+      ring.write_register(8'h04, 1);
+      issue(0, 6'($urandom()), address);
+      phy_reset(0, 12);
+      issue(0, 6'($urandom()), address);
+      ring.wait_update(600);
+      issue(0, 6'($urandom()), address);
+      issue(1, id, address);
+      issue(0, id, address);
+      wait_for(DRAINED, 0, 20000.0, "reads after reset and mask change");
+      wait_link_up(0, 5000.0);
+      set_latency(0, 2, 10);
+      link_knobs[0].drain_answer_percent  = 50;
+      link_knobs[0].drain_perform_percent = 50;
+      link_knobs[0].drain_delay_min       = 0;
+      link_knobs[0].drain_delay_max       = 20;
+    end
+
+    // ring reset in mid-traffic, ring access in its first cycle after
+    for (int round = 0; round < 2; round++) begin
+      issue_random(requests / 8, 8);
+      core_cycles($urandom_range(300, 100));
+      ring.noise_percent = 0;
+      ring_reset($urandom_range(12, 8));
+      ring.probe_register(8'h02);
+      ring.wait_update(400);
+      ring.noise_percent = 10;
+      wait_for(DRAINED, 0, 50000.0, "traffic across ring reset");
+    end
+
+    ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 400);
+    ring.noise_percent = 0;
+    check_status(4'b0000, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+
+  task automatic fill_link_lines(int link, int count);
+    logic [47:0] address;
+    for (int i = 0; i < count; i++) begin
+      address = address_on(link);
+      issue(1, 6'($urandom()), address);
+      issue(0, 6'($urandom()), address);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    set_stress_knobs();
+    ring.noise_percent = 0;
+    fill_pool(32);
+
+    // link 3 serves 16 reads, then phy1 goes idle while phy0 links stay busy
+    for (int round = 0; round < 2; round++) begin
+      fill_link_lines(3, 16);
+      fill_link_lines(2, 5);
+      wait_for(DRAINED, 0, 50000.0, "lines of links 2 and 3");
+      for (int i = 0; i < 200; i++)
+        issue(chance(50), 6'($urandom_range(7)), address_on($urandom_range(1)));
+      core_cycles(150);
+      set_latency(3, 150, 200);
+      set_latency(2, 100, 120);
+      issue(0, 6'($urandom()), address_on(3));
+      issue(0, 6'($urandom()), address_on(2));
+      core_reset($urandom_range(12, 6));
+      wait_for(READY, 0, 5000.0, "after core reset with phy1 idle");
+      for (int i = 0; i < 4; i++) begin
+        issue(0, 6'($urandom()), address_on(3));
+        issue(0, 6'($urandom()), address_on(2));
+      end
+      issue_random(100, 8);
+      wait_for(DRAINED, 0, 50000.0, "reads after core reset with phy1 idle");
+      set_latency(3, 20, 80);
+      set_latency(2, 1, 4);
+    end
+
+    // idle and gated everywhere, then core reset, then a read on each link
+    for (int link = 0; link < LINKS; link++) begin
+      fill_link_lines(link, 16);
+      wait_for(DRAINED, 0, 50000.0, "sixteen requests before idle reset");
+      core_cycles(300);
+      set_latency(link, 200, 220);
+      core_reset(8);
+      issue(0, 6'($urandom()), address_on(link));
+      present_next = 1;
+      wait_for(DRAINED, 0, 50000.0, "read after idle core reset");
+      set_latency(link, 2, 12);
+    end
+
+    // adapters still answer old requests while the core restarts
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        set_latency(link, 60, 200);
+        link_knobs[link].drain_answer_percent = 100;
+        link_knobs[link].drain_delay_min      = 20;
+        link_knobs[link].drain_delay_max      = 200;
+      end
+      issue_random(300, 8);
+      core_cycles($urandom_range(300, 120));
+      core_reset($urandom_range(10, 5));
+      request_queue.delete();
+      for (int link = 0; link < LINKS; link++) begin
+        set_latency(link, 2, 30);
+        link_knobs[link].drain_answer_percent = 50;
+      end
+      issue_random(200, 8);
+      wait_for(DRAINED, 0, 50000.0, "traffic after core reset");
+    end
+
+    // core reset at random points of random traffic
+    for (int round = 0; round < 4; round++) begin
+      issue_random(200, 8);
+      core_cycles($urandom_range(250, 20));
+      core_reset($urandom_range(8, 4));
+      issue_random(50, 8);
+      wait_for(DRAINED, 0, 50000.0, "random core reset");
+    end
+
+    check_status(4'b0000, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PHY resets
+  // ---------------------------------------------------------------------------
+
+  task automatic test_phy_reset();
+    logic [47:0] address;
+
+    set_stress_knobs();
+    ring.noise_percent = 0;
+    fill_pool(32);
+
+    // read half received when phy0 resets
+    for (int round = 0; round < 3; round++) begin
+      int link = round % 2;
+      fill_link_lines(link, 5 + round * 4);
+      wait_for(DRAINED, 0, 20000.0, "reads before half-received read");
+      link_knobs[link].gap_percent        = 0;
+      link_knobs[link].pause_after_flits  = 4;
+      link_knobs[link].drain_answer_percent = 50;
+      issue(0, 6'($urandom()), address_on(link));
+      wait_for(PAUSED, link, 5000.0, "pause point");
+      core_cycles(10);
+      phy_reset(0, 10);
+      issue(0, 6'($urandom()), address_on(link));
+      present_next = 1;
+      wait_link_up(link, 5000.0);
+      fill_link_lines(link, 6);
+      fill_link_lines(1 - link, 4);
+      wait_for(DRAINED, 0, 20000.0, "reads after half-received read");
+      link_knobs[link].gap_percent = 20;
+    end
+
+    // responses still in the adapters when phy0 and phy1 reset
+    for (int phy = 0; phy < 2; phy++) begin
+      for (int link = 2 * phy; link < 2 * phy + 2; link++) begin
+        set_latency(link, 60, 150);
+        link_knobs[link].drain_answer_percent = 100;
+        link_knobs[link].drain_delay_min      = 10;
+        link_knobs[link].drain_delay_max      = 100;
+      end
+      for (int i = 0; i < 30; i++)
+        issue(chance(50), 6'($urandom_range(7)), address_on(2 * phy + $urandom_range(1)));
+      issue_random(40, 8);
+      core_cycles(100);
+      phy_reset(phy, 12);
+      issue(0, 6'($urandom()), address_on(2 * phy));
+      present_next = 1;
+      wait_link_up(2 * phy, 5000.0);
+      wait_link_up(2 * phy + 1, 5000.0);
+      for (int link = 2 * phy; link < 2 * phy + 2; link++) begin
+        set_latency(link, 2, 20);
+        link_knobs[link].drain_answer_percent = 50;
+        fill_link_lines(link, 8);
+      end
+      wait_for(DRAINED, 0, 30000.0, "reads after reset with responses in flight");
+    end
+
+    // reset edge swept across requests passing the pipeline
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [47:0] addresses [4];
+      for (int i = 0; i < 4; i++)
+        addresses[i] = address_on(offset % 2);
+      set_latency(0, 1, 3);
+      set_latency(1, 1, 3);
+      link_knobs[0].tx_ready_percent = 100;
+      link_knobs[1].tx_ready_percent = 100;
+      req_gap_percent = 0;
+      clear_phase();
+      for (int i = 0; i < 4; i++) begin
+        issue(1, 6'(i), addresses[i]);
+        issue(0, 6'(i + 8), addresses[i]);
+      end
+      wait (phase_accepts > 0);
+      repeat (offset) @(negedge core_clk);
+      phy_reset(0, 8);
+      wait_link_up(0, 5000.0);
+      wait_link_up(1, 5000.0);
+      for (int i = 0; i < 4; i++) begin
+        issue(0, 6'(i), addresses[i]);
+        issue(1, 6'(i), addresses[i]);
+        issue(0, 6'(i + 8), addresses[i]);
+      end
+      wait_for(DRAINED, 0, 20000.0, "reads after swept reset");
+    end
+    req_gap_percent = 10;
+    link_knobs[0].tx_ready_percent = 70;
+    link_knobs[1].tx_ready_percent = 70;
+
+    // steady traffic to link 2, one request every second cycle, across a phy1 reset
+    set_latency(2, 4, 12);
+    req_gap_percent = 0;
+    req_spacing     = 2;
+    for (int i = 0; i < 600; i++)
+      issue(chance(50), 6'($urandom_range(15)), address_on(2));
+    core_cycles(300);
+    phy_reset(1, 10);
+    begin
+      realtime start = $realtime;
+      wait_link_up(2, 2000.0);
+      note($sformatf("lnk2_up back %0.1f ns after phy1 reset ended, %0d requests still queued",
+                     $realtime - start, request_queue.size()));
+    end
+    wait_for(DRAINED, 0, 50000.0, "steady traffic across phy1 reset");
+    req_spacing     = 0;
+    req_gap_percent = 10;
+
+    // protocol errors and the resets that clear them
+    wait_for(DRAINED, 0, 5000.0, "before protocol errors");
+    link_knobs[3].inject_bad_header = 1;
+    link_knobs[0].inject_bad_header = 1;
+    core_cycles(50);
+    check_status(4'b1001, 0);
+    fill_link_lines(3, 2);
+    fill_link_lines(0, 2);
+    wait_for(DRAINED, 0, 5000.0, "traffic after protocol errors");
+    phy_reset(1, 10);
+    wait_all_up(5000.0);
+    check_status(4'b0001, 0);
+    core_reset(8);
+    wait_for(READY, 0, 5000.0, "after core reset clearing errors");
+    check_status(4'b0000, 0);
+
+    // from the idle, gated state
+    for (int phy = 0; phy < 2; phy++) begin
+      fill_link_lines(2 * phy, 16);
+      wait_for(DRAINED, 0, 20000.0, "sixteen requests before idle reset");
+      core_cycles(300);
+      set_latency(2 * phy, 200, 220);
+      address = address_on(2 * phy);
+      phy_reset(phy, 10);
+      issue(0, 6'($urandom()), address);
+      present_next = 1;
+      wait_for(DRAINED, 0, 20000.0, "read after idle phy reset");
+      wait_link_up(2 * phy, 5000.0);
+      issue(0, 6'($urandom()), address);
+      wait_for(DRAINED, 0, 20000.0, "second read after idle phy reset");
+      set_latency(2 * phy, 2, 12);
+    end
+
+    // PHY resets at random points of random traffic
+    for (int round = 0; round < 6; round++) begin
+      issue_random(150, 8);
+      core_cycles($urandom_range(200, 10));
+      phy_reset(round % 2, $urandom_range(16, 4));
+      issue_random(30, 8);
+      present_next = 1;
+      wait_for(DRAINED, 0, 50000.0, "random phy reset");
+    end
+    wait_all_up(5000.0);
+    check_status(4'b0000, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every reset, each alone, at random in random traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets();
+    set_stress_knobs();
+    ring.noise_percent = 5;
+    fill_pool(32);
+    for (int round = 0; round < 16; round++) begin
+      int kind = $urandom_range(4);
+      issue_random(requests / 16, 8);
+      core_cycles($urandom_range(300, 20));
+      case (kind)
+        0: begin
+          core_reset($urandom_range(12, 4));
+          issue_random(20, 8);
+        end
+        1, 2: begin
+          phy_reset(kind - 1, $urandom_range(20, 4));
+          issue_random(20, 8);
+          present_next = 1;
+        end
+        3: begin
+          ring.noise_percent = 0;
+          ring_reset($urandom_range(12, 8));
+          ring.probe_register(8'h00);
+          ring.wait_update(400);
+          ring.noise_percent = 5;
+        end
+        default: begin
+          ring.apply_masks(random_mask(), random_mask(), 400);
+        end
+      endcase
+      wait_for(DRAINED, 0, 50000.0, $sformatf("reset round %0d", round));
+      wait_all_up(5000.0);
+    end
+    ring.noise_percent = 0;
+    check_status(4'b0000, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  // Events per 1000 core cycles, from the first event to the last
+  function automatic void print_rate(string figure, string what, int count, int first, int last);
+    int cycles = last - first + 1;
+    if (count == 0) begin
+      fail($sformatf("no %s to measure %s", what, figure));
+      return;
+    end
+    $display("FIGURE %s %0d", figure, (count * 1000 + cycles / 2) / cycles);
+    note($sformatf("%0d %s in %0d core cycles", count, what, cycles));
+  endfunction
+
+  task automatic test_workload();
+    int lines = requests / 4;
+    int reads = requests / 4;
+
+    set_quiet_knobs();
+    ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 100);
+    core_cycles(20);
+
+    // full-rate writes, four lines on four links in turn
+    for (int i = 0; i < lines * 4; i++) begin
+      int line = (i / 16) * 4 + i % 4;
+      int beat = (i / 4) % 4;
+      issue(1, 6'(line % IDS), spread_line(line, line % 4) | 48'(beat * 16));
+    end
+    clear_phase();
+    wait_for(DRAINED, 0, 100000.0, "write phase");
+    print_rate("req_per_kcycle", "requests", phase_accepts, phase_first_accept, phase_last_accept);
+
+    // full-rate reads of the written lines
+    for (int i = 0; i < reads; i++) begin
+      int line = i % lines;
+      issue(0, 6'(line % IDS), spread_line(line, line % 4));
+    end
+    clear_phase();
+    wait_for(DRAINED, 0, 100000.0, "read phase");
+    print_rate("beat_per_kcycle", "read beats", phase_beats, phase_first_beat, phase_last_beat);
+
+    check_status(4'b0000, 1);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+
+  task automatic test_idle();
+    realtime quiet_ns       = 10000.0;
+
+    // Seven core cycles to the TX FIFO, then up to five PHY cycles through the FIFO
+    // crossing and flit register, plus the half cycles at which the bench samples
+    realtime issue_limit_ns = 7.0 * core_period_ns + 5.0 * 1.0 + 0.5 * core_period_ns + 0.5;
+    void'($value$plusargs("idle_ns=%f", quiet_ns));
+
+    set_quiet_knobs();
+    ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 100);
+    check_mask_registers();
+    check_status(4'b0000, 1);
+
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #(quiet_ns);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    // the bridge still serves every link after the quiet spell
+    for (int link = 0; link < LINKS; link++) begin
+      issue(0, 6'(link), address_on(link));
+      wait_for(DRAINED, 0, 5000.0, "read after idle");
+      note($sformatf("read on link %0d reached the adapter %0.3f ns after acceptance", link,
+                     scoreboard.last_read_issue));
+      if (scoreboard.last_read_issue > issue_limit_ns)
+        fail($sformatf("read on link %0d took %0.3f ns from acceptance to the link, limit %0.3f ns",
+                       link, scoreboard.last_read_issue, issue_limit_ns));
+      core_cycles(200);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  string   test_name   = "traffic";
+  int      seed        = 1;
+  realtime watchdog_ns = 400000.0;
+
+  function automatic void finish_run();
+    note($sformatf("test %s seed %0d: %0d requests, %0d responses, %0d errors, %0d dropped, %0d read beats, %0d ring words",
+                   test_name, seed, scoreboard.accepted_total, scoreboard.responses_total,
+                   scoreboard.errors_total, scoreboard.dropped_total, scoreboard.read_beats_total,
+                   ring.words_checked));
+    for (int link = 0; link < LINKS; link++)
+      note($sformatf("link %0d: %0d requests taken, %0d answered", link,
+                     link_status[link].taken, link_status[link].answered));
+
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("requests=%d", requests));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    scoreboard = new();
+
+    power_on();
+    case (test_name)
+      "traffic":    test_traffic();
+      "spread":     test_spread();
+      "masks":      test_masks();
+      "core_reset": test_core_reset();
+      "phy_reset":  test_phy_reset();
+      "resets":     test_resets();
+      "workload":   test_workload();
+      "idle":       test_idle();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_for(DRAINED, 0, 50000.0, "end of test");
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test still running after %0.0f ns", watchdog_ns));
+    scoreboard.report_outstanding(8);
+    finish_run();
+  end
+
+endmodule
