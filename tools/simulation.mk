@@ -1,0 +1,73 @@
+# ==============================================================================
+# simulation.mk    testbench runs in Verilator and in Poppy
+# ==============================================================================
+
+BENCH_DIR      ?= build/bench
+BENCH_DESIGN   ?= design.json
+BENCH_TOP      := miastko_ilb_tb
+BENCH_LIST     := tb/miastko_ilb_tb.f
+BENCH_THREADS  := 4
+POPPY          ?= poppy
+VERILATOR      ?= verilator
+
+# design.json holds the design's files, the core period and the list of runs
+BENCH_JSON      = python3 -c 'import json; design = json.load(open("$(BENCH_DESIGN)")); $(1)'
+BENCH_RTL       = $(shell $(call BENCH_JSON,print(" ".join(design["files"]))))
+BENCH_PERIOD    = $(shell $(call BENCH_JSON,print(design["clocks"][0]["period_ns"])))
+BENCH_RUNS      = $(call BENCH_JSON,[print(args) for args in design["bench"]["plusargs"]])
+BENCH_SOURCES   = $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_LIST))
+BENCH_BINARY    = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# A run passes when its last line is BENCH PASS and no line reports BENCH FAIL.
+# Verilator's closing report ("- ...") and Poppy's warning summary ("poppy: ...")
+# follow the bench's own output, so they are left out of that last line.
+define BENCH_LOOP
+	@mkdir -p $(BENCH_DIR)/$(1)
+	@$(BENCH_RUNS) > $(BENCH_DIR)/$(1)/runs.txt
+	@test -s $(BENCH_DIR)/$(1)/runs.txt || { echo "$(BENCH_DESIGN) lists no bench runs"; exit 1; }
+	@passed=0; failed=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	    log=$(BENCH_DIR)/$(1)/$$name.log; \
+	    start=$$(date +%s%N); \
+	    $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	    seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	    last=$$(grep -v -e '^- ' -e '^poppy: ' -e '^$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); printf '%-40s pass %6.1f s\n' "$$name" "$$seconds"; \
+	    else \
+	        failed=$$((failed + 1)); printf '%-40s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$log"; \
+	        grep -m 3 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	    fi; \
+	    grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done < $(BENCH_DIR)/$(1)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench bench-poppy bench-build
+
+# ------------------------------------------------------------------------------
+# Verilator, as the sign-off runs it
+# ------------------------------------------------------------------------------
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	    $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 \
+	    || { tail -n 20 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench: $(BENCH_BINARY)
+	$(call BENCH_LOOP,verilator,$(BENCH_BINARY))
+
+# ------------------------------------------------------------------------------
+# Poppy, four-state
+# ------------------------------------------------------------------------------
+
+bench-poppy:
+	$(call BENCH_LOOP,poppy,$(POPPY) sim $(BENCH_SOURCES) --top $(BENCH_TOP) --seed 1 \
+	    --timescale 1ns/1ps --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	    --cache $(BENCH_DIR)/poppy/cache)
