@@ -173,7 +173,8 @@ module ilb_link_adapter #(
     logic [127:0] line [4];
     current = in_flight.pop_front();
     perform(current, line);
-    flits[0] = {current.write ? 2'b10 : 2'b01, current.id, 56'h0};
+    flits[0] = {current.write ? 2'b10 : 2'b01,
+                link_knobs[LINK].scramble_id ? 6'($urandom()) : current.id, 56'h0};
     if (current.write)
       flit_count = 1;
     else begin

@@ -97,6 +97,7 @@ package ilb_ref_model_pkg;
     bit release_pause;
     bit inject_bad_header;
     bit random_idle_payload;
+    bit scramble_id;
   } link_knobs_t;
 
   typedef struct {
@@ -123,6 +124,7 @@ package ilb_ref_model_pkg;
     link_knobs[link].release_pause         = 0;
     link_knobs[link].inject_bad_header     = 0;
     link_knobs[link].random_idle_payload   = 1;
+    link_knobs[link].scramble_id           = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -199,6 +201,7 @@ package ilb_ref_model_pkg;
     int               read_beats_total = 0;
     int               dropped_total    = 0;
     realtime          last_read_issue  = 0;
+    int               peak_outstanding = 0;
 
     // -------------------------------------------------------------------------
     // Mask events
@@ -260,6 +263,8 @@ package ilb_ref_model_pkg;
       outstanding.push_back(request);
       per_id[id].push_back(request);
       accepted_total++;
+      if (outstanding.size() > peak_outstanding)
+        peak_outstanding = outstanding.size();
       if (trace)
         note($sformatf("accept %s", request.describe()));
 
@@ -391,6 +396,13 @@ package ilb_ref_model_pkg;
     // -------------------------------------------------------------------------
     // Outcome rules
     // -------------------------------------------------------------------------
+
+    function bit all_answered();
+      foreach (outstanding[i])
+        if (!outstanding[i].answered)
+          return 0;
+      return 1;
+    endfunction
 
     function bit error_allowed(ilb_request request);
       for (int link = 0; link < LINKS; link++) begin

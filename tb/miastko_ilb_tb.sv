@@ -461,15 +461,19 @@ module miastko_ilb_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  typedef enum {DRAINED, TAKEN, LINK_UP, READY, PAUSED} wait_kind_t;
+  // Output FIFO entries, rounded up, that may hold retired requests
+  localparam int OUTPUT_SLACK = 16;
+
+  typedef enum {DRAINED, TAKEN, ANSWERED, LINK_UP, READY, PAUSED} wait_kind_t;
 
   function automatic bit waiting(wait_kind_t kind, int link);
     case (kind)
-      DRAINED: return request_queue.size() != 0 || req_valid || scoreboard.outstanding.size() != 0;
-      TAKEN:   return request_queue.size() != 0 || req_valid;
-      LINK_UP: return link_up[link] !== 1'b1;
-      READY:   return req_ready !== 1'b1;
-      default: return !link_status[link].paused;
+      DRAINED:  return request_queue.size() != 0 || req_valid || scoreboard.outstanding.size() != 0;
+      TAKEN:    return request_queue.size() != 0 || req_valid;
+      ANSWERED: return !scoreboard.all_answered();
+      LINK_UP:  return link_up[link] !== 1'b1;
+      READY:    return req_ready !== 1'b1;
+      default:  return !link_status[link].paused;
     endcase
   endfunction
 
@@ -604,6 +608,25 @@ module miastko_ilb_tb;
       end
   endtask
 
+  // Entries whose beats already sit in the output FIFO have left the order queue
+  task automatic check_occupancy();
+    logic [31:0] value;
+    int          outstanding;
+    rsp_ready_percent = 0;
+    rsp_stall_percent = 0;
+    issue_random(60, 16);
+    wait_for(TAKEN, 0, 20000.0, "requests for the occupancy check");
+    wait_for(ANSWERED, 0, 20000.0, "answers for the occupancy check");
+    repeat (20) @(negedge ring_clk);
+    outstanding = scoreboard.outstanding.size();
+    ring.read_register(8'h08, value);
+    if (value[7:0] > outstanding || value[7:0] + OUTPUT_SLACK < outstanding)
+      fail($sformatf("STATUS occupancy %0d with %0d requests outstanding and rsp_ready low",
+                     value[7:0], outstanding));
+    rsp_ready_percent = 70;
+    wait_for(DRAINED, 0, 20000.0, "after the occupancy check");
+  endtask
+
   // Writes to read-only and unmapped addresses change nothing
   task automatic check_mask_registers();
     logic [31:0] value;
@@ -684,15 +707,39 @@ module miastko_ilb_tb;
     issue_random(requests, 6);
     wait_for(DRAINED, 0, 100000.0, "random traffic");
 
-    // long stalls of rsp_ready fill the output stage
+    // long stalls of rsp_ready fill the output stage, response headers carry stray IDs
     rsp_stall_percent = 10;
     rsp_ready_percent = 40;
+    link_knobs[1].scramble_id = 1;
+    link_knobs[2].scramble_id = 1;
     issue_random(requests / 4, 4);
     wait_for(DRAINED, 0, 100000.0, "random traffic under stalls");
+    link_knobs[1].scramble_id = 0;
+    link_knobs[2].scramble_id = 0;
+
+    // credit limits: order queue, one link's read lines, one TX FIFO
+    rsp_stall_percent = 2;
+    rsp_ready_percent = 70;
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 300, 400);
+    issue_random(requests / 10, 16);
+    wait_for(DRAINED, 0, 100000.0, "order queue full");
+    set_latency(2, 400, 500);
+    for (int i = 0; i < 80; i++)
+      issue(0, 6'($urandom_range(15)), address_on(2));
+    set_latency(2, 1, 4);
+    wait_for(DRAINED, 0, 100000.0, "read lines of link 2 used up");
+    link_knobs[1].tx_ready_percent = 3;
+    for (int i = 0; i < 60; i++)
+      issue(1, 6'($urandom_range(15)), address_on(1));
+    issue_random(100, 8);
+    wait_for(DRAINED, 0, 100000.0, "TX FIFO of link 1 full");
+    link_knobs[1].tx_ready_percent = 70;
 
     ring.noise_percent = 0;
     check_mask_registers();
     check_status(4'b0000, 1);
+    check_occupancy();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -759,6 +806,7 @@ module miastko_ilb_tb;
 
     // write pending on one link, masks move its address, read follows
     for (int round = 0; round < 6; round++) begin
+      logic [31:0] value;
       old0 = scoreboard.core_mask0;
       old1 = scoreboard.core_mask1;
       do begin
@@ -768,7 +816,7 @@ module miastko_ilb_tb;
       link_before = $urandom_range(3);
       link_after  = (link_before + 1 + $urandom_range(2)) % 4;
       address     = moving_address(link_before, old0, old1, link_after, new0, new1);
-      set_latency(link_before, 150, 250);
+      set_latency(link_before, round == 0 ? 1000 : 150, round == 0 ? 1000 : 250);
       issue(1, 6'($urandom()), address);
       issue(0, 6'($urandom()), address);
       wait_for(TAKEN, 0, 5000.0, "write before mask change");
@@ -777,6 +825,14 @@ module miastko_ilb_tb;
       issue(0, 6'($urandom()), address);
       issue(1, 6'($urandom()), address);
       issue(0, 6'($urandom()), address);
+
+      // the update waits for the slow write, and both views show it pending
+      if (round == 0) begin
+        repeat (30) @(negedge ring_clk);
+        ring.read_register(8'h08, value);
+        if (!value[12])
+          fail("STATUS shows no update pending while the update waits for a slow write");
+      end
       ring.wait_update(400);
       wait_for(DRAINED, 0, 20000.0, "read across mask change");
       set_latency(link_before, 2, 10);
@@ -1061,12 +1117,16 @@ module miastko_ilb_tb;
     link_knobs[0].inject_bad_header = 1;
     core_cycles(50);
     check_status(4'b1001, 0);
-    fill_link_lines(3, 2);
-    fill_link_lines(0, 2);
+    link_knobs[1].inject_bad_header = 1;
+    link_knobs[2].inject_bad_header = 1;
+    core_cycles(50);
+    check_status(4'b1111, 0);
+    for (int link = 0; link < LINKS; link++)
+      fill_link_lines(link, 2);
     wait_for(DRAINED, 0, 5000.0, "traffic after protocol errors");
     phy_reset(1, 10);
     wait_all_up(5000.0);
-    check_status(4'b0001, 0);
+    check_status(4'b0011, 0);
     core_reset(8);
     wait_for(READY, 0, 5000.0, "after core reset clearing errors");
     check_status(4'b0000, 0);
@@ -1092,7 +1152,7 @@ module miastko_ilb_tb;
     for (int round = 0; round < 6; round++) begin
       issue_random(150, 8);
       core_cycles($urandom_range(200, 10));
-      phy_reset(round % 2, $urandom_range(16, 4));
+      phy_reset(round % 2, $urandom_range(16, 6));
       issue_random(30, 8);
       present_next = 1;
       wait_for(DRAINED, 0, 50000.0, "random phy reset");
@@ -1119,7 +1179,7 @@ module miastko_ilb_tb;
           issue_random(20, 8);
         end
         1, 2: begin
-          phy_reset(kind - 1, $urandom_range(20, 4));
+          phy_reset(kind - 1, $urandom_range(20, 6));
           issue_random(20, 8);
           present_next = 1;
         end
@@ -1230,10 +1290,10 @@ module miastko_ilb_tb;
   realtime watchdog_ns = 400000.0;
 
   function automatic void finish_run();
-    note($sformatf("test %s seed %0d: %0d requests, %0d responses, %0d errors, %0d dropped, %0d read beats, %0d ring words",
+    note($sformatf("test %s seed %0d: %0d requests, %0d responses, %0d errors, %0d dropped, %0d read beats, %0d ring words, %0d outstanding at most",
                    test_name, seed, scoreboard.accepted_total, scoreboard.responses_total,
                    scoreboard.errors_total, scoreboard.dropped_total, scoreboard.read_beats_total,
-                   ring.words_checked));
+                   ring.words_checked, scoreboard.peak_outstanding));
     for (int link = 0; link < LINKS; link++)
       note($sformatf("link %0d: %0d requests taken, %0d answered", link,
                      link_status[link].taken, link_status[link].answered));
