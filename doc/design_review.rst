@@ -83,8 +83,9 @@ below. Bench runs are named by what they do.
        the mesh stop has had an error for it. Its acknowledge then shifts
        every later response on that link by one.
      - serious
-     - S5 discards requests for a link that is down and marks their entries
-       for error beats. The transmit FIFO stays empty until lnkN_up returns.
+     - S5 discards requests for a link that is not up, and they stay on the
+       link's list to be answered by error beats. The transmit FIFO stays
+       empty until lnkN_up returns.
      - Bench run: phy0 reset in the cycles around a request passing S2 to S5.
    * - DR-6
      - With link 3 idle its root gate is closed. core_rst_n clears the core's

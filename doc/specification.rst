@@ -47,26 +47,38 @@ ring_clk  ring node and the ring registers
 ========= ==================================================================
 
 Every signal that crosses between domains does so through one of the
-crossings below. The bits of a Gray pointer must arrive within one period of
-the destination clock of each other, so the constraints bound each crossing
-by a maximum delay instead of cutting it.
+crossings below. The bits of a Gray pointer or a handshake must settle within
+one cycle of either side, so the constraints bound each crossing by a maximum
+delay of the faster period of the two clocks, and remove only its hold check.
 
-========================== ============= ==================================
-Crossing                   Direction     Form
-========================== ============= ==================================
-Transmit FIFO pointers     core to PHY,  Gray-coded, two flops
-                           PHY to core
-Count of received          PHY to core   Gray-coded, two flops
-responses
-Response data              PHY to core   through the response macros,
-                                         read only after the count shows it
-Link state (up, idle,      both ways     two flops, level handshake
-down, re-based)
-Configuration and status   ring to core, four-phase request and acknowledge
-                           core to ring
-Resets                     pin to every  two plain flops per destination
-                           domain        domain
-========================== ============= ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Form
+   * - Transmit FIFO pointers
+     - core to PHY, PHY to core
+     - Gray-coded, two flops
+   * - Count of received responses
+     - PHY to core
+     - Gray-coded, two flops
+   * - Response data
+     - PHY to core
+     - through the response macros, read only after the count shows it
+   * - Link state (enable, up, ready, idle)
+     - both ways
+     - two flops on each level
+   * - Line pointer
+     - PHY to core
+     - two flops, read only while the link is down and quiet
+   * - Configuration and status
+     - ring to core, core to ring
+     - four-phase request and acknowledge
+   * - Resets
+     - pin to every domain
+     - two plain flops per destination domain
 
 The modes are func and shift. scan_mode selects scan_clk at the mux of each
 clock root and is held by case analysis in each mode's constraints.
@@ -90,27 +102,26 @@ only flops without scan.
 Each module is in its own file. SRAMs, clock gates, clock muxes and
 synchronizers are used only through the wrappers in the second table.
 
-================= =========== ====================================================
-Module            Domain      Function
-================= =========== ====================================================
-ilb_ingress       core        port registers and a two-entry skid buffer
-ilb_hash          core        two 42-bit masks, XOR fold to a link number
-ilb_tracker       core        count tables, completion counters, predecessor
-                              table, the one-cycle update loop
-ilb_order_queue   core        entries in issue order, per-link lists, wait flags,
-                              wake-up
-ilb_link_tx (x4)  core, PHY   eight-entry asynchronous request FIFO, flit packer
-ilb_link_rx (x4)  PHY         flit decode, buffer writes, Gray count of received
-                              responses
-ilb_rsp_buffer    PHY, core   two line RAMs, even and odd halves of 32 lines
-(x4)
-ilb_merge         core        choice of an eligible link head, beat streaming,
-                              retirement, output FIFO
-ilb_ring_node     ring, core  ring protocol, registers, handshake to core copies
-ilb_clock_root    each        scan clock mux and root clock gate
-(x4)
-miastko_ilb       all         top level
-================= =========== ====================================================
+===================== =========== ====================================================
+Module                Domain      Function
+===================== =========== ====================================================
+ilb_ingress           core        skid buffer of two entries
+ilb_hash              core        two 42-bit masks, XOR fold to a link number
+ilb_tracker           core        count tables, completed counts, predecessor
+                                  table, the one-cycle update loop
+ilb_order_queue       core        entries in issue order, per-link lists, wait flags,
+                                  wake-up
+ilb_link_tx (x4)      core, PHY   eight-entry asynchronous request FIFO, flit packer,
+                                  link state
+ilb_link_rx (x4)      PHY         flit decode, buffer writes, Gray count of received
+                                  responses
+ilb_rsp_buffer (x4)   PHY, core   two line RAMs, even and odd halves of 32 lines
+ilb_merge             core        choice of an eligible link head, beat streaming,
+                                  retirement, output FIFO
+ilb_ring_node         ring, core  ring protocol, registers, handshake to core copies
+ilb_clock_root (x4)   each        scan clock mux and root clock gate
+miastko_ilb           all         top level
+===================== =========== ====================================================
 
 The wrappers and their contents are listed below.
 
@@ -128,26 +139,30 @@ ilb_reset_sync    two plain flops
 3.2 Request pipeline
 --------------------
 
-The request path has six core stages. Together with one cycle for the root
-clock gate to open, they make up the latency bound of the Interface, section
-3.5.
+The request path has six core stages, so a request is written into its
+transmit FIFO six core cycles after its transfer at the port, one cycle inside
+the latency bound of the Interface, section 3.5. The clock gate adds no cycle,
+because its enable samples req_valid at the port (section 9.5).
 
 ===== ======================================================================
 Stage Work
 ===== ======================================================================
-S0    port registers and skid buffer, so req_ready is a flop
-S1    hash, read of both count macros at req_id, credit check (order-queue
-      room, transmit FIFO room, and for a read a free line in the link's
-      buffer), link state check
-S2    one-cycle count update (section 6.2), wait decision
-S3    order-queue entry written and appended to its link's list,
-      predecessor table updated
+S0    skid buffer of two entries on the ungated branch, so req_ready is a
+      flop. The hash is computed from its head on the way into S1.
+S1    read of both count macros at req_id, credit check (order-queue room,
+      transmit FIFO room, and for a read a free line in the link's buffer),
+      link state check
+S2    one-cycle count update (section 6.2), wait decision, count macro write
+S3    order-queue entry written and appended to its link's list
 S4    request carried south to its link
-S5    transmit FIFO write, or discard if the link went down (section 7.2)
+S5    transmit FIFO write, or discard if the link is not up (section 7.2)
 ===== ======================================================================
 
-Credits are taken in S1 and S2, so a request that passes S2 never stalls. S1
-takes requests in order, so a request that waits in S1 holds every later one.
+Credits are checked in S1 and taken at the end of S2, so a request that
+passes S2 never stalls. S1 takes requests in order, so a request that waits in
+S1 holds every later one. S1 also takes nothing from S0 while a mask update is
+pending, after a core reset until service starts, and for a recovering link
+(section 7.3).
 
 3.3 Response path
 -----------------
@@ -163,12 +178,14 @@ In the core, a link head is eligible once its response has been received and
 it is not waiting (section 6). The merge chooses among eligible heads
 round-robin and reads both macros of the chosen link for each beat. The data
 is registered beside the macros and again at the north edge, and then written
-into the output FIFO. A beat chosen in cycle t reaches the FIFO in cycle t + 4.
-The FIFO has at least five entries, one for every beat in that pipeline and one
-at the port, and the merge issues a read only against a free entry. rsp_ready
-can therefore stall the channel without losing a beat or a cycle. A line is
-free again once its fourth beat has been read. Acknowledge and error beats
-need no macro read. The merge keeps one beat per cycle across changes of link.
+into the output FIFO, whose last entry is the rsp_* output register. The FIFO
+holds five beats. At full rate a beat holds its FIFO credit for four cycles, and
+the merge issues a beat only against a free credit, so rsp_ready can stall the
+channel without losing a beat and without costing a cycle. A read keeps the
+merge on its link for all four beats. A line is free again once its fourth
+beat has been read. Acknowledge and error beats ride the same pipeline with
+zero data and need no macro read. The merge keeps one beat per cycle across
+changes of link.
 
 ===========
 4. Memories
@@ -198,9 +215,11 @@ exactly the LEF's pins.
 5. Address hash
 ===============
 
-ilb_hash computes the link number in S1 from the two core copies of the masks.
-The core copies change only on the single load pulse of section 8, so a
-request is never hashed with one old and one new mask.
+ilb_hash computes the link number on the way from S0 into S1, from the two
+core copies of the masks in the ring node. The copies change together in one
+core cycle (section 8), so a request is never hashed with one old and one new
+mask. A request that waits in the skid buffer while an update is pending is
+hashed with the new masks.
 
 ========================
 6. Ordering and tracking
@@ -224,12 +243,14 @@ responses. Outstanding is the difference, and a link holds an ID when the
 difference is not zero in either table. Only issue writes the macros, with one
 read-modify-write per cycle. Completions update registers, so a full-rate
 write stream with a full-rate acknowledge stream needs no second write port.
-Per-ID valid flags, cleared by reset, make a word read as zero until its first
-write, so no clearing pass is needed after reset.
+The counts take bits [31:0] of the 64-bit macro word, and bits [63:32] are
+written as zero. The completed counts are 512 registers of 8 bits, one for each
+ID, link and kind. Per-ID written flags, cleared by reset, make a word read as
+zero until its first write, so no clearing pass is needed after reset.
 
 In S2 the tracker compares req_id with the update that it wrote in the
-previous cycle and with the completions in flight, forwards them over the
-words read in S1, checks the hashed link against the links that hold the ID,
+previous cycle, which is the only write that the S1 read can miss, and with
+the completion in flight, forwards them over the words read in S1, checks the hashed link against the links that hold the ID,
 and increments the count of the hashed link. If any other link holds the ID,
 the new entry is marked waiting on its predecessor, which the predecessor
 table gives as the order-queue position of the ID's youngest request.
@@ -251,8 +272,8 @@ never waits, so the merge cannot deadlock.
 6.4 Order queue and address order
 ---------------------------------
 
-An order-queue entry holds the ID, kind, link, line, wait flag, error mark and
-predecessor. Entries are allocated in issue order and retire in order once
+An order-queue entry holds the ID, kind, line, predecessor, the next entry of
+its link's list, a wait flag and a done flag. Entries are allocated in issue order and retire in order once
 complete, so the queue depth bounds the outstanding requests. Each link's
 buffer bounds its outstanding reads to 32.
 
@@ -300,11 +321,12 @@ ports are in the Interface, section 7.2.
    * - phy0_rst_n, phy1_rst_n
      - Resets the packers and the receive units' flit state of the two
        links, but no pointer that the core reads, so the received count
-       stays valid. In the core, the two links are marked down. Requests
-       already received keep their data. Every other outstanding request on
-       those links, and every new one hashed to them, is marked for an error
-       beat. Requests already past S2 are discarded at S5. The transmit FIFOs
-       are emptied.
+       stays valid. The core sees each link go down when the synchronized
+       lnkN_up falls. Responses already received keep their data. Every
+       other outstanding request on those links, and every new one hashed to
+       them, is answered by an error beat. Requests already past S2 are
+       discarded at S5 but stay on the link's list. The packers drop every
+       transmit FIFO entry while lnkN_up is low.
    * - ring_rst_n
      - Returns the ring node and the ring registers to their defaults and
        makes an update pending, which the core applies by the drained load of
@@ -322,8 +344,9 @@ side, and only then is lnkN_up raised and the held requests issued.
 7.4 Errors
 ----------
 
-An entry marked for an error completes as a single error beat when it reaches
-its turn in its link's list, so error beats keep each ID's order. A header of
+Entries carry no error flag. While a link is down, its head is answered by an
+error beat once every response that the link did deliver has been read out, so
+error beats take their turn in the link's list and keep each ID's order. A header of
 an unknown kind sets the link's protocol-error flag and is dropped. It makes
 no error beat.
 
@@ -336,11 +359,12 @@ the count decreased, so one layout serves all eight dies. It holds the mask
 registers, HASH_UPDATE and the status snapshot of the Interface, section 6.2.
 
 The core copies of the masks change through a four-phase request and
-acknowledge handshake. The ring node raises update_wanted when a load is
-pending (after core reset, ring reset or a HASH_UPDATE write). The core then
-stops S1, and raises update_allowed once the pipeline and order queue are
-empty and no link awaits lnkN_idle. The ring node answers with mask_load, a
-single core cycle in which both core copies take their new values. Its output
+acknowledge handshake. The ring node captures the four mask registers when
+an update starts and raises update_wanted, after core reset, ring reset or a
+HASH_UPDATE write. The core then stops S1, and raises update_allowed once the
+pipeline and order queue are empty and no link awaits lnkN_idle. Both core
+copies then take the captured values in one core cycle, which the ring node
+also signals as mask_load. The hash reads the core copies directly. Its output
 config_loaded is low from core reset until the first load after it, and
 holds req_ready low. The status snapshot crosses the other way by the same
 kind of handshake.
@@ -351,28 +375,161 @@ kind of handshake.
 
 .. note::
 
-   This section records decisions that the RTL fixes within the rules above.
-   Each item states the choice and its reason.
+   This section records the choices that the RTL makes within the rules above,
+   with the reason for each.
 
-9.1 Pointer re-basing
+9.1 Stage timing
+----------------
+
+The registers of the request path are loaded on these core edges, counted
+from the edge of the transfer at the port.
+
+==== ================================================================ ================
+Edge Register loaded                                                  Module
+==== ================================================================ ================
+0    skid buffer (S0)                                                 ilb_ingress
+1    S1, with the hashed link                                         ilb_tracker
+2    S2, count macros read at the S1 ID                               ilb_tracker
+3    S3, count macro write                                            ilb_tracker
+4    order-queue entry and link list, S4                              ilb_order_queue
+5    S5                                                               miastko_ilb
+6    transmit FIFO storage and write pointer                          ilb_link_tx
+==== ================================================================ ================
+
+The credit counters for order-queue room, transmit FIFO room and free lines
+are registers, so a returned credit is seen one cycle late. S1 advances only
+when the counter exceeds what S2 already holds for the same resource.
+
+9.2 Completion and wake-up timing
+---------------------------------
+
+The completion event occurs in the merge cycle that issues the read of a
+read's last beat, or issues an acknowledge or error beat. It is registered
+once, and in the next cycle that register increments the completed count,
+supplies the forward to S2, and broadcasts the wake-up to every order-queue
+entry, to the entry being written from S3, to the entry being loaded as a new
+link head and to the link head registers. A request in S2 in cycle t sees
+completions up to t - 2 in the registers and t - 1 through the forward, a
+completion in cycle t reaches its S3 write at t + 1, and later ones reach the
+stored entry. Eligibility, round-robin choice and the head advance close in
+one cycle, so after the acknowledge of a request on link 0 issues in cycle c,
+a waiting request of the same ID on link 1 is chosen in c + 1. Entries set
+their done flag in the event cycle and retire in order, one a cycle.
+
+9.3 Link states and error beats
+-------------------------------
+
+Each link has a state machine on the core side of ilb_link_tx, listed below.
+
+======= ====================== =========== ========= ==============================
+State   Error beats            S5          S1 holds  Leaves when
+======= ====================== =========== ========= ==============================
+UP      no                     writes FIFO no        synchronized lnkN_up low, to
+                                                     SETTLE
+SETTLE  no, received heads     discards    no        after 4 core cycles, to DOWN
+        return data
+DOWN    for heads not received discards    once the  ready and drained, to RAISE
+                                           link is   after the re-base
+                                           ready
+RAISE   none left              discards    yes       synchronized lnkN_up high, to
+                                                     UP, or a new PHY reset, to
+                                                     SETTLE
+======= ====================== =========== ========= ==============================
+
+The link goes down in the core when the synchronized lnkN_up falls, not when
+the core sees the PHY reset pin. The received count can change only up to the
+PHY edge at which lnkN_up falls, and the 4 cycles of SETTLE cover the skew of
+the two synchronizers and the Gray-to-binary register in the merge.
+
+The link is ready when a PHY register, high while neither reset is in effect,
+lnkN_up is low and lnkN_idle is high, reaches the core. It is drained when its
+list is empty, S2 to S5 hold no request of the link and the core sees its
+transmit FIFO empty.
+
+9.4 Pointer re-basing
 ---------------------
 
-Not yet fixed in the RTL.
+While a link is down and drained, the core sets its response pointer to the
+synchronized received count of the PHY side, and its line allocation pointer
+to the PHY side's line pointer, which crosses through a plain two-flop
+synchronizer and is read only while the link is down and quiet. The free-line
+count is not changed, because every line was freed by the data or error beat
+of its read. The core then raises its enable. lnkN_up rises when the
+synchronized enable and lnkN_idle are high and the PHY side has seen the
+enable low since its last reset, so a short PHY reset cannot raise lnkN_up
+again before the core has seen it fall. lnkN_up falls only by reset.
 
-9.2 Error-beat marking
+A PHY reset resets the packer, the flit state, lnkN_up, the ready register and
+the protocol-error flag, but not the transmit FIFO read pointer, the received
+count or the line pointer. A core reset resets all of them. A second PHY
+register, high while lnkN_up is low and lnkN_idle is high and reset only by
+core reset, tells the core that an adapter is idle even while its PHY is in
+reset. Each link's flag that it awaits lnkN_idle is set by core reset and when
+the link leaves UP, and is cleared by that register. A mask load needs all four
+flags clear. After a core reset, req_ready rises once the masks are loaded and
+every link is UP or has its PHY reset asserted, so a link whose PHY stays in
+reset delays service only until its adapter raises lnkN_idle.
+
+9.5 Clock-gate enables
 ----------------------
 
-Not yet fixed in the RTL.
+Each root gate enable is a register on the ungated branch of its own root, as
+listed below.
 
-9.3 Clock-gate enables
-----------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
 
-Not yet fixed in the RTL.
+   * - Root
+     - Ungated branch
+     - Gate enable is high for
+   * - core
+     - skid buffer and req_ready, core-side synchronizers, core side of the
+       ring node, enable register
+     - core reset, req_valid at the port, skid buffer not empty, a request in
+       S1 to S5, startup, order queue not empty, merge busy (a read in
+       progress or a FIFO credit held), a link that needs attention (state
+       change pending, SETTLE, RAISE, DOWN and ready, idle seen while awaited,
+       requests in flight), a pending mask update
+   * - phy0, phy1
+     - receive input registers, lnkN_idle input registers, PHY-side
+       synchronizers, enable register
+     - PHY reset or core reset in that domain, lnkN_rx_valid at the port, a
+       flit in the input register, decode busy, transmit FIFO not empty,
+       lnkN_tx_valid, packer within a request, a pending change of lnkN_up or
+       of the ready and idle registers
+   * - ring
+     - the whole ring node
+     - ring reset only. The gated output drives nothing, because the ring
+       node must see every ring_clk edge and runs at 100 MHz.
 
-9.4 Wake-up and eligibility timing
-----------------------------------
+Because the enable samples the ports, a request or a received flit finds its
+gate open without a lost cycle, and a synchronized input costs one cycle,
+which a level does not notice. The move from S0 into S1 is qualified by the
+core gate enable register, so a request is never taken while S1 sees no edge.
+All three gates close within 50 cycles of the last response.
 
-Not yet fixed in the RTL.
+9.6 Register sizes
+------------------
+
+The sizes chosen in the RTL are listed below. IW is the order-queue index
+width, 7 bits for depths 96 to 128 and 8 bits for 192.
+
+=========================== ==================================================
+Item                        Size
+=========================== ==================================================
+Skid buffer                 2 x 184 bits, ungated
+Transmit FIFO               8 x 184 bits per link in the core domain, 4-bit
+                            Gray pointers both ways
+Output FIFO                 5 beats of 137 bits
+Order-queue entry           ID 6, kind 1, line 5, predecessor IW, next IW,
+                            wait 1, done 1
+Completed counts            2 x 256 x 8 bits
+Predecessor table           64 x IW
+Line allocation             5-bit pointer and 6-bit free count per link
+Response counts             8-bit received (Gray crossing) and 8-bit done per
+                            link
+=========================== ==================================================
 
 ==========
 10. Models
@@ -502,10 +659,10 @@ Each of the four roots is an ilb_clock_root. Its scan mux feeds an ungated
 branch directly, and a gated branch through one clock gate within about 10 um
 of the clock pin. The gate's test enable is scan_en or scan_mode, so it is
 open in shift mode. The gated branch carries nearly all registers. The
-ungated branch keeps only what must see the first cycle of activity: the
-ingress port registers, the synchronizers, the receive input registers, the
-gate enables and the ring node. Finer gates on register banks with enables
-come from synthesis, below the root gate.
+ungated branch keeps only what must see the first cycle of activity: the skid
+buffer, the synchronizers, the receive and lnkN_idle input registers, the gate
+enable registers and the ring node (section 9.5). Finer gates on register banks
+with enables come from synthesis, below the root gate.
 
 core_clk enters at the north center and its trunk runs south to the transmit
 FIFOs and the read ports in the link slices. phy0_clk and phy1_clk enter on
@@ -579,8 +736,8 @@ run gives the sign-off figure.
 Part                    Basis                                                 Estimate
 ======================= ===================================================== ==========
 SRAM macros             3 mW each at full rate, ten macros                    30 mW
-Flop clock pins and     about 2 fJ per flop and cycle (0.75 fJ in the scan    31 mW
-tree                    flop's clock pin, the same again in the tree), every
+Clock pins and tree     about 2 fJ per flop and cycle (0.75 fJ in the scan    31 mW
+                        flop's clock pin, the same again in the tree), every
                         flop of section 11.1 at core rate
 Data paths              flop data and logic under the sustained workload      about 15 mW
 Leakage                 35% SLVT at most, about 10 nW per SLVT cell           under 1 mW
@@ -594,20 +751,20 @@ Idle standard-cell power must be at most 15% of full load. In idle the root
 gates are closed and only the ungated branch toggles. The flops on it are
 listed below.
 
-========================== ====== ===========
-Ungated flops              Flops  Clock
-========================== ====== ===========
-Ingress port registers     185    core_clk
-Receive input registers    260    PHY clocks
-Synchronizers              200    all
-Gate enables               10     all
-Ring node                  330    ring_clk
-========================== ====== ===========
+========================================= ====== ===========
+Ungated flops                             Flops  Clock
+========================================= ====== ===========
+Skid buffer and req_ready                 369    core_clk
+Core-side synchronizers                   170    core_clk
+Ring node, core side                      250    core_clk
+Receive and lnkN_idle input registers     264    PHY clocks
+PHY-side synchronizers and enables        45     PHY clocks
+Ring node, ring side                      330    ring_clk
+========================================= ====== ===========
 
-About 655 flops at core or PHY rate and 330 at ring rate keep toggling, 3.9%
-of the flop clock power, or about 1.2 mW. With the short tree above the gates
-and leakage, idle is about 2 mW, near 4% of the 46 mW of standard cells at
-full load, against the 15% limit.
+About 1,100 flops at core or PHY rate and 330 at ring rate keep toggling, 6.3%
+of the flop clock power, or about 2.0 mW. With leakage, idle is about 2.5 mW,
+near 5% of the 46 mW of standard cells at full load, against the 15% limit.
 
 13.3 Power grid and IR drop
 ---------------------------
@@ -689,9 +846,10 @@ stated.
        also a power of two for the Gray pointers.
      - 8
    * - Output FIFO depth
-     - Four beats are in flight between the choice and the FIFO, and one is
-       at the port.
-     - at least 5
+     - At full rate a beat holds its credit for four cycles, from its choice
+       to its transfer at the port, so five credits let the merge issue a beat
+       every cycle.
+     - 5
    * - Count width
      - Outstanding requests of one ID on one link never exceed the queue
        depth, at most 192.
