@@ -993,6 +993,26 @@ module miastko_ilb_tb;
       wait_for(DRAINED, 0, 50000.0, "traffic after core reset");
     end
 
+    // core reset loads the mask registers as they stand, written but never applied
+    for (int round = 0; round < 2; round++) begin
+      logic [41:0] new0, new1;
+      do begin
+        new0 = random_mask();
+        new1 = random_mask();
+      end while (new0 == new1);
+      if (round == 1)
+        ring.apply_masks(new0 ^ 42'h1, new1 ^ 42'h2, 400);
+      ring.write_masks(new0, new1);
+      issue_random(100, 8);
+      core_cycles($urandom_range(150, 20));
+      core_reset(8);
+      issue_random(200, 8);
+      present_next = 1;
+      wait_for(DRAINED, 0, 50000.0, "traffic on reloaded masks");
+      ring.wait_update(100);
+    end
+    ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 400);
+
     // core reset at random points of random traffic
     for (int round = 0; round < 4; round++) begin
       issue_random(200, 8);
