@@ -949,6 +949,9 @@ module miastko_ilb_tb;
       issue(0, 6'($urandom()), address_on(3));
       issue(0, 6'($urandom()), address_on(2));
       core_reset($urandom_range(12, 6));
+      request_queue.delete();
+      issue(0, 6'($urandom()), address_on(3));
+      present_next = 1;
       wait_for(READY, 0, 5000.0, "after core reset with phy1 idle");
       for (int i = 0; i < 4; i++) begin
         issue(0, 6'($urandom()), address_on(3));
