@@ -43,6 +43,7 @@ module ilb_link_adapter #(
   int           phy_reset_cycles    = 0;
   int           core_reset_cycles   = 0;
   int           down_cycles         = 0;
+  bit           armed               = 0;
 
   bit           assembling          = 0;
   int           data_flits          = 0;
@@ -243,9 +244,18 @@ module ilb_link_adapter #(
   // Cycle, on the falling edge so that nothing races the bridge's flops
   // ---------------------------------------------------------------------------
 
+  // Outputs are judged only once a reset has acted, since the flops start unknown
   always @(negedge clk) begin
     cycle++;
+    phy_reset_cycles  = phy_reset_n  ? 0 : phy_reset_cycles + 1;
+    core_reset_cycles = core_reset_n ? 0 : core_reset_cycles + 1;
+    if (armed)
+      step();
+    else
+      armed = phy_reset_cycles > 5 || core_reset_cycles > 6;
+  end
 
+  function automatic void step();
     // transfer on the rising edge just passed
     if (sampled_valid && tx_ready)
       take_flit(sampled_flit);
@@ -261,10 +271,7 @@ module ilb_link_adapter #(
     sampled_up    = up;
 
     // reset and protocol checks
-    phy_reset_cycles  = phy_reset_n  ? 0 : phy_reset_cycles + 1;
-    core_reset_cycles = core_reset_n ? 0 : core_reset_cycles + 1;
-
-    if (cycle > 6 && ($isunknown(up) || $isunknown(tx_valid)))
+    if ($isunknown(up) || $isunknown(tx_valid))
       fail($sformatf("link %0d control output unknown: up %b tx_valid %b", LINK, up, tx_valid));
     if (tx_valid === 1'b1 && $isunknown(tx_flit))
       fail($sformatf("link %0d tx flit unknown while valid: %h", LINK, tx_flit));
@@ -305,6 +312,6 @@ module ilb_link_adapter #(
       idle = !draining && in_flight.size() == 0 && !sending;
 
     tx_ready = chance(link_knobs[LINK].tx_ready_percent);
-  end
+  endfunction
 
 endmodule

@@ -190,6 +190,7 @@ module miastko_ilb_tb;
 
   int           core_cycle          = 0;
   int           core_reset_cycles   = 0;
+  bit           armed               = 0;
   bit           ready_after_reset   = 0;
   int           last_present_cycle  = 0;
 
@@ -286,9 +287,18 @@ module miastko_ilb_tb;
   // Core cycle, on the falling edge so that nothing races the bridge's flops
   // ---------------------------------------------------------------------------
 
+  // Channels open once the core reset has acted, since the flops start unknown
   always @(negedge core_clk) begin
     core_cycle++;
+    if (armed)
+      core_step();
+    else begin
+      core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+      armed = core_reset_cycles >= CORE_GRACE;
+    end
+  end
 
+  function automatic void core_step();
     // transfers on the rising edge just passed
     if (req_valid && req_ready_seen)
       request_accepted();
@@ -318,7 +328,7 @@ module miastko_ilb_tb;
     rsp_data_seen  = rsp_data;
     rsp_id_seen    = rsp_id;
 
-    if (core_cycle > 8 && ($isunknown(req_ready) || $isunknown(rsp_valid)))
+    if ($isunknown(req_ready) || $isunknown(rsp_valid))
       fail($sformatf("mesh control output unknown: req_ready %b rsp_valid %b", req_ready, rsp_valid));
     if (rsp_valid === 1'b1 &&
         $isunknown({rsp_id, rsp_last, rsp_write, rsp_error, rsp_data}))
@@ -362,7 +372,7 @@ module miastko_ilb_tb;
       rsp_ready      = 0;
     end else
       rsp_ready = chance(rsp_ready_percent);
-  end
+  endfunction
 
   // ===========================================================================
   // Stimulus helpers
