@@ -60,69 +60,118 @@ module ilb_merge #(
         end
     endfunction
 
+    // Links that come before LINK when FIRST has the highest priority
+    function [3:0] ahead_of;
+        input integer link_number;
+        input integer first;
+        integer other;
+        begin
+            for (other = 0; other < 4; other = other + 1) begin
+                ahead_of[other] = ((other - first + 4) % 4) < ((link_number - first + 4) % 4);
+            end
+        end
+    endfunction
+
     // -------------------------------------------------------------------------
     // Received and completed responses per link
     // -------------------------------------------------------------------------
 
-    reg [7:0]  received_count [0:3];
-    reg [7:0]  done_count [0:3];
-    wire [3:0] received;
-    wire [3:0] eligible;
+    reg [7:0] received_count [0:3];
+    reg [7:0] done_count [0:3];
+    reg [3:0] received;
 
     // -------------------------------------------------------------------------
     // Selection
     // -------------------------------------------------------------------------
 
-    reg        burst_active;
-    reg [1:0]  burst_link;
-    reg [1:0]  burst_beat;
-    reg [1:0]  rr_next;
-    reg [2:0]  reserved;
+    // Selection is one-hot throughout, so the completion and its fan-out to
+    // the order queue follow the priority logic by an AND-OR only
+    reg                   burst_active;
+    reg [3:0]             burst_select;
+    reg [1:0]             burst_beat;
+    reg [3:0]             priority_first;
+    reg [2:0]             reserved;
+    reg [INDEX_WIDTH-1:0] issue_index;
+    reg [5:0]             issue_id;
+    reg [1:0]             issue_link;
 
-    wire [7:0] eligible_twice = {eligible, eligible};
-    wire [2:0] eligible_rotated = eligible_twice[{1'b0, rr_next} +: 3];
-    wire [1:0] select_offset = eligible_rotated[0] ? 2'd0 : eligible_rotated[1] ? 2'd1 : eligible_rotated[2] ? 2'd2 : 2'd3;
-    wire [1:0] select_link = rr_next + select_offset;
+    wire [3:0] eligible;
+    wire [3:0] select;
+    wire [3:0] complete_if_issued;
+    wire [3:0] buffer_if_issued;
+    wire [3:0] normal_done;
+
     wire       issue_credit = reserved != OUTPUT_DEPTH;
     wire       start_response = ~burst_active & (|eligible) & issue_credit;
-    wire       beat_issue = start_response | (burst_active & issue_credit);
-    wire [1:0] issue_link = burst_active ? burst_link : select_link;
+    wire       beat_issue = issue_credit & (burst_active | (|eligible));
+    wire [3:0] issue_select = {4{issue_credit}} & (burst_active ? burst_select : select);
     wire [1:0] issue_beat = burst_active ? burst_beat : 2'd0;
-    wire       issue_error = ~burst_active & ~received[select_link];
-    wire       issue_write = head_write[issue_link];
-    wire       issue_from_buffer = ~issue_write & ~issue_error;
-    wire       issue_last = ~issue_from_buffer | (issue_beat == 2'd3);
-    wire       complete_now = beat_issue & issue_last;
-    wire       complete_normal = complete_now & ~issue_error;
+    wire       issue_write = |(issue_select & head_write);
+    wire       issue_error = ~burst_active & (|(select & ~received));
+    wire [3:0] read_issue = issue_select & buffer_if_issued;
+    wire       issue_from_buffer = |read_issue;
+    wire       issue_last = |(issue_select & complete_if_issued);
 
-    assign advance = {4{complete_now}} & (4'b0001 << issue_link);
+    assign advance = issue_select & complete_if_issued;
+    assign buffer_read_enable = read_issue;
 
     genvar link;
     generate
         for (link = 0; link < 4; link = link + 1) begin : g_link
-            localparam [1:0] LINK_NUMBER = link;
+            localparam [3:0] AHEAD_WHEN_FIRST0 = ahead_of(link, 0);
+            localparam [3:0] AHEAD_WHEN_FIRST1 = ahead_of(link, 1);
+            localparam [3:0] AHEAD_WHEN_FIRST2 = ahead_of(link, 2);
+            localparam [3:0] AHEAD_WHEN_FIRST3 = ahead_of(link, 3);
 
-            assign received[link] = received_count[link] != done_count[link];
+            wire [3:0] ahead = ({4{priority_first[0]}} & AHEAD_WHEN_FIRST0) |
+                               ({4{priority_first[1]}} & AHEAD_WHEN_FIRST1) |
+                               ({4{priority_first[2]}} & AHEAD_WHEN_FIRST2) |
+                               ({4{priority_first[3]}} & AHEAD_WHEN_FIRST3);
+
             assign eligible[link] = head_ready[link] & (received[link] | error_mode[link]);
-            assign buffer_read_enable[link] = beat_issue & issue_from_buffer & (issue_link == LINK_NUMBER);
+            assign select[link] = eligible[link] & ~(|(eligible & ahead));
+            assign complete_if_issued[link] = burst_active ? (burst_beat == 2'd3) : (head_write[link] | ~received[link]);
+            assign buffer_if_issued[link] = burst_active | (~head_write[link] & received[link]);
+            assign normal_done[link] = advance[link] & (burst_active | received[link]);
             assign buffer_read_address[link*7 +: 7] = {head_line[link*5 +: 5], issue_beat};
         end
     endgenerate
 
+    // One-hot multiplexers for the issued head
+    integer head_slot;
+    always @* begin
+        issue_index = {INDEX_WIDTH{1'b0}};
+        issue_id = 6'd0;
+        issue_link = 2'd0;
+        for (head_slot = 0; head_slot < 4; head_slot = head_slot + 1) begin
+            issue_index = issue_index | ({INDEX_WIDTH{issue_select[head_slot]}} & head_index[head_slot*INDEX_WIDTH +: INDEX_WIDTH]);
+            issue_id = issue_id | ({6{issue_select[head_slot]}} & head_id[head_slot*6 +: 6]);
+            issue_link = issue_link | ({2{issue_select[head_slot]}} & head_slot[1:0]);
+        end
+    end
+
     integer slot;
+
+    // The received flag is registered from both possible done counts, so the
+    // selection starts from flops
     always @(posedge clk) begin
         if (!reset_n) begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
                 received_count[slot] <= 8'd0;
                 done_count[slot] <= 8'd0;
             end
+            received <= 4'd0;
         end else begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
                 received_count[slot] <= gray_to_binary(received_gray[slot*8 +: 8]);
                 if (rebase[slot]) begin
                     done_count[slot] <= received_count[slot];
-                end else if (complete_normal & (issue_link == slot[1:0])) begin
+                    received[slot] <= gray_to_binary(received_gray[slot*8 +: 8]) != received_count[slot];
+                end else if (normal_done[slot]) begin
                     done_count[slot] <= done_count[slot] + 8'd1;
+                    received[slot] <= gray_to_binary(received_gray[slot*8 +: 8]) != done_count[slot] + 8'd1;
+                end else begin
+                    received[slot] <= gray_to_binary(received_gray[slot*8 +: 8]) != done_count[slot];
                 end
             end
         end
@@ -131,22 +180,22 @@ module ilb_merge #(
     always @(posedge clk) begin
         if (!reset_n) begin
             burst_active <= 1'b0;
-            rr_next <= 2'd0;
+            priority_first <= 4'b0001;
         end else begin
-            if (complete_now) begin
+            if (issue_last) begin
                 burst_active <= 1'b0;
             end else if (beat_issue) begin
                 burst_active <= 1'b1;
             end
             if (start_response) begin
-                rr_next <= select_link + 2'd1;
+                priority_first <= {select[2:0], select[3]};
             end
         end
     end
 
     always @(posedge clk) begin
         if (beat_issue) begin
-            burst_link <= issue_link;
+            burst_select <= issue_select;
             burst_beat <= issue_beat + 2'd1;
         end
     end
@@ -156,14 +205,14 @@ module ilb_merge #(
         if (!reset_n) begin
             complete_valid <= 1'b0;
         end else begin
-            complete_valid <= complete_now;
+            complete_valid <= issue_last;
         end
     end
 
     always @(posedge clk) begin
-        if (complete_now) begin
-            complete_index <= head_index[issue_link*INDEX_WIDTH +: INDEX_WIDTH];
-            complete_id <= head_id[issue_link*6 +: 6];
+        if (issue_last) begin
+            complete_index <= issue_index;
+            complete_id <= issue_id;
             complete_link <= issue_link;
             complete_write <= issue_write;
         end
@@ -213,7 +262,7 @@ module ilb_merge #(
     always @(posedge clk) begin
         if (beat_issue) begin
             m1_link <= issue_link;
-            m1_id <= head_id[issue_link*6 +: 6];
+            m1_id <= issue_id;
             m1_write <= issue_write;
             m1_last <= issue_last;
             m1_error <= issue_error;
@@ -222,10 +271,11 @@ module ilb_merge #(
     end
 
     // Beside the macros
+    integer line_slot;
     always @(posedge clk) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            if (m1_valid & m1_from_buffer & (m1_link == slot[1:0])) begin
-                line_data[slot] <= buffer_read_data[slot*128 +: 128];
+        for (line_slot = 0; line_slot < 4; line_slot = line_slot + 1) begin
+            if (m1_valid & m1_from_buffer & (m1_link == line_slot[1:0])) begin
+                line_data[line_slot] <= buffer_read_data[line_slot*128 +: 128];
             end
         end
     end

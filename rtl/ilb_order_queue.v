@@ -60,6 +60,14 @@ module ilb_order_queue #(
     wire [INDEX_WIDTH-1:0] tail_index [0:3];
     wire                   write_wake = wake_valid & (write_pred == wake_index);
     wire                   write_waiting_now = write_waiting & ~write_wake;
+
+    // Link heads are woken in the cycle of the completion itself, straight
+    // from the merge's advance, so eligibility starts from a flop
+    wire [3:0] write_pred_matches = {write_pred == head_index[3*INDEX_WIDTH +: INDEX_WIDTH],
+                                     write_pred == head_index[2*INDEX_WIDTH +: INDEX_WIDTH],
+                                     write_pred == head_index[1*INDEX_WIDTH +: INDEX_WIDTH],
+                                     write_pred == head_index[0*INDEX_WIDTH +: INDEX_WIDTH]};
+    wire       write_waiting_head = write_waiting_now & ~(|(advance & write_pred_matches));
     wire                   retire = (occupancy != 8'd0) & entry_done[retire_index];
 
     always @(posedge clk) begin
@@ -170,8 +178,14 @@ module ilb_order_queue #(
 
             wire append = write_valid & (write_link == LINK_NUMBER);
             wire second_is_tail = second_index == list_tail_index;
-            wire second_waiting = entry_waiting[second_index] & ~(wake_valid & (entry_pred[second_index] == wake_index));
-            wire head_woken = wake_valid & (list_head_pred == wake_index);
+            wire [INDEX_WIDTH-1:0] second_pred = entry_pred[second_index];
+            wire [3:0]             head_pred_matches = {list_head_pred == head_index[3*INDEX_WIDTH +: INDEX_WIDTH],
+                                                        list_head_pred == head_index[2*INDEX_WIDTH +: INDEX_WIDTH],
+                                                        list_head_pred == head_index[1*INDEX_WIDTH +: INDEX_WIDTH],
+                                                        list_head_pred == head_index[0*INDEX_WIDTH +: INDEX_WIDTH]};
+            wire                   head_woken = |(advance & head_pred_matches);
+            wire                   second_waiting = entry_waiting[second_index] & ~(wake_valid & (second_pred == wake_index)) &
+                                                    ~(second_pred == list_head_index);
 
             always @(posedge clk) begin
                 if (!reset_n) begin
@@ -193,13 +207,13 @@ module ilb_order_queue #(
                     list_head_write <= entry_write[second_index];
                     list_head_line <= entry_line[second_index];
                     list_head_waiting <= second_waiting;
-                    list_head_pred <= entry_pred[second_index];
+                    list_head_pred <= second_pred;
                 end else if (append & (advance[link] | ~list_head_valid)) begin
                     list_head_index <= write_index;
                     list_head_id <= write_id;
                     list_head_write <= write_write;
                     list_head_line <= write_line;
-                    list_head_waiting <= write_waiting_now;
+                    list_head_waiting <= write_waiting_head;
                     list_head_pred <= write_pred;
                 end else if (head_woken) begin
                     list_head_waiting <= 1'b0;
@@ -222,7 +236,7 @@ module ilb_order_queue #(
 
             assign tail_index[link] = list_tail_index;
             assign head_valid[link] = list_head_valid;
-            assign head_ready[link] = list_head_valid & (~list_head_waiting | head_woken);
+            assign head_ready[link] = list_head_valid & ~list_head_waiting;
             assign head_index[link*INDEX_WIDTH +: INDEX_WIDTH] = list_head_index;
             assign head_id[link*6 +: 6] = list_head_id;
             assign head_write[link] = list_head_write;

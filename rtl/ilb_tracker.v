@@ -201,6 +201,8 @@ module ilb_tracker #(
     reg [63:0]            write_table_written;
     reg [7:0]             completed_reads [0:255];
     reg [7:0]             completed_writes [0:255];
+    reg [31:0]            s2_done_reads;
+    reg [31:0]            s2_done_writes;
     reg [INDEX_WIDTH-1:0] youngest [0:63];
 
     // The macro read in S1 misses the write of the same edge, so the last
@@ -212,6 +214,7 @@ module ilb_tracker #(
     wire [31:0] issued_writes = (last_match & last_write) ? last_counts : stored_writes;
     wire [31:0] issued_same_kind = s2_write ? issued_writes : issued_reads;
     wire        complete_match = complete_valid & (complete_id == s2_id);
+    wire        complete_match_s1 = complete_valid & (complete_id == s1_id);
     wire [3:0]  holding;
     wire [3:0]  s2_link_select = 4'b0001 << s2_link;
     wire        s2_waiting = |(holding & ~s2_link_select);
@@ -224,13 +227,30 @@ module ilb_tracker #(
         for (link = 0; link < 4; link = link + 1) begin : g_link
             localparam [1:0] LINK_NUMBER = link;
 
-            // Completion registers, with the completion of the last cycle forwarded
+            // Completion counts of the S1 ID, taken with this cycle's update
+            wire       read_update_s1 = complete_match_s1 & ~complete_write & (complete_link == LINK_NUMBER);
+            wire       write_update_s1 = complete_match_s1 & complete_write & (complete_link == LINK_NUMBER);
+            wire [7:0] done_reads_s1 = completed_reads[{s1_id, LINK_NUMBER}] + {7'd0, read_update_s1};
+            wire [7:0] done_writes_s1 = completed_writes[{s1_id, LINK_NUMBER}] + {7'd0, write_update_s1};
+
+            // Both compares are made, so the completion forward selects late
             wire       read_forward = complete_match & ~complete_write & (complete_link == LINK_NUMBER);
             wire       write_forward = complete_match & complete_write & (complete_link == LINK_NUMBER);
-            wire [7:0] done_reads = completed_reads[{s2_id, LINK_NUMBER}] + {7'd0, read_forward};
-            wire [7:0] done_writes = completed_writes[{s2_id, LINK_NUMBER}] + {7'd0, write_forward};
+            wire [7:0] done_reads = s2_done_reads[link*8 +: 8];
+            wire [7:0] done_writes = s2_done_writes[link*8 +: 8];
+            wire       reads_open = read_forward ? (issued_reads[link*8 +: 8] != done_reads + 8'd1) :
+                                                   (issued_reads[link*8 +: 8] != done_reads);
+            wire       writes_open = write_forward ? (issued_writes[link*8 +: 8] != done_writes + 8'd1) :
+                                                     (issued_writes[link*8 +: 8] != done_writes);
 
-            assign holding[link] = (issued_reads[link*8 +: 8] != done_reads) | (issued_writes[link*8 +: 8] != done_writes);
+            always @(posedge clk) begin
+                if (s1_valid) begin
+                    s2_done_reads[link*8 +: 8] <= done_reads_s1;
+                    s2_done_writes[link*8 +: 8] <= done_writes_s1;
+                end
+            end
+
+            assign holding[link] = reads_open | writes_open;
             assign updated_counts[link*8 +: 8] = issued_same_kind[link*8 +: 8] + {7'd0, s2_link == LINK_NUMBER};
             assign link_issue[link] = s2_valid & (s2_link == LINK_NUMBER);
             assign line_take[link] = link_issue[link] & ~s2_write;
