@@ -30,9 +30,9 @@ module ilb_link_rx (
     localparam [1:0] KIND_READ  = 2'b01;
     localparam [1:0] KIND_WRITE = 2'b10;
 
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
     // Input registers
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
 
     reg        rx_valid_q;
     reg [63:0] rx_flit_q;
@@ -49,9 +49,9 @@ module ilb_link_rx (
         rx_flit_q <= rx_flit;
     end
 
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
     // Decode
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
 
     reg       expecting_data;
     reg [2:0] data_index;
@@ -103,7 +103,7 @@ module ilb_link_rx (
     end
 
     // A PHY reset leaves the line pointer and received count alone, because
-    // the core reads them; the count advances with the last buffer write
+    // the core reads them. The count advances with the last buffer write.
     always @(posedge clk) begin
         if (!core_reset_n) begin
             line_pointer <= 5'd0;

@@ -56,9 +56,9 @@ module ilb_link_tx (
         end
     endfunction
 
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
     // Crossings
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
 
     reg  [3:0] write_pointer_gray;
     reg        raise_enable;
@@ -87,9 +87,9 @@ module ilb_link_tx (
     wire [3:0] phy_write_pointer_gray = phy_sync_q[3:0];
     wire       phy_enable = phy_sync_q[4];
 
-    // -------------------------------------------------------------------------
-    // Core side: FIFO storage and credits
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
+    // Core-side FIFO storage and credits
+    // --------------------------------------------------------------------------
 
     reg [183:0] storage [0:7];
     reg [3:0]   write_pointer;
@@ -97,7 +97,7 @@ module ilb_link_tx (
     reg [1:0]   state;
     reg [1:0]   settle_count;
 
-    // S5 drops requests while the link is not up; the merge returns their errors
+    // S5 drops requests while the link is not up, and the merge returns their errors
     wire       store = write_valid & (state == LINK_UP);
     wire [3:0] write_pointer_next = write_pointer + {3'd0, store};
     wire [3:0] fifo_used_next = write_pointer_next - gray_to_binary(core_read_pointer_gray);
@@ -125,9 +125,9 @@ module ilb_link_tx (
         end
     end
 
-    // -------------------------------------------------------------------------
-    // Core side: link state
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
+    // Core-side link state
+    // --------------------------------------------------------------------------
 
     // The settle wait lets the last received count cross after lnk_up falls
     always @(posedge core_clk) begin
@@ -188,9 +188,9 @@ module ilb_link_tx (
     assign core_attention = (state == LINK_SETTLE) | (state == LINK_RAISE) | ((state == LINK_UP) != core_up) |
                             ((state == LINK_DOWN) & core_ready) | (awaiting_idle & core_idle) | (inflight != 2'd0);
 
-    // -------------------------------------------------------------------------
-    // PHY side: flit packer
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
+    // PHY-side flit packer
+    // --------------------------------------------------------------------------
 
     reg        idle_sampled;
     reg [3:0]  read_pointer;
@@ -234,8 +234,8 @@ module ilb_link_tx (
         end
     end
 
-    // A PHY reset leaves the read pointer alone, because the core reads it;
-    // entries left behind are dropped while the link is down
+    // A PHY reset leaves the read pointer alone, because the core reads it.
+    // Entries left behind are dropped while the link is down.
     always @(posedge phy_clk) begin
         if (!phy_core_reset_n) begin
             read_pointer <= 4'd0;
@@ -246,9 +246,9 @@ module ilb_link_tx (
         end
     end
 
-    // -------------------------------------------------------------------------
-    // PHY side: lnk_up
-    // -------------------------------------------------------------------------
+    // --------------------------------------------------------------------------
+    // PHY-side lnk_up
+    // --------------------------------------------------------------------------
 
     // lnk_up rises once the core has dropped and raised its enable after the
     // last reset, and only while the adapter reports idle
