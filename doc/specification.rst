@@ -403,18 +403,32 @@ when the counter exceeds what S2 already holds for the same resource.
 9.2 Completion and wake-up timing
 ---------------------------------
 
+In S1 the tracker also takes a snapshot of the completed counts of the S1 ID,
+including that cycle's increment. S2 compares the issued counts with both the
+snapshot and the snapshot plus one, and the completion forward selects
+between them, which keeps the holding check short.
+
 The completion event occurs in the merge cycle that issues the read of a
-read's last beat, or issues an acknowledge or error beat. It is registered
-once, and in the next cycle that register increments the completed count,
-supplies the forward to S2, and broadcasts the wake-up to every order-queue
-entry, to the entry being written from S3, to the entry being loaded as a new
-link head and to the link head registers. A request in S2 in cycle t sees
-completions up to t - 2 in the registers and t - 1 through the forward, a
-completion in cycle t reaches its S3 write at t + 1, and later ones reach the
-stored entry. Eligibility, round-robin choice and the head advance close in
-one cycle, so after the acknowledge of a request on link 0 issues in cycle c,
-a waiting request of the same ID on link 1 is chosen in c + 1. Entries set
-their done flag in the event cycle and retire in order, one a cycle.
+read's last beat, or issues an acknowledge or error beat. In that cycle the
+entry's done flag is set, the link head advances to the entry behind it, and
+every link head whose predecessor is the completing entry clears its wait
+flag, including a head being loaded from the list or from S3. The event is
+also registered once, and in the next cycle that register increments the
+completed count, supplies the forward to S2, and broadcasts the wake-up to
+every order-queue entry and to the entry being written from S3.
+
+The timing covers every case. A request in S2 in cycle t sees completions up
+to t - 2 in its snapshot and t - 1 through the forward. A completion in cycle
+t reaches its S3 write at t + 1 and the stored entry after that. A head sees
+every completion directly, and a newly loaded head gets both the registered
+and the direct wake-up.
+
+Eligibility starts from flops (head valid and wait flags, a registered
+received flag per link, the error state), and eligibility, round-robin choice
+and the head advance close in one cycle. After the acknowledge of a request on
+link 0 issues in cycle c, a waiting request of the same ID on link 1 is chosen
+in c + 1. The round-robin pointer is one-hot and moves to the link after the
+one chosen for a new response. Entries retire in order, one a cycle.
 
 9.3 Link states and error beats
 -------------------------------
