@@ -201,8 +201,6 @@ module ilb_tracker #(
     reg [63:0]            write_table_written;
     reg [7:0]             completed_reads [0:255];
     reg [7:0]             completed_writes [0:255];
-    reg [31:0]            s2_done_reads;
-    reg [31:0]            s2_done_writes;
     reg [INDEX_WIDTH-1:0] youngest [0:63];
 
     // The macro read in S1 misses the write of the same edge, so the last
@@ -236,8 +234,8 @@ module ilb_tracker #(
             // Both compares are made, so the completion forward selects late
             wire       read_forward = complete_match & ~complete_write & (complete_link == LINK_NUMBER);
             wire       write_forward = complete_match & complete_write & (complete_link == LINK_NUMBER);
-            wire [7:0] done_reads = s2_done_reads[link*8 +: 8];
-            wire [7:0] done_writes = s2_done_writes[link*8 +: 8];
+            reg  [7:0] done_reads;
+            reg  [7:0] done_writes;
             wire       reads_open = read_forward ? (issued_reads[link*8 +: 8] != done_reads + 8'd1) :
                                                    (issued_reads[link*8 +: 8] != done_reads);
             wire       writes_open = write_forward ? (issued_writes[link*8 +: 8] != done_writes + 8'd1) :
@@ -245,8 +243,8 @@ module ilb_tracker #(
 
             always @(posedge clk) begin
                 if (s1_valid) begin
-                    s2_done_reads[link*8 +: 8] <= done_reads_s1;
-                    s2_done_writes[link*8 +: 8] <= done_writes_s1;
+                    done_reads <= done_reads_s1;
+                    done_writes <= done_writes_s1;
                 end
             end
 
