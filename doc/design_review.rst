@@ -54,8 +54,8 @@ below. Bench runs are named by what they do.
      - serious
      - New masks load only when nothing is outstanding. S1 stops, the order
        queue drains, both masks load on one pulse and S1 resumes.
-     - Bench runs: write then read of one address across a hash-mask change,
-       and across a ring reset, with data checked.
+     - Message model. Bench runs: write then read of one address across a
+       hash-mask change, and across a ring reset, with data checked.
    * - DR-3
      - phy0_rst_n clears the receive unit's Gray count from 1101 to 0000 on
        one edge. The core's synchronizer can capture any mix of the two,
@@ -75,8 +75,8 @@ below. Bench runs are named by what they do.
      - serious
      - New input lnkN_idle. lnkN_up rises only while it is high, and received
        flits are ignored while lnkN_up is low.
-     - Bench runs: core reset, and phy0 reset, with responses in flight in
-       the adapter.
+     - Message model. Bench runs: core reset, and phy0 reset, with responses
+       in flight in the adapter.
    * - DR-5
      - A write passes S2 two cycles before link 0 goes down. It is written
        into the transmit FIFO at S5 and sent once the link returns, although
@@ -128,8 +128,8 @@ below. Bench runs are named by what they do.
      - Masks load only when the pipeline and the order queue are empty and
        every link that went down has since reported lnkN_idle. This holds
        for the reload after a core reset too.
-     - Bench runs: hash-mask change after a phy0 reset with a write held in
-       the adapter, and core reset with a write held in the adapter, each
+     - Message model. Bench runs: hash-mask change after a phy0 reset with a
+       write held in the adapter, and core reset with a write held in the adapter, each
        followed by a read of the written address.
    * - DR-11
      - A reset pin falls just before a clock edge. Logic with synchronous
@@ -161,8 +161,8 @@ below. Bench runs are named by what they do.
      - serious
      - S1 holds requests for a recovering link until it is up, and then
        serves them normally.
-     - Bench runs: phy0 reset under steady traffic, and phy1 reset under
-       steady traffic.
+     - Message model. Bench runs: phy0 reset under steady traffic, and phy1
+       reset under steady traffic.
    * - DR-14
      - After a core reset req_ready rises at once. The first requests are
        hashed with masks that have not been reloaded from the ring

@@ -549,12 +549,65 @@ Response counts             8-bit received (Gray crossing) and 8-bit done per
 10. Models
 ==========
 
-Two Murphi models check the ordering protocol at the smallest size at which
-requests collide: two IDs, two links and a four-entry order queue. The message
-model treats an unexpected message as an error. The pipeline model steps S1 to
-S3 cycle by cycle with all tables and only the stalls and bypasses stated in
-sections 3 and 6. Both check ownership, data, order and deadlock. Their
-findings and what they leave out are recorded here once they have run.
+Two Murphi models check the ordering protocol before the RTL, at the smallest
+size at which requests collide: two IDs, two links and a four-entry order
+queue. make model runs them outside CI, with a limit of five minutes each.
+Each model also has six variants, each breaking one rule of the design, to
+show its checks failing.
+
+10.1 Message model
+------------------
+
+The message model follows requests and responses across the links, with two
+addresses, two data values, a one-entry transmit FIFO per link, a two-entry
+adapter and two lines per link. The hash is a map from address to link, and a
+mask change is a drained update that replaces the map with any other. PHY
+resets, error beats, the adapter's lnkN_idle and the re-basing of the line
+pointers are modelled. The model checks the points below.
+
+* An answer on a link that expects none is an error, and an answer must match
+  the ID and kind of the request that it is taken for.
+* No response leaves ahead of an older request of its ID.
+* Read data comes from a line that holds an answer and equals the last write
+  to its address, across mask changes and PHY resets.
+* Some step is always enabled, so nothing deadlocks.
+
+Its variants load masks while a link that went down has not reported idle,
+issue to a recovering link, never mark an entry waiting, wake no waiting
+entry on a completion, take answers while the link is down, and load masks
+without draining the order queue.
+
+It leaves out flits, beats, rsp_ready and the output FIFO (a response is one
+message and the merge may take any eligible link head), the time an adapter
+takes (it performs and answers a request in one step), the clock domains and
+synchronizers, core reset and the ring. The received count is reduced to a
+received state in each entry, and the tracker to its rule at transaction
+level: wait when another link holds the ID, wake when the predecessor
+completes.
+
+10.2 Pipeline model
+-------------------
+
+The pipeline model steps S1 to S3 cycle by cycle, with the count tables, the
+completed counts, the forwards of S2, the predecessor table, the wake-up
+broadcast and the credit of the order queue. Counts wrap at 8. It checks that
+no response leaves ahead of an older request of its ID, that the oldest
+outstanding request is never waiting, and that no state is stuck with every
+step leading back to itself.
+
+Its variants count a completion at receive for tracking and at the last beat
+for wake-up, or the other way round (DR-1), drop either forward of S2, miss
+the entry written by S3 in the wake-up, and return no credit for an entry that
+completes and retires in one cycle.
+
+It leaves out the hash and mask updates (a request takes any link), the
+transmit FIFO and line credits, S4, S5 and the links (an entry is answered at
+any later time in its link's order), beats (the merge reads a response in one
+cycle and may take any eligible head or none), resets, error beats and the
+per-ID written flags. Counts are shifted after each step so that the completed
+counts read zero, and the queue is kept with its head in slot 0. The design
+compares counts only by difference, so neither changes an outcome, and both
+keep the state space small.
 
 =============
 11. Floorplan
