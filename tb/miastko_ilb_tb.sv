@@ -781,6 +781,23 @@ module miastko_ilb_tb;
       wait_for(DRAINED, 0, 20000.0, "spread round");
     end
 
+    // one ID alternating over the links at full rate, completions meet issues in S2
+    req_gap_percent   = 0;
+    rsp_ready_percent = 100;
+    for (int link = 0; link < LINKS; link++) begin
+      set_latency(link, 1, 3);
+      link_knobs[link].tx_ready_percent = 100;
+      link_knobs[link].gap_percent      = 0;
+    end
+    for (int round = 0; round < 6; round++) begin
+      logic [5:0] id = 6'($urandom());
+      int         kind = round % 3;
+      for (int i = 0; i < requests / 10; i++)
+        issue(kind == 2 ? chance(50) : kind == 1, id,
+              address_on(chance(70) ? i % 4 : $urandom_range(3)));
+      wait_for(DRAINED, 0, 50000.0, "one ID over the links");
+    end
+
     // few IDs, skewed link latencies, full rate
     req_gap_percent   = 0;
     rsp_ready_percent = 90;
@@ -1126,21 +1143,22 @@ module miastko_ilb_tb;
     link_knobs[0].tx_ready_percent = 70;
     link_knobs[1].tx_ready_percent = 70;
 
-    // steady traffic to link 2, one request every second cycle, across a phy1 reset
-    set_latency(2, 4, 12);
-    req_gap_percent = 0;
-    req_spacing     = 2;
-    for (int i = 0; i < 600; i++)
-      issue(chance(50), 6'($urandom_range(15)), address_on(2));
-    core_cycles(300);
-    phy_reset(1, 10);
-    begin
-      realtime start = $realtime;
-      wait_link_up(2, 2000.0);
-      note($sformatf("lnk2_up back %0.1f ns after phy1 reset ended, %0d requests still queued",
-                     $realtime - start, request_queue.size()));
+    // steady traffic to each link, one request every second cycle, across its PHY reset
+    for (int link = 0; link < LINKS; link++) begin
+      realtime start;
+      set_latency(link, 4, 12);
+      req_gap_percent = 0;
+      req_spacing     = 2;
+      for (int i = 0; i < 400; i++)
+        issue(chance(50), 6'($urandom_range(15)), address_on(link));
+      core_cycles($urandom_range(300, 150));
+      phy_reset(link / 2, 10);
+      start = $realtime;
+      wait_link_up(link, 2000.0);
+      note($sformatf("lnk%0d_up back %0.1f ns after its PHY reset ended, %0d requests still queued",
+                     link, $realtime - start, request_queue.size()));
+      wait_for(DRAINED, 0, 50000.0, "steady traffic across a PHY reset");
     end
-    wait_for(DRAINED, 0, 50000.0, "steady traffic across phy1 reset");
     req_spacing     = 0;
     req_gap_percent = 10;
 
@@ -1238,15 +1256,20 @@ module miastko_ilb_tb;
   // Sustained workload
   // ---------------------------------------------------------------------------
 
-  // Events per 1000 core cycles, from the first event to the last
+  // Events per 1000 core cycles, from the first event to the last; the bridge
+  // takes one request and returns one beat per core cycle
   function automatic void print_rate(string figure, string what, int count, int first, int last);
     int cycles = last - first + 1;
+    int rate;
     if (count == 0) begin
       fail($sformatf("no %s to measure %s", what, figure));
       return;
     end
-    $display("FIGURE %s %0d", figure, (count * 1000 + cycles / 2) / cycles);
+    rate = (count * 1000 + cycles / 2) / cycles;
+    $display("FIGURE %s %0d", figure, rate);
     note($sformatf("%0d %s in %0d core cycles", count, what, cycles));
+    if (rate < 1000)
+      fail($sformatf("%s %0d, below one per core cycle", figure, rate));
   endfunction
 
   task automatic test_workload();
@@ -1301,8 +1324,11 @@ module miastko_ilb_tb;
     #(quiet_ns);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
 
-    // the bridge still serves every link after the quiet spell
+    // each link alone after the quiet spell, a write and then a read
     for (int link = 0; link < LINKS; link++) begin
+      issue(1, 6'(link), address_on(link));
+      wait_for(DRAINED, 0, 5000.0, "write after idle");
+      core_cycles(200);
       issue(0, 6'(link), address_on(link));
       wait_for(DRAINED, 0, 5000.0, "read after idle");
       note($sformatf("read on link %0d reached the adapter %0.3f ns after acceptance", link,
@@ -1311,6 +1337,19 @@ module miastko_ilb_tb;
         fail($sformatf("read on link %0d took %0.3f ns from acceptance to the link, limit %0.3f ns",
                        link, scoreboard.last_read_issue, issue_limit_ns));
       core_cycles(200);
+    end
+
+    // requests wait in one quiet link's TX FIFO while its adapter holds tx_ready low
+    for (int link = 0; link < LINKS; link++) begin
+      link_knobs[link].tx_ready_percent = 0;
+      for (int i = 0; i < 12; i++)
+        issue(1, 6'(i), address_on(link));
+      core_cycles(300);
+      link_knobs[link].tx_ready_percent = 100;
+      wait_for(DRAINED, 0, 5000.0, "writes held by tx_ready");
+      core_cycles(100);
+      fill_link_lines(link, 12);
+      wait_for(DRAINED, 0, 5000.0, "requests after tx_ready returned");
     end
   endtask
 
