@@ -1,0 +1,142 @@
+# ==============================================================================
+# backend.mk    clock tree, routing and finishing with laypnr
+# ==============================================================================
+
+BACKEND_TOOL     ?= $(shell command -v laypnr)
+BACKEND_PICTURE  ?= $(shell command -v openroad)
+BACKEND_DIR      ?= build/backend
+BACKEND_PLACED   ?= build/layout/results/asap7/miastko_ilb/base/3_place.odb
+BACKEND_SDC      ?= constraints/func.sdc
+BACKEND_CONFIG   ?= flow/config.mk
+BACKEND_THREADS  := 8
+
+BACKEND_RESULTS   = $(BACKEND_DIR)/results/asap7/miastko_ilb/base
+BACKEND_REPORTS   = $(BACKEND_DIR)/reports/asap7/miastko_ilb/base
+BACKEND_LOGS      = $(BACKEND_DIR)/logs/asap7/miastko_ilb/base
+BACKEND_SETTINGS  = $(BACKEND_CONFIG) flow/backend.mk tools/parasitics.tcl
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it, and
+# copies clock gates unless told not to, which would split the root gates.
+# The other flags repeat the flow's defaults, which CTS_ARGS replaces.
+BACKEND_CTS_ARGS  = -sink_clustering_enable -repair_clock_nets -no_gate_clones -max_skew 30 \
+                    -buf_list {$$(CTS_BUF_LIST)} -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+                    -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER)
+
+BACKEND_MAKE      = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(abspath $(BACKEND_CONFIG)) \
+                    WORK_HOME=$(abspath $(BACKEND_DIR)) \
+                    OPENROAD_EXE=$(BACKEND_TOOL) \
+                    NUM_CORES=$(BACKEND_THREADS) \
+                    SDC_FILE=$(abspath $(BACKEND_SDC)) \
+                    FLOW_SDC_FILE=$(abspath $(BACKEND_SDC)) \
+                    LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl) \
+                    CTS_ARGS='$(BACKEND_CTS_ARGS)'
+
+BACKEND_RUN       = $(BACKEND_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
+
+.PHONY: cts route final clock-report backend-reports backend-checks-fail backend-clean
+
+# ------------------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------------------
+
+$(BACKEND_RESULTS)/3_place.odb: $(BACKEND_PLACED)
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(<:.odb=.sdc) $(@:.odb=.sdc)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/reports/common.tcl \
+                              flow/reports/slack.tcl $(BACKEND_SETTINGS)
+	$(BACKEND_MAKE) do-4_1_cts do-4_cts
+
+cts: $(BACKEND_RESULTS)/4_cts.odb clock-report
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route.tcl flow/post_global_route.tcl flow/reports/slack.tcl
+	$(BACKEND_MAKE) do-5_1_grt
+
+$(BACKEND_RESULTS)/5_2_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/post_detail_route.tcl
+	$(BACKEND_MAKE) do-5_2_route
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_2_route.odb
+	$(BACKEND_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(BACKEND_RESULTS)/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+$(BACKEND_RESULTS)/6_final.def: $(BACKEND_RESULTS)/5_route.odb flow/final_report.tcl flow/reports/slack.tcl
+	$(BACKEND_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
+	$(BACKEND_MAKE) do-gds
+
+$(BACKEND_DIR)/miastko_ilb.def: $(BACKEND_RESULTS)/6_final.def
+	cp $< $@
+
+$(BACKEND_DIR)/miastko_ilb.gds: $(BACKEND_RESULTS)/6_final.gds
+	cp $< $@
+
+# laypnr draws no picture, so openroad draws it from the final DEF.
+$(BACKEND_DIR)/routed.png: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) OPENROAD_EXE=$(BACKEND_PICTURE) \
+	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_image
+	cp $(BACKEND_REPORTS)/routed.png $@
+
+final: $(BACKEND_DIR)/miastko_ilb.def $(BACKEND_DIR)/miastko_ilb.gds $(BACKEND_DIR)/routed.png backend-reports
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# $(call backend_report,SCRIPT,STAGE): one report of flow/reports on a stage's
+# database. The clock and slack reports also load TT beside SS and FF.
+BACKEND_CHECKS    = clock_tree hold_buffers vt_share utilization
+BACKEND_SCRIPTS   = $(foreach check,$(BACKEND_CHECKS),flow/reports/$(check).tcl) flow/reports/common.tcl \
+                    flow/reports/slack_corners.tcl flow/reports/slack.tcl
+backend_report    = $(BACKEND_RUN) RUN_SCRIPT=$(abspath flow/reports/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(2) \
+                    REPORT_STAGE=$(2) $(if $(filter clock_tree slack_corners,$(1)),CORNERS='slow typ fast')
+
+clock-report: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
+	$(call backend_report,clock_tree,4_cts)
+
+backend-reports: $(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+	@failed=0; \
+	$(foreach check,$(BACKEND_CHECKS), \
+	    rm -f $(BACKEND_REPORTS)/$(check)_6_final.rpt; \
+	    $(call backend_report,$(check),6_final) > /dev/null 2>&1 || failed=1; \
+	    cat $(BACKEND_REPORTS)/$(check)_6_final.rpt || failed=1; \
+	    echo;) \
+	$(call backend_report,slack_corners,6_final) > /dev/null 2>&1 || failed=1; \
+	cat $(BACKEND_REPORTS)/slack_corners_6_final.rpt || failed=1; \
+	exit $$failed
+
+# Each case edits the database in memory and must fail the check named on
+# its second line, with the text on its first.
+BACKEND_CASES = $(wildcard $(foreach check,$(BACKEND_CHECKS),tests/cases/$(check)_*.tcl))
+
+backend-checks-fail: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
+	@test -n "$(BACKEND_CASES)" || { echo "no back-end case"; exit 1; }
+	@for case in $(BACKEND_CASES); do \
+	    expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	    check=$$(sed -n '2s/^# check: //p' $$case); \
+	    stem=case_$$(basename $$case .tcl); \
+	    if $(call backend_report,$$check,4_cts) REPORT_EDIT=$(abspath .)/$$case RUN_LOG_NAME_STEM=$$stem \
+	           > /dev/null 2>&1; then \
+	        echo "$$case: $$check passed"; exit 1; \
+	    fi; \
+	    grep -q -- "$$expected" $(BACKEND_LOGS)/$$stem.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	    echo "$$case: $$check failed as expected ($$expected)"; \
+	done
+
+backend-clean:
+	rm -rf $(BACKEND_DIR)/results $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_DIR)/objects
