@@ -21,31 +21,98 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "phy0_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy1_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "phy0_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy1_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "phy0_rst_n", "active": "low", "sync": false},
-    {"port": "phy1_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "phy0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "miastko_ilb_tb",
-    "files": [],
+    "files": [
+      "tb/ilb_ref_model.sv",
+      "tb/ilb_link_adapter.sv",
+      "tb/ilb_ring_master.sv",
+      "tb/miastko_ilb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +requests=6000",
+      "+test=spread +seed=3",
+      "+test=masks +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=phy_reset +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=workload +requests=4096",
+      "+test=idle"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ilb_ref_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_req_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_req_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
