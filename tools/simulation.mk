@@ -15,7 +15,10 @@ BENCH_JSON      = python3 -c 'import json; design = json.load(open("$(BENCH_DESI
 BENCH_RTL       = $(shell $(call BENCH_JSON,print(" ".join(design["files"]))))
 BENCH_PERIOD    = $(shell $(call BENCH_JSON,print(design["clocks"][0]["period_ns"])))
 BENCH_RUNS      = $(call BENCH_JSON,[print(args) for args in design["bench"]["plusargs"]])
-BENCH_SOURCES   = $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_LIST))
+# Kit cells that the RTL instantiates (clock gate, clock mux), from the platform
+BENCH_CELLS     = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+                  SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
+BENCH_SOURCES   = $(BENCH_CELLS) $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_LIST))
 BENCH_BINARY    = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 # A run passes when its last line is BENCH PASS and no line reports BENCH FAIL.
@@ -55,7 +58,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
 	    -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 	    $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || { tail -n 20 $(BENCH_DIR)/verilator.log; exit 1; }
