@@ -67,16 +67,21 @@ puts [format "  core for %2.0f%% at %.1f:1  %8.3f x %8.3f um" [expr {100 * $targ
 # Pins
 # ------------------------------------------------------------------------------
 
-# nearest track of a layer
-proc on_track {layer position} {
-    set grid [[ord::get_db_block] findTrackGrid $layer]
+# origin and pitch of a layer's tracks
+proc track_grid {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [[ord::get_db_block] findTrackGrid $layer]
     if {[$layer getDirection] eq "VERTICAL"} {
         set pattern [$grid getGridPatternX 0]
     } else {
         set pattern [$grid getGridPatternY 0]
     }
-    set origin [microns [lindex $pattern 0]]
-    set pitch  [microns [lindex $pattern 2]]
+    return [list [microns [lindex $pattern 0]] [microns [lindex $pattern 2]]]
+}
+
+# nearest track of a layer
+proc on_track {layer position} {
+    lassign [track_grid [$layer getName]] origin pitch
     return [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
 }
 
@@ -179,7 +184,20 @@ proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
+# Macro pins lie on the pin edge on M4. Their centres fall on the M4 tracks
+# when the macro's origin is on a multiple of the M4 pitch, and the router
+# reaches them from M5 when the pin edge is on an M5 track. Half a pitch off
+# left 306 router violations at one column.
 proc place_fixed {inst x y orientation} {
+    lassign [track_grid M5] x_origin x_pitch
+    set y_pitch [lindex [track_grid M4] 1]
+    set width [microns [[$inst getMaster] getWidth]]
+    if {$orientation eq "MY"} {
+        set x [expr {[snap [expr {$x + $width}] $x_origin $x_pitch] - $width}]
+    } else {
+        set x [snap $x $x_origin $x_pitch]
+    }
+    set y [snap $y 0.0 $y_pitch]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "  %-40s %-20s %8.3f %8.3f  %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]

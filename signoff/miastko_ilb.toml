@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/miastko_ilb.v"
-def   = "build/flow/results/final.def"
-gds   = "build/flow/results/final.gds"
+def   = "build/backend/miastko_ilb.def"
+gds   = "build/backend/miastko_ilb.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -44,3 +44,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "ilb_clock_root"
+reason = "the scan clock select and test enable act only in shift mode, which the functional bench does not run; the scan shift simulation of the netlist exercises them"
+
+[[mutants.keep]]
+module = "ilb_clock_mux"
+reason = "selects scan_clk only in shift mode; the scan shift simulation of the netlist exercises it"
