@@ -51,7 +51,7 @@ reason = "scan flops are swapped after the floorplan and chains are stitched aft
 
 [[mutants.keep]]
 module = "ilb_clock_root"
-reason = "the scan clock select and test enable act only in shift mode, which the functional bench does not run; the scan shift simulation of the netlist exercises them"
+reason = "the scan clock select and test enable act only in shift mode, which the functional bench does not run, and the scan shift simulation of the netlist exercises them; a root gate held open changes only clock activity"
 
 [[mutants.keep]]
 module = "ilb_clock_mux"
