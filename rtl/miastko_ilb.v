@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module miastko_ilb #(
-    parameter ORDER_QUEUE_DEPTH = 128
+    parameter ORDER_QUEUE_DEPTH = 96
 ) (
     // Clocks and resets
     input  wire         core_clk,
@@ -148,18 +148,14 @@ module miastko_ilb #(
         .gated_clk      (phy1_gated_clk)
     );
 
-    // The ring node stands wholly on the free branch
-    /* verilator lint_off PINCONNECTEMPTY */
-    ilb_clock_root u_ring_root (
+    // The ring node must see every ring word, so the ring root has the scan
+    // clock mux and no gate.
+    ilb_clock_mux u_ring_root (
         .functional_clk (ring_clk),
         .scan_clk       (scan_clk),
         .scan_mode      (scan_mode),
-        .scan_en        (scan_en),
-        .gate_enable    (~ring_reset_n),
-        .free_clk       (ring_free_clk),
-        .gated_clk      ()
+        .clk            (ring_free_clk)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // --------------------------------------------------------------------------
     // Reset synchronizers, one per destination domain
