@@ -6,7 +6,7 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 CONFIG  := signoff/miastko_ilb.toml
 
-.PHONY: all model function early ci signoff clean
+.PHONY: all model function early ci check-tools signoff clean
 
 all: place
 
@@ -31,7 +31,27 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out $(BUILD)/signoff/early
+
+# ------------------------------------------------------------------------------
+# CI: function, the flow through placement, equivalence, early sign-off and
+# the floorplan check, each counted
+# ------------------------------------------------------------------------------
+
+CI_STEPS = function place eqcheck-placed early check-floorplan check-floorplan-fails
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

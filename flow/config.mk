@@ -46,9 +46,11 @@ export DONT_USE_CELLS
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Planning outline: 2222 sites by 712 rows of core, 4 rows of margin.
-export DIE_AREA            = 0 0 122.148 194.400
-export CORE_AREA           = 1.080 1.080 121.068 193.320
+# Outline at RTL freeze: 2297 sites by 735 rows of core (124.038 x 198.450 um),
+# 54% utilization of the synthesized cells with scan flops and the macros at
+# ORDER_QUEUE_DEPTH 96, with 4 rows of margin.
+export DIE_AREA            = 0 0 126.198 200.610
+export CORE_AREA           = 1.080 1.080 125.118 199.530
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_insert.tcl

@@ -102,8 +102,53 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates below the roots
+# ------------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates it infers low. They take the
+# root gates' test enable (scan_en or scan_mode), so that shift clocks every
+# flop behind a closed gate.
+proc is_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match {TIELO*} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set test_enable NULL
+set root_gates 0
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![is_tie_net $net]} {
+        if {$test_enable ne "NULL" && $net ne $test_enable} {
+            error "root gates have different test enables: [$test_enable getName] and [$net getName]"
+        }
+        set test_enable $net
+        incr root_gates
+    }
+}
+if {$test_enable eq "NULL"} {
+    error "no clock gate has a test enable"
+}
+set inferred_gates 0
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] eq "NULL" || [is_tie_net [$iterm getNet]]} {
+        $iterm disconnect
+        $iterm connect $test_enable
+        incr inferred_gates
+    }
+}
+
 puts "Scan insertion"
 puts [format "  scan flops          %6d" $swapped]
+puts [format "  root clock gates    %6d" $root_gates]
+puts [format "  gates given the test enable %6d" $inferred_gates]
 puts [format "  plain flops         %6d" [dict size $reset_flops]]
 foreach name [lsort -dictionary [dict keys $reset_flops]] {
     puts "    $name"

@@ -2,7 +2,7 @@
 # miastko_ilb.toml    sign-off configuration of the interleave bridge
 # ==============================================================================
 
-include = "signoff/miastko_ilb.limits.toml"
+include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -56,3 +56,13 @@ reason = "the scan clock select and test enable act only in shift mode, which th
 [[mutants.keep]]
 module = "ilb_clock_mux"
 reason = "selects scan_clk only in shift mode; the scan shift simulation of the netlist exercises it"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Full load is the workload run; the parent grid's feed points are in
+# power_sources.toml, one every 24 um on the M6 straps of each net.
+[power]
+mode     = "func"
+workload = "test=workload"
