@@ -91,7 +91,8 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=workload +requests=4096",
-      "+test=idle"
+      "+test=idle",
+      "+test=directed +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

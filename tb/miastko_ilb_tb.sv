@@ -213,6 +213,9 @@ module miastko_ilb_tb;
   int           phase_beats         = 0;
   int           phase_first_beat    = -1;
   int           phase_last_beat     = -1;
+  int           phase_acks          = 0;
+  int           phase_first_ack     = -1;
+  int           phase_last_ack      = -1;
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
@@ -225,6 +228,9 @@ module miastko_ilb_tb;
     phase_beats        = 0;
     phase_first_beat   = -1;
     phase_last_beat    = -1;
+    phase_acks         = 0;
+    phase_first_ack    = -1;
+    phase_last_ack     = -1;
   endfunction
 
   function automatic void request_accepted();
@@ -266,6 +272,10 @@ module miastko_ilb_tb;
         fail($sformatf("write acknowledge of id %0d with rsp_last %b data %h", rsp_id_seen,
                        rsp_last_seen, rsp_data_seen));
       scoreboard.write_response(rsp_id_seen);
+      phase_acks++;
+      if (phase_first_ack < 0)
+        phase_first_ack = core_cycle;
+      phase_last_ack = core_cycle;
     end else begin
       if (rsp_last_seen)
         fail($sformatf("read of id %0d ended after one beat", rsp_id_seen));
@@ -1258,18 +1268,20 @@ module miastko_ilb_tb;
 
   // Events per 1000 core cycles, from the first event to the last; the bridge
   // takes one request and returns one beat per core cycle
-  function automatic void print_rate(string figure, string what, int count, int first, int last);
+  function automatic void check_rate(string measure, string what, int count, int first, int last,
+                                     bit figure);
     int cycles = last - first + 1;
     int rate;
     if (count == 0) begin
-      fail($sformatf("no %s to measure %s", what, figure));
+      fail($sformatf("no %s to measure %s", what, measure));
       return;
     end
     rate = (count * 1000 + cycles / 2) / cycles;
-    $display("FIGURE %s %0d", figure, rate);
-    note($sformatf("%0d %s in %0d core cycles", count, what, cycles));
+    if (figure)
+      $display("FIGURE %s %0d", measure, rate);
+    note($sformatf("%s %0d: %0d %s in %0d core cycles", measure, rate, count, what, cycles));
     if (rate < 1000)
-      fail($sformatf("%s %0d, below one per core cycle", figure, rate));
+      fail($sformatf("%s %0d, below one per core cycle", measure, rate));
   endfunction
 
   task automatic test_workload();
@@ -1288,7 +1300,7 @@ module miastko_ilb_tb;
     end
     clear_phase();
     wait_for(DRAINED, 0, 100000.0, "write phase");
-    print_rate("req_per_kcycle", "requests", phase_accepts, phase_first_accept, phase_last_accept);
+    check_rate("req_per_kcycle", "requests", phase_accepts, phase_first_accept, phase_last_accept, 1);
 
     // full-rate reads of the written lines
     for (int i = 0; i < reads; i++) begin
@@ -1297,7 +1309,7 @@ module miastko_ilb_tb;
     end
     clear_phase();
     wait_for(DRAINED, 0, 100000.0, "read phase");
-    print_rate("beat_per_kcycle", "read beats", phase_beats, phase_first_beat, phase_last_beat);
+    check_rate("beat_per_kcycle", "read beats", phase_beats, phase_first_beat, phase_last_beat, 1);
 
     check_status(4'b0000, 1);
     $display("FIGURE cycles %0d", core_cycle);
@@ -1353,6 +1365,127 @@ module miastko_ilb_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Directed timing cases
+  // ---------------------------------------------------------------------------
+
+  // Wake-up and choice close in one cycle, so one ID alternating over the
+  // links is acknowledged once per core cycle
+  task automatic check_alternating_rate();
+    logic [5:0] id = 6'($urandom());
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 2, 2);
+    for (int i = 0; i < 400; i++)
+      issue(1, id, address_on(i % LINKS));
+    clear_phase();
+    wait_for(DRAINED, 0, 20000.0, "one ID alternating over the links");
+    check_rate("ack_per_kcycle", "acknowledges of one ID", phase_acks, phase_first_ack,
+               phase_last_ack, 0);
+  endtask
+
+  // Falling edge of core_clk at a given phase of the PHY clocks, so that a
+  // round trip through a link takes the same number of core cycles each time
+  task automatic align_to_phy(real phase_ns);
+    real phase;
+    do begin
+      @(negedge core_clk);
+      phase = $realtime - $floor($realtime);
+    end while (phase < phase_ns || phase >= phase_ns + 0.06);
+  endtask
+
+  // The only earlier request of an ID, on another link, completes in any
+  // cycle from before the next request's S2 to after it
+  task automatic sweep_completion_meeting();
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 1, 1);
+    for (int write = 0; write < 2; write++)
+      for (int link = 0; link < LINKS; link++)
+        for (int phase = 0; phase < 2; phase++)
+          for (int spacing = 1; spacing <= 40; spacing++) begin
+            logic [5:0] id = 6'($urandom());
+            align_to_phy(0.5 * phase);
+            req_spacing = spacing;
+            issue(write, id, address_on(link));
+            issue(chance(50), id, address_on((link + 1 + $urandom_range(2)) % LINKS));
+            wait_for(DRAINED, 0, 2000.0, "request meeting the completion of its predecessor");
+          end
+    req_spacing = 0;
+  endtask
+
+  // A lone request for link 3 is swept across the cycle in which the
+  // recovering link starts to hold requests. rsp_ready is held low with the
+  // output FIFO full of link 0 beats, so its error beat cannot leave early.
+  task automatic sweep_recovery_request();
+    for (int link = 0; link < LINKS; link++) begin
+      set_latency(link, 2, 4);
+      link_knobs[link].drain_delay_min = 0;
+      link_knobs[link].drain_delay_max = 0;
+    end
+    for (int round = 0; round < 32; round++) begin
+      logic [47:0] address = address_on(3);
+      rsp_ready_percent = 0;
+      issue(0, 6'($urandom()), address_on(0));
+      issue(0, 6'($urandom()), address_on(0));
+      wait_for(TAKEN, 0, 2000.0, "reads that fill the output FIFO");
+      wait_for(ANSWERED, 0, 2000.0, "reads that fill the output FIFO");
+      core_cycles(12);
+      phy_reset(1, 10);
+      core_cycles(round % 16);
+      issue(chance(50), 6'($urandom()), address);
+      present_next = 1;
+      core_cycles(40);
+      rsp_ready_percent = 100;
+      wait_for(DRAINED, 0, 3000.0, "request for a recovering link");
+      wait_link_up(2, 3000.0);
+      wait_link_up(3, 3000.0);
+      issue(1, 6'($urandom()), address);
+      issue(0, 6'($urandom()), address);
+      wait_for(DRAINED, 0, 3000.0, "requests after the link recovered");
+    end
+  endtask
+
+  // A second reset of phy1 lands in each cycle of the recovery from the first,
+  // including the cycles in which links 2 and 3 are being raised
+  task automatic sweep_second_phy_reset();
+    for (int offset = 0; offset < 24; offset++) begin
+      issue(chance(50), 6'($urandom()), address_on(2 + offset % 2));
+      phy_reset(1, 10);
+      core_cycles(offset);
+      phy_reset(1, 10);
+      issue(chance(50), 6'($urandom()), address_on(3 - offset % 2));
+      present_next = 1;
+      wait_link_up(2, 3000.0);
+      wait_link_up(3, 3000.0);
+      fill_link_lines(2, 2);
+      fill_link_lines(3, 2);
+      wait_for(DRAINED, 0, 3000.0, "requests after a second PHY reset");
+    end
+  endtask
+
+  // Every 17th request goes to slow link 3, so the order queue stays full and
+  // its oldest entry stops retirement at a position that moves by 17 each
+  // time, while the entries behind it on the fast links complete
+  task automatic fill_queue_behind_slow_link();
+    for (int link = 0; link < LINKS - 1; link++)
+      set_latency(link, 1, 2);
+    set_latency(3, 300, 300);
+    for (int i = 0; i < 17 * 192; i++) begin
+      int link = (i % 17 == 0) ? 3 : $urandom_range(2);
+      issue(chance(25) ? 0 : 1, 6'(link * 16 + $urandom_range(15)), address_on(link));
+    end
+    wait_for(DRAINED, 0, 40000.0, "order queue full behind a slow link");
+  endtask
+
+  task automatic test_directed();
+    set_quiet_knobs();
+    check_alternating_rate();
+    sweep_completion_meeting();
+    sweep_recovery_request();
+    sweep_second_phy_reset();
+    fill_queue_behind_slow_link();
+    check_status(4'b0000, 0);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1395,6 +1528,7 @@ module miastko_ilb_tb;
       "resets":     test_resets();
       "workload":   test_workload();
       "idle":       test_idle();
+      "directed":   test_directed();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_for(DRAINED, 0, 50000.0, "end of test");
