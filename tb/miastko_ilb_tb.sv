@@ -1292,6 +1292,9 @@ module miastko_ilb_tb;
     ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 100);
     core_cycles(20);
 
+    // Window of the power check's full load
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+
     // full-rate writes, four lines on four links in turn
     for (int i = 0; i < lines * 4; i++) begin
       int line = (i / 16) * 4 + i % 4;
@@ -1310,6 +1313,7 @@ module miastko_ilb_tb;
     clear_phase();
     wait_for(DRAINED, 0, 100000.0, "read phase");
     check_rate("beat_per_kcycle", "read beats", phase_beats, phase_first_beat, phase_last_beat, 1);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
 
     check_status(4'b0000, 1);
     $display("FIGURE cycles %0d", core_cycle);
