@@ -6,6 +6,13 @@ include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The power check runs the workload by default; the idle figure comes from
+# the idle run over its quiet window (make idle-power).
+[vars]
+workload   = "test=workload"
+power_from = "load_start_ns"
+power_to   = "load_end_ns"
+
 [files]
 synth = "build/synth/miastko_ilb.v"
 def   = "build/backend/miastko_ilb.def"
@@ -77,6 +84,39 @@ modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_tx.write_pointer_gray", "g_link[*].u_tx.read_pointer_gray", "g_link[*].u_rx.received_gray",
+          "g_link[*].u_rx.line_pointer", "g_link[*].u_rx.protocol_error", "g_link[*].u_tx.up",
+          "g_link[*].u_tx.raise_enable", "g_link[*].u_tx.idle_down", "g_link[*].u_tx.ready_down",
+          "u_ring_node.update_request", "u_ring_node.update_acknowledge_core", "u_ring_node.config_loaded_core",
+          "u_ring_node.status_request", "u_ring_node.status_acknowledge_ring"]
+reason = "Gray-coded FIFO pointers and received count, a line pointer that is read only while its link is down and idle, level flags of link state, and the request and acknowledge of the mask and status handshakes, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_tx.storage"]
+reason = "transmit FIFO words, written in the core domain and read by the packer only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.transfer_mask0", "u_ring_node.transfer_mask1"]
+reason = "masks held by the ring side for the whole update handshake and loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.status_hold"]
+reason = "status held by the core while its request is high and captured in the ring on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "phy0_rst_n", "phy1_rst_n", "ring_rst_n"]
+reason = "each reset pin is sampled by two plain flops in every domain that it resets, for assertion and release alike"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -118,4 +158,6 @@ reason = "selects scan_clk only in shift mode; the scan shift simulation of the 
 # power_sources.toml, one every 24 um on the M6 straps of each net.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "$workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
