@@ -20,11 +20,12 @@ response buffer on the PHY clock, and the merge unit reads it on the core
 clock and returns the responses of every ID in issue order. At one 128-bit beat
 per core cycle each way the bridge carries 108.8 Gb/s in each direction.
 
-The block is one flat level, miastko_ilb, in ASAP7, with about 50,000 placed
-instances and ten SRAM macros. There are no hardened partitions, so flat
-timing is the sign-off timing. The product has eight compute dies with one
-bridge each, and all eight use the same layout because a ring node finds its
-registers by hop count. The ports, flit formats, registers and the outcome of
+The block is one flat level, miastko_ilb, in ASAP7, with ten SRAM macros. It
+was planned at about 50,000 placed instances, and section 15.1 gives its size
+as built. There are no hardened partitions, so flat timing is the sign-off
+timing. The product has eight compute dies with one bridge each, and all
+eight use the same layout because a ring node finds its registers by hop
+count. The ports, flit formats, registers and the outcome of
 every reset and collision are given in the miastko_ilb Interface.
 
 ===========================
@@ -81,7 +82,8 @@ delay of the faster period of the two clocks, and remove only its hold check.
      - two plain flops per destination domain
 
 The modes are func and shift. scan_mode selects scan_clk at the mux of each
-clock root and is held by case analysis in each mode's constraints.
+of the four clock roots and is held by case analysis in each mode's
+constraints.
 
 Each domain has its own active-low reset. Functional flops use synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each reset pin
@@ -119,8 +121,8 @@ ilb_rsp_buffer (x4)   PHY, core   two line RAMs, even and odd halves of 32 lines
 ilb_merge             core        choice of an eligible link head, beat streaming,
                                   retirement, output FIFO
 ilb_ring_node         ring, core  ring protocol, registers, handshake to core copies
-ilb_clock_root (x4)   each        scan clock mux and root clock gate
-miastko_ilb           all         top level
+ilb_clock_root (x3)   core, PHY   scan clock mux and root clock gate
+miastko_ilb           all         top level, ring clock root (scan clock mux only)
 ===================== =========== ====================================================
 
 The wrappers and their contents are listed below.
@@ -160,9 +162,10 @@ S5    transmit FIFO write, or discard if the link is not up (section 7.2)
 
 Credits are checked in S1 and taken at the end of S2, so a request that
 passes S2 never stalls. S1 takes requests in order, so a request that waits in
-S1 holds every later one. S1 also takes nothing from S0 while a mask update is
-pending, after a core reset until service starts, and for a recovering link
-(section 7.3).
+S1 holds every later one, whatever its link. S1 takes nothing from S0 while a
+mask update is pending and after a core reset until service starts. A request
+for a recovering link waits in S1 (section 7.3), so req_ready can fall for all
+traffic during a recovery, not only for the recovering link.
 
 3.3 Response path
 -----------------
@@ -218,8 +221,11 @@ exactly the LEF's pins.
 ilb_hash computes the link number on the way from S0 into S1, from the two
 core copies of the masks in the ring node. The copies change together in one
 core cycle (section 8), so a request is never hashed with one old and one new
-mask. A request that waits in the skid buffer while an update is pending is
-hashed with the new masks.
+mask. A request uses the masks in force when it moves from S0 into S1. A
+request that was accepted at the port before an update became pending, but
+still waits in the skid buffer when the masks load, therefore uses the new
+masks. Correctness does not depend on that boundary, because the masks load
+only when nothing is outstanding (section 6.4).
 
 ========================
 6. Ordering and tracking
@@ -248,21 +254,38 @@ written as zero. The completed counts are 512 registers of 8 bits, one for each
 ID, link and kind. Per-ID written flags, cleared by reset, make a word read as
 zero until its first write, so no clearing pass is needed after reset.
 
-In S2 the tracker compares req_id with the update that it wrote in the
-previous cycle, which is the only write that the S1 read can miss, and with
-the completion in flight, forwards them over the words read in S1, checks the hashed link against the links that hold the ID,
-and increments the count of the hashed link. If any other link holds the ID,
-the new entry is marked waiting on its predecessor, which the predecessor
-table gives as the order-queue position of the ID's youngest request.
+S2 forwards exactly two updates over the words read in S1. The first is the
+count word that S2 wrote at the previous edge, when it has the same ID and
+table, because that write is the only one that the S1 read can miss. The
+second is the completion of the current cycle, when it has the same ID, and
+counts against the link and kind that it names. Nothing older needs a
+forward, because completions update registers and never the macros. S2 then
+checks the hashed link against the links that hold the ID and increments the
+count of the hashed link.
+
+A new entry waits when any link other than its own holds its ID in either
+table. It then waits on its predecessor, which the predecessor table gives as
+the order-queue position of the ID's youngest request. That request can be on
+any link and can still be in S3. The table is read only when another link
+holds the ID, and then the ID's youngest request is still outstanding, so a
+stale position is never used and the table needs no clearing.
 
 6.3 Completion and wake-up
 --------------------------
 
 A request completes when the merge reads its last beat from the macros, or
 reads out its acknowledge or error beat. That one event increments the
-completion register, is forwarded in S2 as a completion in flight, and wakes
-the waiters, all in the same cycle. A waiting entry is woken by a broadcast
-that also reaches the entry being written in that cycle. Wake-up, eligibility
+completion register, is forwarded in S2 and wakes the waiters, all in the
+same cycle (section 9.2). Taking the receipt of a response as the completion
+for tracking alone, or for wake-up alone, breaks order or stops the merge.
+The pipeline model shows either with two requests of one ID on two links and
+no waiting head, once the older response has been received but not yet read
+out, because rsp_ready is low or the merge serves another link.
+
+A waiting entry is woken by a broadcast that also reaches the entry being
+written in that cycle, and a request that is in S2 in its predecessor's
+completion cycle is not marked waiting at all, because of the forward. The
+pipeline model loses the wake-up if either is missing. Wake-up, eligibility
 and choice close in one cycle, so an ID that alternates between links still
 gets one acknowledge per cycle.
 
@@ -273,17 +296,24 @@ never waits, so the merge cannot deadlock.
 ---------------------------------
 
 An order-queue entry holds the ID, kind, line, predecessor, the next entry of
-its link's list, a wait flag and a done flag. Entries are allocated in issue order and retire in order once
-complete, so the queue depth bounds the outstanding requests. Each link's
-buffer bounds its outstanding reads to 32.
+its link's list, a wait flag and a done flag. A request takes its credit for
+an entry when it leaves S1, the entry is allocated in S2 and written in S3.
+Entries retire in order from the oldest, one a cycle, once they are complete,
+and every retired entry returns its credit. The queue depth therefore bounds
+the outstanding requests, to 96 at the chosen depth (section 15.1). Each
+link's buffer bounds its outstanding reads to 32.
 
 The order queue keeps responses in order but cannot keep requests in order,
 so two requests to one address must never be outstanding on different links.
 A new pair of masks is therefore loaded only when the pipeline and the order
 queue are empty and every link that went down has since reported lnkN_idle,
 which also covers a write still held by the adapter of a link that was reset.
-The update sequence and its outcomes at the ports are given in the Interface,
-section 6.3.
+A link whose PHY is still in reset does not block the load once its adapter
+has reported lnkN_idle. A request that is already in S1 when the update
+becomes pending is issued first, even one that S1 holds for a recovering
+link, and the load then waits until that link is up and the request has
+completed. The update sequence and its outcomes at the ports are given in the
+Interface, section 6.3.
 
 ====================
 7. Resets and errors
@@ -316,8 +346,10 @@ ports are in the Interface, section 7.2.
      - Clears all core state. In both PHY domains it resets both sides of
        every transmit FIFO, every receive unit and every pointer that
        crosses, so all links go down. After release, the ring node reloads
-       the core copies of the masks, and S1 takes requests once the masks
-       are loaded and every link whose PHY is not in reset is up.
+       the core copies of the masks once every adapter has reported
+       lnkN_idle, including the adapter of a link whose PHY is still in
+       reset. S1 takes requests once the masks are loaded and every link
+       whose PHY is not in reset is up.
    * - phy0_rst_n, phy1_rst_n
      - Resets the packers and the receive units' flit state of the two
        links, but no pointer that the core reads, so the received count
@@ -326,7 +358,8 @@ ports are in the Interface, section 7.2.
        other outstanding request on those links, and every new one hashed to
        them, is answered by an error beat. Requests already past S2 are
        discarded at S5 but stay on the link's list. The packers drop every
-       transmit FIFO entry while lnkN_up is low.
+       transmit FIFO entry while lnkN_up is low, and the receive units drop
+       every flit, which is never counted.
    * - ring_rst_n
      - Returns the ring node and the ring registers to their defaults and
        makes an update pending, which the core applies by the drained load of
@@ -336,19 +369,27 @@ ports are in the Interface, section 7.2.
 -----------------
 
 When a PHY reset has ended and the adapter reports lnkN_idle, the link is
-recovering. S1 then holds requests for that link, so that steady traffic
-cannot keep it from returning. The merge returns the remaining error beats,
-the core re-bases its line and response pointers to the values on the PHY
-side, and only then is lnkN_up raised and the held requests issued.
+recovering. A request hashed to the link leaves S1 for an error beat from the
+time the link goes down until the core sees the recovery start. From then
+until lnkN_up is high, S1 holds it, so that steady traffic cannot keep the
+link from returning. Because S1 is in order, every request behind a held one
+waits too, whatever its link. The merge returns the remaining error beats,
+whose reads free their lines, and the core re-bases its line and response
+pointers to the values on the PHY side. Only then is lnkN_up raised and the
+held requests issued. A read taken before the re-base would be given a line
+that the receive unit never writes, which the message model shows.
 
 7.4 Errors
 ----------
 
 Entries carry no error flag. While a link is down, its head is answered by an
 error beat once every response that the link did deliver has been read out, so
-error beats take their turn in the link's list and keep each ID's order. A header of
-an unknown kind sets the link's protocol-error flag and is dropped. It makes
-no error beat.
+error beats take their turn in the link's list and keep each ID's order.
+Requests hashed to a down link are tracked like any other. They are counted,
+get an entry on that link's list and a predecessor, and a read takes a line,
+which its error beat frees. S5 discards them, so they take no transmit FIFO
+entry. A header of an unknown kind sets the link's protocol-error flag and is
+dropped. It makes no error beat.
 
 =====================
 8. Configuration ring
@@ -398,7 +439,12 @@ Edge Register loaded                                                  Module
 
 The credit counters for order-queue room, transmit FIFO room and free lines
 are registers, so a returned credit is seen one cycle late. S1 advances only
-when the counter exceeds what S2 already holds for the same resource.
+when the counter exceeds what S2 already holds for the same resource. An
+entry's done flag is set at the end of its completion cycle, and the entry
+retires in the next cycle at the earliest. Its order-queue credit, and for a
+read its line, are therefore seen by S1 two cycles after the completion
+cycle. A transmit FIFO place returns when the packer's read pointer reaches
+the core through its synchronizer.
 
 9.2 Completion and wake-up timing
 ---------------------------------
@@ -460,6 +506,17 @@ lnkN_up is low and lnkN_idle is high, reaches the core. It is drained when its
 list is empty, S2 to S5 hold no request of the link and the core sees its
 transmit FIFO empty.
 
+The boundaries of the error beats and the hold follow from these registers.
+lnkN_up falls, and the receive unit stops counting, at the phyP_clk edge at
+which the synchronized reset acts. A response counts only if its last flit
+was taken at least two phyP_clk edges before that one, because the reset
+also clears the registers that would record a flit taken at the edge just
+before. The core enters SETTLE 2 to 3 core cycles after lnkN_up falls and
+DOWN 4 cycles later. The ready register rises at the third phyP_clk edge
+after the reset pin rises, or at the second edge after lnkN_idle rises,
+whichever comes later, and reaches the core 1 to 2 core cycles after that.
+S1 holds from the next core edge, provided that the link is in DOWN.
+
 9.4 Pointer re-basing
 ---------------------
 
@@ -488,7 +545,7 @@ reset delays service only until its adapter raises lnkN_idle.
 ----------------------
 
 Each root gate enable is a register on the ungated branch of its own root, as
-listed below.
+listed below. The ring root has no gate (section 12.1).
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +570,8 @@ listed below.
        lnkN_tx_valid, packer within a request, a pending change of lnkN_up or
        of the ready and idle registers
    * - ring
-     - the whole ring node
-     - ring reset only. The gated output drives nothing, because the ring
-       node must see every ring_clk edge and runs at 100 MHz.
+     - the whole ring node, which must see every ring word
+     - no gate
 
 Because the enable samples the ports, a request or a received flit finds its
 gate open without a lost cycle, and a synchronized input costs one cycle,
@@ -527,7 +583,7 @@ All three gates close within 50 cycles of the last response.
 ------------------
 
 The sizes chosen in the RTL are listed below. IW is the order-queue index
-width, 7 bits for depths 96 to 128 and 8 bits for 192.
+width, 7 bits at the chosen depth of 96 (8 bits only above 128).
 
 =========================== ==================================================
 Item                        Size
@@ -537,7 +593,8 @@ Transmit FIFO               8 x 184 bits per link in the core domain, 4-bit
                             Gray pointers both ways
 Output FIFO                 5 beats of 137 bits
 Order-queue entry           ID 6, kind 1, line 5, predecessor IW, next IW,
-                            wait 1, done 1
+                            wait 1, done 1 (28 bits), 96 entries
+Order-queue counts          8-bit occupancy and 8-bit free count
 Completed counts            2 x 256 x 8 bits
 Predecessor table           64 x IW
 Line allocation             5-bit pointer and 6-bit free count per link
@@ -549,41 +606,66 @@ Response counts             8-bit received (Gray crossing) and 8-bit done per
 10. Models
 ==========
 
-Two Murphi models check the ordering protocol before the RTL, at the smallest
-size at which requests collide: two IDs, two links and a four-entry order
-queue. make model runs them outside CI, with a limit of five minutes each.
-Each model also has six variants, each breaking one rule of the design, to
-show its checks failing.
+Two Murphi models check the ordering protocol at the smallest size at which
+requests collide: two IDs, two links and a four-entry order queue. make model
+runs them outside CI, with a limit of five minutes each, and fails on a
+time-out or on a run that does not end with its summary. Each model also has
+six variants, each breaking one rule of the design, and every variant fails a
+check. The results on 8 threads of the 15-core build machine are listed
+below.
+
+============= ========== ============= =============================== ===========
+Model         States     Rules fired   Time                            Result
+============= ========== ============= =============================== ===========
+ilb_messages  35,756,962 161,879,063   116 s, 212 s at a machine load  no error
+                                       of 28, 2.5 GB
+ilb_pipeline  395,596    2,354,942     4 s                             no error
+============= ========== ============= =============================== ===========
+
+The message model keeps only about 1.4 times margin to its limit on a loaded
+machine. Holding one request in flight per link instead of two would bring it
+to about 12 million states, at the cost of the case with two requests in
+flight on one link.
 
 10.1 Message model
 ------------------
 
 The message model follows requests and responses across the links, with two
-addresses, two data values, a one-entry transmit FIFO per link, a two-entry
-adapter and two lines per link. The hash is a map from address to link, and a
-mask change is a drained update that replaces the map with any other. PHY
-resets, error beats, the adapter's lnkN_idle and the re-basing of the line
-pointers are modelled. The model checks the points below.
+addresses and two data values. Each link holds two requests in flight, in its
+transmit FIFO and adapter together, and has two response-buffer lines. Three
+requests in flight per link did not finish within five minutes. The hash is a
+map from address to link, and a mask change is a drained update that
+replaces the map with any other. PHY resets, error beats, the adapter's
+lnkN_idle and the re-basing of the line pointers are modelled. The model
+checks the points below.
 
 * An answer on a link that expects none is an error, and an answer must match
   the ID and kind of the request that it is taken for.
 * No response leaves ahead of an older request of its ID.
 * Read data comes from a line that holds an answer and equals the last write
   to its address, across mask changes and PHY resets.
-* Some step is always enabled, so nothing deadlocks.
+* No state is a deadlock. PHY resets and mask updates happen only while some
+  step of the design is enabled, so a state in which none is enabled is
+  reported.
 
 Its variants load masks while a link that went down has not reported idle,
 issue to a recovering link, never mark an entry waiting, wake no waiting
 entry on a completion, take answers while the link is down, and load masks
 without draining the order queue.
 
-It leaves out flits, beats, rsp_ready and the output FIFO (a response is one
-message and the merge may take any eligible link head), the time an adapter
-takes (it performs and answers a request in one step), the clock domains and
-synchronizers, core reset and the ring. The received count is reduced to a
-received state in each entry, and the tracker to its rule at transaction
-level: wait when another link holds the ID, wake when the predecessor
-completes.
+It leaves out the points below.
+
+* Only one link is ever reset, either one and any number of times. The two
+  links of one PHY going down together are left to the testbench.
+* Flits, beats, rsp_ready and the output FIFO are left out. A response is one
+  message, and the merge may take any eligible link head.
+* The adapter performs and answers a request in one step.
+* Clock domains, synchronizers, core reset and the ring are left out. A ring
+  reset is a drained update to any map.
+* A request that S1 can issue at once is issued in the same step.
+* The received count is a state of each entry, and the tracker is its rule at
+  transaction level: wait when another link holds the ID, wake when the
+  predecessor completes.
 
 10.2 Pipeline model
 -------------------
@@ -604,10 +686,11 @@ It leaves out the hash and mask updates (a request takes any link), the
 transmit FIFO and line credits, S4, S5 and the links (an entry is answered at
 any later time in its link's order), beats (the merge reads a response in one
 cycle and may take any eligible head or none), resets, error beats and the
-per-ID written flags. Counts are shifted after each step so that the completed
-counts read zero, and the queue is kept with its head in slot 0. The design
-compares counts only by difference, so neither changes an outcome, and both
-keep the state space small.
+per-ID written flags. An entry can retire in its completion cycle, a cycle
+earlier than in the RTL. Counts are shifted after each step so that the
+completed counts read zero, and the queue is kept with its head in slot 0.
+The design compares counts only by difference, so neither changes an
+outcome, and both keep the state space small.
 
 =============
 11. Floorplan
@@ -616,26 +699,31 @@ keep the state space small.
 11.1 Outline
 ------------
 
-The outline is a 1.6:1 rectangle, long side north-south, sized to 54%
-utilization of the synthesized cells with scan flops plus the macros. The
-derivation is given below.
+The outline is a 1.6:1 rectangle, long side north-south, sized at RTL freeze
+to 54% utilization of the synthesized cells, counted with scan flops, plus the
+macros. The derivation is given below, with the areas that the floorplan
+script of run p2 measured on the netlist at ORDER_QUEUE_DEPTH 96.
 
-================================= =============================================== ===========
+================================= =============================================== ===============
 Quantity                          Derivation                                      Value
-================================= =============================================== ===========
-Scan flops                        18,000 at 0.3645 um2 (SDFHx1)                   6,561 um2
-Other cells                       32,000 at about 0.10 um2                        3,200 um2
-Response macros                   8 x 8.36 x 33.6 um                              2,247 um2
-Count macros                      2 x 8.36 x 28.0 um                              468 um2
-Core area at 54%                  (6,561 + 3,200 + 2,247 + 468) / 0.54            23,104 um2
-Core outline at 1.6:1             square root of (23,104 / 1.6), rounded          120 x 192 um
-Utilization of that outline       12,476 / 23,040                                 54.2%
-================================= =============================================== ===========
+================================= =============================================== ===============
+Standard cells with scan flops    synthesized netlist, 18,412 flops counted as    10,561.0 um2
+                                  SDFH scan flops
+Response macros                   8 x 8.36 x 33.6 um                              2,247.2 um2
+Count macros                      2 x 8.36 x 28.0 um                              468.2 um2
+Core area at 54%                  (10,561.0 + 2,715.3) / 0.54                     24,586 um2
+Core outline at 1.6:1             square root of (24,586 / 1.6)                   123.960 x
+                                                                                  198.336 um
+Core on the placement grid        2,297 sites of 0.054 um by 735 rows of 0.27 um  124.038 x
+                                                                                  198.450 um
+Utilization of that core          13,276.3 / 24,615.3                             53.9%
+================================= =============================================== ===============
 
-The 120 x 192 um core is the planning outline until RTL freeze, when the exact
-outline is set from the synthesized scan netlist. On the placement grid it is
-2,222 sites of 0.054 um by 712 rows of 0.27 um (119.988 x 192.24 um), with
-four rows of margin to the die edge. Signals route on M1 to M7.
+The die is 126.198 x 200.610 um, with four rows (1.08 um) of margin on every
+side. Signals route on M1 to M7. The planning outline of 120 x 192 um, sized
+from estimates, was too small for the synthesized netlist. Placement reached
+62.6% on it at depth 128 (run p1), and at depth 96 it would have started at
+57% (run s1).
 
 11.2 Regions
 ------------
@@ -646,12 +734,12 @@ the south edge of the core and are approximate, except for the macros.
 ============== ============= ===============================================================
 Region         Height (um)   Contents
 ============== ============= ===============================================================
-North band     152 to 192    ingress under the request pins (west half), merge output stage
+North band     157 to 198    ingress under the request pins (west half), merge output stage
                              and output FIFO under the response pins (east half), core_clk
                              entry at the center
-Upper middle   120 to 152    tracker between the two count macros
-Lower middle   89 to 120     order queue and S4, fanning out to the four links
-Link slices    0 to 89       four slices of a quarter of the core width each, in link order,
+Upper middle   124 to 157    tracker between the two count macros
+Lower middle   88 to 124     order queue and S4, fanning out to the four links
+Link slices    0 to 88       four slices of a quarter of the core width each, in link order,
                              link 0 at the west
 South band     0 to 20       link port registers, packers and receive units
 West side      full height   ring node, ring and scan pins
@@ -663,32 +751,40 @@ West side      full height   ring node, ring and scan pins
 Each link's two response macros stand in one column at the east side of its
 slice, placed R0 so that both pin edges face west onto one channel. The
 channel holds the receive write registers and the merge read registers, so the
-macro paths stay a few microns long. The layout of a slice, measured from its
-west edge, is as follows.
+macro paths stay a few microns long. A slice is a quarter of the core width,
+31.01 um. Its layout, measured from its west edge, is as follows.
 
 ================ =============== ================================================
 Part             x (um)          Purpose
 ================ =============== ================================================
-Logic            0 to 5.6        transmit FIFO storage, packer, receive logic
-Channel          5.6 to 17.6     receive write registers, merge read registers
-Halo             17.6 to 19.6    pin-side clearance
-Macro column     19.6 to 28.0    two macros, abutting
-Halo             28.0 to 30.0    tap and grid clearance
+Logic            0 to 6.6        transmit FIFO storage, packer, receive logic
+Channel          6.6 to 18.6     receive write registers, merge read registers
+Halo             18.6 to 20.6    pin-side clearance
+Macro column     20.6 to 29.0    two macros, abutting
+Halo             29.0 to 31.0    tap and grid clearance
 ================ =============== ================================================
 
-The column runs from 20.0 to 87.2 um. The two macros abut, because a row
-between them would be too short for a tap. A slice needs 24.4 um (2 + 8.36 + 2
-+ 12), so a 30 um slice leaves 5.6 um for other logic. The row segments west
-of each column are 17.6 um wide, above the 14 um under which rows beside a
-macro get no taps. Positions are snapped down to the site and row grid.
+The column runs from 19.94 to 87.14 um above the south edge of the core. The
+two macros abut, because a row between them would be too short for a tap. A
+slice needs 24.4 um (2 + 8.36 + 2 + 12), so a 31 um slice leaves 6.6 um for
+other logic. The row segments west of each column are 18.6 um wide, above the
+14 um under which rows beside a macro get no taps.
 
 11.4 Count macros
 -----------------
 
-The two count macros are centered at 71% of the core height, at 122.3 to 150.3
-um, and face each other across a 24 um tracker at the center of the core. The
-west one is placed MY and the east one R0, so both pin edges face the tracker.
+The two count macros are centered near 71% of the core height, at 126.60 to
+154.60 um, and face each other across a 24 um tracker at the center of the
+core. The west one is placed MY and the east one R0, so both pin edges face
+the tracker.
+
 Every macro stands on the manufacturing grid in R0 or MY with a 2 um halo.
+The macro pins are on M4 along the pin edge. The y of each macro's origin is
+snapped down to a multiple of the M4 pitch (0.048 um), which puts its pin
+centers on the M4 tracks, and its pin edge is snapped onto an M5 track, from
+which the router reaches the pins. Off the M4 tracks the router found 1,458 macro pins
+without access, and one column half an M5 pitch off its tracks ended with 306
+router violations (runs p1 and r1).
 
 11.5 Pins
 ---------
@@ -699,21 +795,21 @@ listed below. North and south pins use M5, and west pins M4.
 ====== ================================================ ===== ===============
 Edge   Ports and stretch                                Pins  Average pitch
 ====== ================================================ ===== ===============
-North  request (185) from the west corner to 2 um west  326   0.31 um request
-       of the center, core_clk and core_rst_n within          0.42 um response
+North  request (185) from the west corner to 2 um west  326   0.32 um request
+       of the center, core_clk and core_rst_n within          0.43 um response
        2 um of the center, response (139) from 2 um
        east of the center to the east corner
-South  each link (133) over its slice, phy0_clk and     536   0.22 um
+South  each link (133) over its slice, phy0_clk and     536   0.23 um
        phy0_rst_n within 1 um of the boundary of links
        0 and 1, phy1_clk and phy1_rst_n within 1 um of
        the boundary of links 2 and 3
-West   ring (98 with ring_clk and ring_rst_n, 100) in   119   0.96 um ring
-       the upper half, scan (19 with scan_clk) in the         4.8 um scan
-       lower half
+West   ring (98, and ring_clk and ring_rst_n) in the    119   0.99 um ring
+       upper half, scan (16, and scan_clk, scan_mode          5.0 um scan
+       and scan_en) in the lower half
 East   none                                             0
 ====== ================================================ ===== ===============
 
-The south edge is the densest, at about 4.5 M5 tracks (0.048 um) a pin.
+The south edge is the densest, at about 4.7 M5 tracks (0.048 um) a pin.
 
 ============
 12. Clocking
@@ -722,14 +818,22 @@ The south edge is the densest, at about 4.5 M5 tracks (0.048 um) a pin.
 12.1 Roots and branches
 -----------------------
 
-Each of the four roots is an ilb_clock_root. Its scan mux feeds an ungated
-branch directly, and a gated branch through one clock gate within about 10 um
-of the clock pin. The gate's test enable is scan_en or scan_mode, so it is
-open in shift mode. The gated branch carries nearly all registers. The
-ungated branch keeps only what must see the first cycle of activity: the skid
-buffer, the synchronizers, the receive and lnkN_idle input registers, the gate
-enable registers and the ring node (section 9.5). Finer gates on register banks
-with enables come from synthesis, below the root gate.
+The core, phy0 and phy1 roots are each an ilb_clock_root. Its scan mux feeds
+an ungated branch directly, and a gated branch through one clock gate within
+about 10 um of the clock pin. The gate's test enable is scan_en or scan_mode,
+so it is open in shift and capture. The gated branch carries nearly all
+registers. The ungated branch keeps only what must see the first cycle of
+activity: the skid buffer, the synchronizers, the receive and lnkN_idle input
+registers and the gate enable registers (section 9.5).
+
+The ring root is the scan clock mux alone. The whole ring node must see every
+ring word, one a ring_clk cycle, so a gate on that root would have nothing to
+clock.
+
+Finer gates on register banks with enables come from synthesis, below the
+root gates, 3,204 of them at depth 96 (run s1). Synthesis ties their test
+enable low. Scan insertion connects each of them to the root gates' test
+enable, so that shift clocks every flop behind a closed gate.
 
 core_clk enters at the north center and its trunk runs south to the transmit
 FIFOs and the read ports in the link slices. phy0_clk and phy1_clk enter on
@@ -738,56 +842,83 @@ the south edge between their two links and stay within those two slices.
 12.2 Macro clock pins
 ---------------------
 
-The macros need 50 ps of hold at every pin. Their clock pins are hung on the
-register tree of their own clock, about 40 ps ahead of the flops that drive
-them, which covers most of that hold without delay chains and adds 40 ps to
-the macro read paths. Without it each macro input would need about five hold
-buffers.
+The macros need 50 ps of hold at every pin. Each macro clock pin gets a
+buffer of its own beside the pin, fed from the net of its clock's register
+tree that brings the pin's edge 40 ps ahead of the mean arrival at the
+registers that drive the macro. The tap and the buffer size are tuned after
+the tree and again after setup repair. The lead covers most of the hold
+without delay chains and adds 40 ps to the macro read paths, and the short
+wire to the heavy clock pin keeps it at every corner. Without it each macro
+input would need about five hold buffers. In run r2 the core macro clock pins
+arrive at 273.0 to 292.6 ps at SS, against 323.0 ps at the mean register.
 
 12.3 Insertion and skew
 -----------------------
 
-The tree budgets at SS are listed below.
+The tree budgets at SS are listed below, with the figures of run r2 after
+extraction.
 
-================================= ===================== =========================
-Budget                            Limit                 Basis
-================================= ===================== =========================
-Skew in each domain               80 ps                 target, macro pins
-                                                        included
-Insertion, each functional clock  350 ps                target
-Core insertion estimate           about 310 ps          170 um trunk on M5 with
-                                                        large buffers
-PHY and ring insertion estimate   about 200 ps          trees within two slices or
-                                                        the west side
-Port registers                    within 30 ps of the   port budgets count from
-                                  domain's mean arrival the mean arrival
-Clock slew at register pins       60 ps at typical      ASAP7 sign-off limit
-================================= ===================== =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 30 26
 
-The port registers are on the ungated branch, which is short, so that branch is
-delayed to the mean arrival of its gated branch. The tree builder balances
-gated against free branches coarsely, so this is checked after every tree.
+   * - Budget
+     - Limit
+     - Basis
+     - Run r2
+   * - Skew in each domain
+     - 80 ps
+     - target, macro pins included
+     - core 72.1, phy0 37.3, phy1 30.6, ring 4.6 ps
+   * - Insertion, each functional clock
+     - 350 ps
+     - target
+     - core 345.1, phy0 215.2, phy1 200.6, ring 181.9 ps
+   * - Core insertion estimate
+     - about 310 ps
+     - 180 um trunk on M5 with large buffers
+     - 345.1 ps
+   * - PHY and ring insertion estimate
+     - about 200 ps
+     - trees within two slices or the west side
+     - 181.9 to 215.2 ps
+   * - Port registers
+     - within 30 ps of the domain's mean arrival
+     - port budgets count from the mean arrival
+     - \-
+   * - Clock slew at register pins
+     - 60 ps at typical
+     - ASAP7 sign-off limit
+     - \-
+
+Core insertion is within 5 ps of its limit. The port registers are on the
+ungated branch, which is short, so that branch is delayed to the mean arrival
+of its gated branch. The tree builder balances gated against free branches
+coarsely, so this is checked after every tree.
 
 12.4 Hold estimate
 ------------------
 
-Hold buffers must stay within 8% of the standard-cell area, about 10,400 um2
-after the tree, which is 830 um2 or about 14,000 HB1xp67 cells of 0.058 um2.
-No hold path crosses domains, because crossings are bounded in setup only and
-no chain crosses a domain. The estimate below counts one HB1xp67 as 15 ps at
-FF.
+Hold buffers must stay within 8% of the standard-cell area. At the 11,603 um2
+of run r2 that is 928 um2, or about 16,000 HB1xp67 cells of 0.058 um2. No
+hold path crosses domains, because crossings are bounded in setup only and no
+chain crosses a domain. The estimate below counts in HB1xp67 cells of 15 ps
+at FF. The flow does not use the xp cells, and the hold buffers of run r2
+average 0.083 um2.
 
 ================================ ============================== ======= =======
 Source                           Allowance                      Buffers Area
 ================================ ============================== ======= =======
 Macro inputs (about 800)         one each, with early clocks    800     46 um2
-Scan shift, within each domain   0.3 per flop                   5,400   315 um2
+Scan shift, within each domain   0.3 per flop                   5,500   319 um2
 Functional short paths           synchronizers, FIFO storage    1,500   87 um2
-Total                                                           7,700   448 um2
+Total                                                           7,800   452 um2
 ================================ ============================== ======= =======
 
-The total is 4.3% of the standard-cell area, against the 8% limit. The report
-is made by clock-domain pair, macro paths and scan paths.
+The estimate is 3.9% of the standard-cell area, against the 8% limit. Run r2
+placed 2,863 hold buffers (238.3 um2, 2.05%), 1,581 of them on scan paths and
+178 on macro paths. The report is made by clock-domain pair, macro paths and
+scan paths.
 
 =========
 13. Power
@@ -814,9 +945,9 @@ Total                                                                         ab
 13.2 Idle
 ---------
 
-Idle standard-cell power must be at most 15% of full load. In idle the root
-gates are closed and only the ungated branch toggles. The flops on it are
-listed below.
+Idle standard-cell power must be at most 15% of full load. In idle the three
+root gates are closed, and only the ungated branches and the ring node, which
+has no gate, toggle. The flops on them are listed below.
 
 ========================================= ====== ===========
 Ungated flops                             Flops  Clock
@@ -826,11 +957,11 @@ Core-side synchronizers                   170    core_clk
 Ring node, core side                      250    core_clk
 Receive and lnkN_idle input registers     264    PHY clocks
 PHY-side synchronizers and enables        45     PHY clocks
-Ring node, ring side                      330    ring_clk
+Ring node, ring side                      373    ring_clk
 ========================================= ====== ===========
 
-About 1,100 flops at core or PHY rate and 330 at ring rate keep toggling, 6.3%
-of the flop clock power, or about 2.0 mW. With leakage, idle is about 2.5 mW,
+About 1,100 flops at core or PHY rate and 373 at ring rate keep toggling, 6.2%
+of the flop clock power, or about 1.9 mW. With leakage, idle is about 2.4 mW,
 near 5% of the 46 mW of standard cells at full load, against the 15% limit.
 
 13.3 Power grid and IR drop
@@ -843,8 +974,11 @@ connect to their M4 supply bars. The block's supply pins are its M6 straps.
 Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V. This
 is the block's own share. The drop in the parent grid adds to it and belongs
 to the parent's share. The parent connects to the M6 straps at points every 24
-um in both directions, 40 on each rail, and the IR check feeds each rail at
-exactly those points. At about 110 mA a rail, each point carries under 3 mA.
+um in both directions, starting 12 um inside the core corner, which gives 5
+columns by 8 rows, 40 points on each rail. The IR check feeds each rail at
+exactly those points, each moved onto the nearest M6 strap of its net. The
+list of points is generated from the routed grid and is part of the sign-off
+configuration. At about 110 mA a rail, each point carries under 3 mA.
 Integration must connect at least at these points, and the block's signal
 routing on M7 must leave them free.
 
@@ -853,19 +987,24 @@ routing on M7 must leave them free.
 ========
 
 Scan is inserted after the floorplan and stitched by location after global
-placement. There are eight chains, and none crosses a clock domain, because
-the four trees are not balanced to each other.
+placement. Scan insertion swaps every flop but the 16 of the reset
+synchronizers for a scan flop, 18,396 in run p2, and gives the clock gates
+that synthesis inferred the root gates' test enable (section 12.1). There are
+eight chains, and none crosses a clock domain, because the four trees are not
+balanced to each other. Each chain runs out from the west edge along the
+upper half of its flops and back along the lower half. The chains of run p2
+are listed below.
 
-============ ========== ========================
-Chain        Domain     Flops (estimate)
-============ ========== ========================
-scan_in[0-4] core_clk   about 3,300 each
-scan_in[5]   phy0_clk   about 550
-scan_in[6]   phy1_clk   about 550
-scan_in[7]   ring_clk   about 330
-============ ========== ========================
+============ ========== ==========================
+Chain        Domain     Flops
+============ ========== ==========================
+scan_in[0-4] core_clk   3,400 each, 3,401 in chain 4
+scan_in[5]   phy0_clk   511
+scan_in[6]   phy1_clk   511
+scan_in[7]   ring_clk   373
+============ ========== ==========================
 
-The longest chain takes about 33 us to load at scan_clk. A chain never ends on
+The longest chain takes 34 us to load at scan_clk. A chain never ends on
 the first stage of a synchronizer, and the reset synchronizers are not in any
 chain. scan_en and scan_mode are buffered as trees. Synthesis uses RVT first,
 with LVT and SLVT for repair, and SLVT at most 35% of cells.
@@ -888,22 +1027,27 @@ stated.
      - Derivation
      - Value
    * - Order queue depth (ORDER_QUEUE_DEPTH)
+     - Chosen within the accepted range of 96 to 192 after the first
+       synthesis, as the depth nearest 50,000 placed instances (below).
+     - 96
+   * - Write round trip at full rate
      - At one request per cycle, the queue holds each request for its whole
-       round trip. The bridge's own share of a write's round trip is about 16
-       cycles (S1 to S5, the FIFO crossing, three flits, receive, count
-       synchronization and merge). 128 entries leave 112 cycles (132 ns) for
-       the adapters, links and I/O die. The accepted range after trial
-       synthesis is 96 to 192, which leaves 80 to 176 cycles.
-     - 128
+       round trip, so writes keep full rate while a round trip lasts at most
+       96 cycles (113 ns). The bridge's own share is about 16 cycles (S1 to
+       S5, the FIFO crossing, three flits, receive, count synchronization and
+       merge), which leaves 80 cycles (94 ns) for the adapters, links and I/O
+       die.
+     - 96 cycles
    * - Reads in flight
-     - At one beat per cycle a read leaves every four cycles, so 128 entries
-       cover a 512-cycle (602 ns) read round trip. The line buffers cover the
-       same time, as below.
-     - 128
+     - At one beat per cycle a read leaves every four cycles, so 96 entries
+       keep full rate while a read round trip lasts at most 384 cycles
+       (452 ns).
+     - 96
    * - Lines per link
      - 128 words of a response macro hold four beats of 64 bits a line. At an
        even spread each link frees a line every 16 cycles, so 32 lines cover
-       512 cycles.
+       512 cycles, more than the queue's 384, and the queue sets the read
+       limit. One link alone holds at most 32 reads.
      - 32
    * - Transmit FIFO depth
      - The credit loop (S1 to the FIFO write, pointer synchronization into the
@@ -919,8 +1063,11 @@ stated.
      - 5
    * - Count width
      - Outstanding requests of one ID on one link never exceed the queue
-       depth, at most 192.
+       depth, 96, and 8 bits hold every depth of the accepted range.
      - 8 bits
+   * - Order-queue index width
+     - Positions 0 to 95 of the order queue.
+     - 7 bits
    * - Link flit rate
      - One flit per PHY cycle per link. A write stream at full rate needs
        2.55 flits per ns, and read data at full rate 1.91 flits per ns, so
@@ -928,9 +1075,13 @@ stated.
        and reads over at least two.
      - 1 flit per ns
 
-The order queue, its lists and its head muxes are about a third of the cells,
-so ORDER_QUEUE_DEPTH is set within its range after the first synthesis to come
-nearest 50,000 instances.
+The first synthesis, at depths 96, 128 and 192 (run s1), put about 105 cells
+and 28 flops on each entry from 96 to 128, and the links, mostly transmit
+FIFO storage, hold the most flops at every depth. No depth in the accepted
+range reaches 50,000 placed instances. Depth 96 comes nearest, at about
+55,300 estimated with taps, port, tree, hold and repair buffers, so
+ORDER_QUEUE_DEPTH is 96, the RTL's default. The routed design of run r2 has
+60,176 standard cells, 4,368 taps and 10 macros.
 
 15.2 Timing
 -----------
@@ -953,7 +1104,7 @@ first, with LVT and SLVT for repair, and SLVT at most 35% of cells.
      - 240 ps macro (derated) + 300 ps logic = 540 ps
      - 1087 ps
      - 547 ps
-   * - Wake broadcast to 128 entries, eligibility, round-robin
+   * - Wake broadcast to 96 entries, eligibility, round-robin
      - 350 ps
      - 1087 ps
      - 737 ps
