@@ -160,9 +160,11 @@ scan_out   out 8     chain outputs, tied low in the RTL until the chains are
 -------------
 
 A transfer takes place on a rising edge of core_clk at which valid and ready
-are both high. Valid never depends on ready. While valid is high and ready is
-low, the payload holds. req_ready is the output of a flop, so it never depends
-on req_valid in the same cycle, and the bridge may lower it in any cycle.
+are both high. Valid never depends on ready. Once the sender raises valid, it
+keeps valid high and the payload unchanged until the transfer. The only
+exception is a core reset, which drops rsp_valid (section 7.2). req_ready is
+the output of a flop, so it never depends on req_valid in the same cycle, and
+the bridge may lower it in any cycle.
 
 3.2 Requests
 ------------
@@ -187,10 +189,10 @@ Write acknowledge 1     1         1               0         0
 Error             1     kind      1               1         0
 ================= ===== ========= =============== ========= =================
 
-No beat of another response is placed between the four beats of a read.
-rsp_valid can be low between those beats, and the testbench must accept such
-gaps. An error for a write means that the write may or may not have been
-performed. An error for a read carries no data.
+No beat of another response is placed between the four beats of a read, but
+the four beats need not leave in consecutive cycles, because rsp_valid may be
+low between them. An error for a write means that the write may or may not
+have been performed. An error for a read carries no data.
 
 3.4 Order
 ---------
@@ -202,9 +204,13 @@ whichever links they used. Between different IDs the order is free.
 --------------------------
 
 The bridge takes one request and returns one response beat per core cycle
-while its order queue has room. Without contention, a request is written into
-its link's transmit FIFO at most 7 core cycles after its transfer at the
-request port.
+while its order queue has room. The queue holds ORDER_QUEUE_DEPTH requests
+from the hash stage until their responses leave, so writes keep full rate
+while their round trip stays within that many core cycles, and reads, which
+return four beats each, within four times as many. The miastko_ilb
+Specification, section 15.1, gives the figures. Without contention, a request
+is written into its link's transmit FIFO at most 7 core cycles after its
+transfer at the request port.
 
 ===============
 4. Address hash
@@ -230,7 +236,8 @@ link 0. A given address uses one link for as long as the masks stay unchanged.
 5.1 Request flits
 -----------------
 
-The transmit side follows the rules of section 3.1 on the link's clock.
+The transmit side follows the rules of section 3.1 on the link's clock, except
+that a PHY or core reset drops lnkN_tx_valid together with lnkN_up.
 lnkN_tx_valid is low while lnkN_up is low. A link receives its requests in
 the order in which they were accepted at the request port. The flits of one
 request are the next transfers on the channel, with no flit of another request
@@ -265,7 +272,7 @@ Flit        Bits    Content
 Header      [63:62] kind: 2'b01 read data, 2'b10 write acknowledge
 Header      [61:56] request ID
 Header      [55:0]  zero
-Data 2k     [63:0]  beat k, bits [63:0], k = 0 to 3  
+Data 2k     [63:0]  beat k, bits [63:0], k = 0 to 3
 Data 2k + 1 [63:0]  beat k, bits [127:64]
 =========== ======= ==========================================================
 
@@ -290,6 +297,11 @@ following rules hold for each link.
   ignored.
 * lnkN_up rises only while lnkN_idle is high. The adapter keeps lnkN_idle high
   until lnkN_up has risen.
+* During a PHY reset the adapter must also raise lnkN_idle once it has
+  answered or discarded every request that it has taken, and keep it high
+  until lnkN_up rises. After a core reset, req_ready stays low until every
+  adapter has done so, including the adapters of a PHY that stays in reset
+  (section 7.2).
 * lnkN_up is low while the link's PHY reset or core_rst_n is asserted, and
   stays low after the reset until the bridge has returned the link's error
   beats and re-based its pointers (section 7.2).
@@ -329,7 +341,8 @@ and idle words leave unchanged.
 The registers are listed below. The default of a read-write register is its
 value after ring reset. The default of a status field is its value in the core
 after core reset, which the snapshot shows within the refresh time given
-below. Bits not named in the table read as unspecified values.
+below. Every bit not named in the table reads as zero, and writes to it are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -371,25 +384,26 @@ below. Bits not named in the table read as unspecified values.
      - [0]
      - write 1 to apply the four mask registers, reads 1 while an update is
        pending
-     - 0
+     - 1, until the defaults are loaded
    * - 0x08
      - STATUS
      - RO
      - [7:0]
-     - order-queue occupancy
+     - order-queue occupancy, the entries allocated and not yet retired,
+       0 to ORDER_QUEUE_DEPTH
      - 0
    * - 0x08
      - STATUS
      - RO
      - [11:8]
-     - lnkN_up of link N in bit 8 + N
-     - 0
+     - link N up as the core sees it, in bit 8 + N
+     - 0, then 1 as each link comes up
    * - 0x08
      - STATUS
      - RO
      - [12]
-     - update pending, as seen by the core
-     - 1
+     - update pending, as the core sees it
+     - 1, until the masks are reloaded
    * - 0x08
      - STATUS
      - RO
@@ -405,9 +419,17 @@ below. Bits not named in the table read as unspecified values.
 
 A write of 1 to HASH_UPDATE is ignored while an update is pending. Mask
 registers written while an update is pending take effect at the next update.
-STATUS and LINK_REQUESTS are a snapshot from the core domain, refreshed
-continuously and at most 16 ring_clk cycles old. A protocol-error flag is
-cleared by its link's PHY reset and by core reset.
+A core reset also makes an update pending, so HASH_UPDATE and STATUS[12]
+read 1 after it until the masks are reloaded.
+
+A request is issued to link N when it leaves the hash stage for that link.
+LINK_REQUESTS therefore counts the requests answered by an error beat because
+the link was down, and counts a request held for a recovering link when it is
+released. STATUS and LINK_REQUESTS are a snapshot from the core domain,
+refreshed continuously and at most 16 ring_clk cycles old. The snapshot has
+no reset, so both read as undefined values until the first refresh after the
+first core reset. A ring reset leaves them as they are. A protocol-error flag
+is cleared by its link's PHY reset and by core reset.
 
 6.3 Hash-mask update
 --------------------
@@ -416,10 +438,22 @@ An update is made pending by a write of 1 to HASH_UPDATE, by a ring reset
 (which applies the defaults) and by a core reset (which applies the values
 then held in the four mask registers). A pending update is applied only when
 the request pipeline and the order queue are empty and every link that has
-gone down has reported lnkN_idle high since it went down. While it is pending,
-the bridge takes no further requests into the hash stage, so req_ready falls
-once its input buffer is full. Both masks are then loaded together, and the
-bridge resumes. The following outcomes result.
+gone down has reported lnkN_idle high since it went down. A link whose PHY is
+still in reset does not delay the update once its adapter has reported
+lnkN_idle. While the update is pending, the bridge takes no further requests
+into the hash stage, so req_ready falls once its input buffer (the port
+register and one skid entry) is full. Both masks are then loaded together,
+and the bridge resumes.
+
+A request uses the masks in force when it enters the hash stage, not those in
+force when it was accepted. Every request that entered the hash stage before
+the load uses the old masks, and every later request uses the new ones. Up to
+two requests accepted before the update became pending can still wait in the
+input buffer when the masks load, and they use the new masks. A request that
+is already in the hash stage when the update becomes pending is issued first,
+even one held for a recovering link (section 7.2), and the update then waits
+until that link is up and the request has been answered. The following
+outcomes result.
 
 * In acceptance order, every request hashed with the old masks comes before
   every request hashed with the new masks.
@@ -481,29 +515,72 @@ while traffic runs.
        remaining beats of a read that has begun on the response port.
        lnkN_up falls on all four links. After release, req_ready stays low
        until the hash masks have been reloaded from the ring registers
-       (section 6.3) and every link whose PHY is not in reset is up again.
-       Normal service then resumes. The ring keeps passing words.
+       (section 6.3), which waits until every adapter has reported lnkN_idle
+       (section 5.3), and until every link whose PHY is not in reset is up
+       again. Normal service then resumes. The ring keeps passing words.
    * - phy0_rst_n or phy1_rst_n
      - lnkN_up of the two links of that PHY falls. A response whose last flit
-       was received before the reset took effect returns normally with its
-       data. Every other outstanding request on those links, and every new
-       request hashed to them while they are down, receives one error beat in
-       its place in the ID's order. Requests for the other links are not
+       arrived early enough (section 7.3) returns normally with its data.
+       Every other outstanding request on those links, and every new request
+       hashed to them while they are down, receives one error beat in its
+       place in the ID's order. Requests for the other links are not
        affected. Once the PHY reset has ended and lnkN_idle is high, the link
-       is recovering: requests hashed to it are held (req_ready can fall)
-       until its error beats have been returned, the bridge has re-based its
-       pointers and lnkN_up is high, and the held requests are then served
-       normally.
+       is recovering. Requests hashed to it are then held until its error
+       beats have been returned, the bridge has re-based its pointers and
+       lnkN_up is high, and are then served normally. Because requests enter
+       the hash stage in acceptance order, a held request also holds every
+       later one, whatever its link, so req_ready can fall for all traffic
+       during a recovery.
    * - ring_rst_n
      - The ring registers return to their defaults, ring_out_valid is low and
        entering words are dropped. The default masks then reach the core
        through a pending update (section 6.3). Mesh and link traffic continue.
 
-Within the two or three cycles in which a reset takes effect or ends (section
-7.1), a request whose outcome is decided in that window may receive either an
-error beat or normal service, and a ring word may pass or be dropped.
+7.3 Outcomes at the reset edges
+-------------------------------
 
-7.3 First cycle after a reset ends
+A reset acts two or three cycles after its pin changes. Requests and words
+that meet a reset edge are sorted at the ports as follows, where phyP_rst_n
+and phyP_clk stand for the PHY of link N (P = 0 for links 0 and 1, P = 1 for
+links 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Boundary at the ports
+   * - core_rst_n falls
+     - rsp_valid and req_ready are low from the core_clk edge at which the
+       reset acts. A response whose last beat was transferred before then is
+       complete. Every other accepted request is dropped, with the beats of
+       its response that have not yet left.
+   * - phyP_rst_n falls
+     - lnkN_up falls at the phyP_clk edge at which the reset acts, and no
+       request flit is transferred after that edge. A request of that link
+       returns normally exactly when the last flit of its response arrived
+       (lnkN_rx_valid high) at a rising edge at least two phyP_clk cycles
+       before that edge. Every other
+       request of that link receives an error beat, whether or not the
+       adapter took its flits.
+   * - phyP_rst_n rises
+     - A request hashed to that link receives an error beat if it leaves the
+       hash stage before the bridge starts to hold requests for the link, and
+       is held and then served normally if it leaves later. The hold starts
+       at most 3 phyP_clk cycles and then 3 core_clk cycles after the later
+       of phyP_rst_n rising and lnkN_idle rising, and at most 8 core_clk
+       cycles after lnkN_up fell, whichever is later. A request leaves the
+       hash stage two core_clk cycles after its transfer, unless a request
+       ahead of it, a credit or a pending update keeps it waiting. A request
+       accepted while phyP_rst_n is low that does not wait therefore receives
+       an error beat, and a request accepted after the hold has started is
+       served normally.
+   * - ring_rst_n falls or rises
+     - A word that enters while the reset acts or ends may pass or be
+       dropped, and ring_out_valid one cycle later shows which. The registers
+       hold their defaults after the reset, whatever a word wrote before it.
+
+7.4 First cycle after a reset ends
 ----------------------------------
 
 The first cycle after a reset ends is the first rising edge of the port's
@@ -523,7 +600,7 @@ below.
    * - phy0_rst_n or phy1_rst_n
      - lnkN_up of those links is low, the bridge sends no flit and ignores
        received flits. A request hashed to those links receives an error
-       beat, or is held and then served normally, as section 7.2 allows.
+       beat, or is held and then served normally, as section 7.3 sets out.
        Requests for other links are served normally.
    * - ring_rst_n
      - A word entering in that cycle is dropped, because the ring domain is
@@ -562,7 +639,10 @@ as follows.
        is sent only after every request hashed with the old masks has been
        answered by its link.
    * - A read of an address after a write to it that received an error
-     - The read returns the data from before or after the write.
+     - The read returns the data from before or after that write, until the
+       next write to the address that is acknowledged normally. The adapter
+       may perform the failed write late, but never after a later write to
+       the same address, because of the rules of sections 5.3 and 6.3.
    * - Link down by a PHY reset with requests outstanding
      - As in section 7.2. Error beats take the place of the missing responses
        in each ID's order.
@@ -577,9 +657,12 @@ as follows.
        a free line in the link's response buffer)
      - Requests are taken into the hash stage in acceptance order, so a
        waiting request also holds every later request, whatever its link.
+   * - Request for a recovering link
+     - It is held at the hash stage, and every later request waits behind
+       it, whatever its link, until the link is up (section 7.2).
    * - Hash-mask update pending
-     - Requests stop at the hash stage until the update is applied (section
-       6.3).
+     - Requests stop before the hash stage until the update is applied
+       (section 6.3).
    * - Ring write to a mask register while an update is pending
      - The new value waits for the next update.
 
