@@ -13,18 +13,22 @@ limits, errors and mode changes, and budgets. Every finding was shown with a
 failing case, and the plan was changed to the fix given. The fixes are part of
 the miastko_ilb Specification and the miastko_ilb Interface. Rows DR-10 to
 DR-14 were found after the first review, when the port-level rules were fixed,
-and were held against the plan in the same way.
+and rows DR-15 to DR-17 in the RTL, synthesis and the first layout. Each was
+held against the plan in the same way.
 
 ===========
 1. Findings
 ===========
 
 The findings, their fixes and the test or run that covers each are listed
-below. Bench runs are named by what they do.
+below. Bench runs are named as the testbench names them (traffic, spread,
+masks, core_reset, phy_reset, resets, workload, idle, directed), each with
+the scenario of the run that covers the row. Layout runs are named by their
+row in the run table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 6 32 8 26 28
 
    * - ID
      - Failing case
@@ -38,13 +42,17 @@ below. Bench runs are named by what they do.
        against link 0, so a later write of ID 9 on link 1 is not marked
        waiting and its acknowledge leaves before the read. The opposite
        choice leaves a request waiting for a wake-up that has already
-       happened, and the merge stops.
+       happened, and the merge stops. The pipeline model later showed both
+       faults without a waiting head, with a response that is received but
+       held back by rsp_ready or by the merge serving another link.
      - serious
      - One completion event, the merge reading the last beat, drives the
        completion register, the forwarding in S2 and the wake-up in the same
        cycle. The receive unit counts received responses only.
-     - Pipeline model. Bench run: one ID spread over links while the earlier
-       link's head waits.
+     - Pipeline model, variants 1 and 2. Run spread, the rounds in which the
+       head of one link waits on a slow link while a request of the same ID
+       queues behind it. Run directed, the sweep of a request's S2 across the
+       completion of its ID's only earlier request on another link.
    * - DR-2
      - A mask change, or a ring reset that restores the defaults, moves
        address X from link 0 to idle link 2 while a write to X waits on link
@@ -54,8 +62,10 @@ below. Bench runs are named by what they do.
      - serious
      - New masks load only when nothing is outstanding. S1 stops, the order
        queue drains, both masks load on one pulse and S1 resumes.
-     - Message model. Bench runs: write then read of one address across a
-       hash-mask change, and across a ring reset, with data checked.
+     - Message model, variant 6. Run masks, the scenarios in which a write
+       is pending on a slow link while the masks move its address, and while
+       a ring reset restores the defaults, each followed by reads of the
+       address with data checked.
    * - DR-3
      - phy0_rst_n clears the receive unit's Gray count from 1101 to 0000 on
        one edge. The core's synchronizer can capture any mix of the two,
@@ -65,8 +75,8 @@ below. Bench runs are named by what they do.
      - A PHY reset resets no pointer that the core reads, and only core reset
        resets both sides. The core re-bases its line and response pointers
        while the link is down.
-     - Bench run: phy0 reset with a read half received, later reads on that
-       link checked.
+     - Run phy_reset, the scenario in which phy0 resets while a read is half
+       received, with later reads on that link checked.
    * - DR-4
      - The adapter has already sent a read to the I/O die when lnkN_up falls.
        After a core reset lnkN_up rises, the late response fills line 0 for a
@@ -75,8 +85,10 @@ below. Bench runs are named by what they do.
      - serious
      - New input lnkN_idle. lnkN_up rises only while it is high, and received
        flits are ignored while lnkN_up is low.
-     - Message model. Bench runs: core reset, and phy0 reset, with responses
-       in flight in the adapter.
+     - Message model, variant 5. Run core_reset, the scenario in which the
+       adapters still answer old requests while the core restarts. Run
+       phy_reset, the scenario with responses still in the adapters when
+       phy0 and then phy1 reset.
    * - DR-5
      - A write passes S2 two cycles before link 0 goes down. It is written
        into the transmit FIFO at S5 and sent once the link returns, although
@@ -86,14 +98,17 @@ below. Bench runs are named by what they do.
      - S5 discards requests for a link that is not up, and they stay on the
        link's list to be answered by error beats. The transmit FIFO stays
        empty until lnkN_up returns.
-     - Bench run: phy0 reset in the cycles around a request passing S2 to S5.
+     - Run phy_reset, the scenario that sweeps the phy0 reset edge across
+       requests passing the pipeline, one core cycle at a time.
    * - DR-6
      - With link 3 idle its root gate is closed. core_rst_n clears the core's
        count for link 3, but the gated phy1 flops see no edge and keep 37, so
        the first read after reset returns a stale line.
      - serious
      - Every reset forces the root gates of its domain open.
-     - Bench run: core reset with phy1 idle and gated.
+     - Run core_reset, the scenario in which link 3 serves 16 reads and phy1
+       then idles while the phy0 links stay busy, and the scenario with every
+       domain idle and gated before the core reset.
    * - DR-7
      - Two response macros face to face across a 12 um channel need
        2 + 8.36 + 12 + 8.36 + 2 = 32.7 um a link with tap halos. Four links
@@ -101,8 +116,9 @@ below. Bench runs are named by what they do.
      - serious
      - Each link's two macros stand in one column with both pin edges on the
        channel, 24.4 um a slice.
-     - Floorplan check in CI. The placed design has no macro overlap and no
-       short row.
+     - Floorplan check in CI, and the floorplan script stops on any macro
+       overlap. Run r2 places and routes all ten macros in their columns
+       with no router violation.
    * - DR-8
      - A beat chosen in cycle t reaches a two-entry output FIFO in cycle
        t + 4. With rsp_ready low, the two beats in flight are lost, or with
@@ -110,15 +126,16 @@ below. Bench runs are named by what they do.
      - serious
      - Output FIFO of at least five entries, and the merge reads only against
        a free entry.
-     - Bench run: random back-pressure on rsp_ready. Sustained workload
-       figure of read beats per 1000 cycles.
+     - Run traffic, the scenario in which long stalls of rsp_ready fill the
+       output stage. Run workload, figure beat_per_kcycle.
    * - DR-9
      - 115 x 185 um at the plan's own 9,000 um2 gives 55.1%, and the area
        with scan flops is about 9,760 um2, so 54% needs about 120 x 192 um.
      - minor
-     - Planning outline of 120 x 192 um. The exact outline is set at RTL
-       freeze from the synthesized scan netlist.
-     - Utilization reported by the floorplan script at RTL freeze.
+     - Planning outline of 120 x 192 um. At RTL freeze the outline was set
+       from the synthesized netlist at 124.038 x 198.450 um of core.
+     - Runs p1 and r1 reached 62.6% and 65.1% on the planning outline. Run
+       p2 starts at 53.9% on the frozen outline.
    * - DR-10
      - A PHY reset takes link 0 down while its adapter still holds a write to
        X. The error beat is returned, the order queue drains, and a pending
@@ -128,9 +145,11 @@ below. Bench runs are named by what they do.
      - Masks load only when the pipeline and the order queue are empty and
        every link that went down has since reported lnkN_idle. This holds
        for the reload after a core reset too.
-     - Message model. Bench runs: hash-mask change after a phy0 reset with a
-       write held in the adapter, and core reset with a write held in the adapter, each
-       followed by a read of the written address.
+     - Message model, variant 1. Run masks, the scenario in which a write is
+       live in the adapter of a link that is reset while the update waits,
+       followed by reads of the written address. Run core_reset, the
+       scenario in which the adapters still answer old requests while the
+       core restarts, followed by traffic on the same lines.
    * - DR-11
      - A reset pin falls just before a clock edge. Logic with synchronous
        reset takes the reset in some flops a cycle before others, and a root
@@ -142,8 +161,11 @@ below. Bench runs are named by what they do.
        destination domain, and only their outputs drive reset logic and gate
        enables. Every reset has a minimum pulse width of four cycles of the
        slowest clock that it is synchronized into.
-     - Bench run: each reset at its minimum pulse width in mid-traffic.
-       Four-state simulation after reset. Clock-domain crossing check.
+     - Runs resets and core_reset, each reset alone at random points of
+       random traffic, with core resets from their minimum of four core
+       cycles. PHY resets are run from 6 ns and ring resets from 8 ring_clk
+       cycles, above their minimums. Four-state simulation after reset.
+       Clock-domain crossing check.
    * - DR-12
      - During idle the PHY root gates are closed. A core reset reaches the
        PHY domains, but their gates open only for their own reset, so the
@@ -152,17 +174,22 @@ below. Bench runs are named by what they do.
        entries.
      - serious
      - Core reset also forces both PHY root gates open.
-     - Bench run: each reset (core, phy0, phy1, ring) from the idle, gated
-       state.
+     - Run core_reset, the scenario with every domain idle and gated before
+       the core reset and a read on each link after it. Run phy_reset, the
+       phy0 and phy1 resets from the idle, gated state.
    * - DR-13
      - Under steady traffic after a PHY reset, every new request for the
        link is marked for an error beat. Its error beats never run out, the
        core never re-bases the link, and lnkN_up never rises.
      - serious
      - S1 holds requests for a recovering link until it is up, and then
-       serves them normally.
-     - Message model. Bench runs: phy0 reset under steady traffic, and phy1
-       reset under steady traffic.
+       serves them normally. Because S1 is in order, every later request
+       waits too, so req_ready can fall for all traffic during a recovery.
+     - Message model, variant 2. Run phy_reset, the scenario with one request
+       every second cycle to each link across its PHY reset. Run directed,
+       the sweep of a lone request across the cycle in which the recovering
+       link starts to hold, and a second PHY reset in each cycle of the
+       recovery.
    * - DR-14
      - After a core reset req_ready rises at once. The first requests are
        hashed with masks that have not been reloaded from the ring
@@ -171,11 +198,61 @@ below. Bench runs are named by what they do.
      - serious
      - req_ready stays low until the masks are loaded and every link whose
        PHY is not in reset is up.
-     - Bench runs: access in the first cycle after core reset, and core reset
-       with an adapter slow to raise lnkN_idle.
+     - Run core_reset, the scenario with phy1 idle, which presents a read in
+       the first cycle after the core reset, and the scenario in which the
+       adapters keep answering old requests after lnkN_up falls and raise
+       lnkN_idle up to 200 PHY clock cycles after their last answer.
+   * - DR-15
+     - Synthesis infers 3,204 clock gates below the root gates (run s1) and
+       ties their test enable low. In shift, a closed inferred gate stops the
+       clock of every scan flop behind it, and the chains through those flops
+       do not shift.
+     - serious
+     - Scan insertion connects the test enable of every inferred gate to the
+       root gates' test enable, scan_en or scan_mode.
+     - Scan shift simulation of the netlist through all eight chains.
+   * - DR-16
+     - The plan gives the ring root a clock gate, but the whole ring node
+       must see every ring word and sits on the ungated branch. The gate
+       clocks nothing and synthesis removes it, and a ring node behind it
+       would drop the words that arrive while it is closed.
+     - minor
+     - The ring root has the scan clock mux and no gate. The other three
+       roots keep mux and gate.
+     - Every bench run checks that each ring word leaves one ring_clk cycle
+       after it enters. Scan shift simulation of chain 7.
+   * - DR-17
+     - Macros on the manufacturing grid alone stand at y = 21.060 um and
+       similar, which puts their M4 pins between tracks, and the router finds
+       1,458 macro pins without access. With y fixed, one column at
+       x = 80.676 um has its pin edge half an M5 pitch off the tracks, and
+       detailed routing ends with 306 violations there.
+     - serious
+     - Each macro's origin is snapped to a multiple of the M4 pitch and its
+       pin edge onto an M5 track.
+     - Run r1 on a corrected copy of p1, and run r2 from the floorplan
+       script, both with no router violation.
+
+===============================
+2. Coverage shown by mutation
+===============================
+
+The mutant check of sign-off showed that the runs first named covered two
+rows less well than the table claimed. Mutants of the S2 completion forward
+(DR-1) and of the drained check of a recovering link (DR-13), and one of the
+order queue's retire compare, survived every run until the directed run was
+added. The mutants that
+survive since then change no outcome at the ports. Two remove a term of a
+root gate enable that another term of the same enable already covers (the
+receive unit's response flag and the transmit unit's count of requests
+between S2 and S5). The third resets a transmit write pointer to 2 instead of
+0, which leaves two stray FIFO entries after a core reset, and the packer
+drops them while the link is down, before it can come up. No mutant is made
+inside the clock roots, whose scan mux and test enable act only in shift
+mode, which the scan shift simulation covers.
 
 ==========================
-2. Checked without a fault
+3. Checked without a fault
 ==========================
 
 These cases were worked through and found correct: back-to-back requests of
@@ -187,5 +264,9 @@ port budgets, the one-cycle count loop, link flit bandwidth, pin pitch on each
 edge and the request latency.
 
 The first review did not reach core insertion against its limit, idle power
-or IR drop. The Specification now estimates each of them (sections 12.3, 13.2
-and 13.3), and sign-off measures them.
+or IR drop. The Specification estimates each of them (sections 12.3, 13.2
+and 13.3), and sign-off measures them. Run r2 measured core insertion at
+345.1 ps at SS, within 5 ps of the 350 ps limit. The review's instance
+estimate was not met: no order-queue depth in the accepted range reaches
+50,000 placed instances, and run r2 places 60,176 standard cells, 4,368 taps
+and 10 macros at depth 96 (Specification, section 15.1).
