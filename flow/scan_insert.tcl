@@ -134,14 +134,46 @@ foreach inst [$block getInsts] {
 if {$test_enable eq "NULL"} {
     error "no clock gate has a test enable"
 }
-set inferred_gates 0
+# The floorplan gives every tie load its own tie cell, so a tie left with no
+# load is removed with its net.
+proc remove_unloaded_tie {net} {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+    return [llength $ties]
+}
+
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match {ICG*} [[$inst getMaster] getName]]} { continue }
+    if {[string match {ICG*} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set inferred_gates 0
+set removed_ties 0
+foreach inst $gates {
     set iterm [$inst findITerm SE]
-    if {[$iterm getNet] eq "NULL" || [is_tie_net [$iterm getNet]]} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_tie_net $net]} {
         $iterm disconnect
         $iterm connect $test_enable
         incr inferred_gates
+        if {$net ne "NULL"} {
+            incr removed_ties [remove_unloaded_tie $net]
+        }
     }
 }
 
@@ -149,6 +181,7 @@ puts "Scan insertion"
 puts [format "  scan flops          %6d" $swapped]
 puts [format "  root clock gates    %6d" $root_gates]
 puts [format "  gates given the test enable %6d" $inferred_gates]
+puts [format "  tie cells removed   %6d" $removed_ties]
 puts [format "  plain flops         %6d" [dict size $reset_flops]]
 foreach name [lsort -dictionary [dict keys $reset_flops]] {
     puts "    $name"
