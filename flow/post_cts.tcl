@@ -262,6 +262,7 @@ puts "Macro clock pins after setup repair"
 puts $macro_table_head
 tune_macro_buffers $macro_buffers $corner 8.0
 repair_timing_helper -hold
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
