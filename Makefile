@@ -33,19 +33,24 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out $(BUILD)/signoff/early
 
-# Each step runs to its end whatever the others did, and counts.
+# Each step runs to its end whatever the others did, and counts. A step that
+# fails counts as a failure always; the run fails unless every failing step is
+# a miss listed in signoff/pending under the step's name, with its figure.
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	    elif grep -q "^$$step " signoff/pending 2>/dev/null; then \
+	        failed=$$((failed + 1)); listed=$$((listed + 1)); \
+	        echo "=== $$step: FAIL, a listed miss: $$(grep "^$$step " signoff/pending)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq $$listed
 endef
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,36 @@
+..
+   ===========================================================================
+   README.rst    run table of miastko_ilb
+   ===========================================================================
+
+#########
+Run table
+#########
+
+Each row is one run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the setup uncertainty, in ps, placement rows
+with ideal clocks and routed rows with extracted parasitics. Hold is the worst
+of the SS, TT and FF corners. Area is standard-cell area in um2, without taps,
+fill and macros. A dash marks a figure that the run did not produce.
+
+=====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
+Run    Netlist                     Stage       WNS     TNS    Hold    Overflow  DRC    Area     Record
+=====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
+s1     depth 96, 128, 192          synthesis   -24     \-     \-      \-        \-     9,116    synthesis.rst
+p1     depth 128, 120 x 192 um     placement   +120    0      \-      0         \-     \-       placement.rst
+r1     depth 128, 120 x 192 um     route       +118    0      +9.2    0         0      12,170   placement.rst
+p2     depth 96, 124 x 198.5 um    placement   +105    0      \-      0         \-     \-       freeze.rst
+r2     depth 96, 124 x 198.5 um    route       +120    0      +9.7    0         0      11,603   freeze.rst
+o1     r2                          sign-off    \-      \-     -0.122  0         0      11,603   signoff.rst
+p3     depth 96, 124 x 198.5 um    placement   +83     0      \-      0         \-     \-       signoff.rst
+r3     depth 96, 124 x 198.5 um    route       +76     0      +9.5    0         0      11,601   signoff.rst
+o2     r3                          sign-off    SIGNOFF2_WNS
+=====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
+
+Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
+Run r1 ran on a copy of p1 whose macros were moved onto their pin tracks, a
+fix that the floorplan script took over before p2. Runs p2 and r2 are the
+frozen RTL on the frozen outline. Sign-off o1 read r2 and found shift-mode
+hold misses and unbuffered ports; runs p3 and r3 carry the fixes (shift-mode
+hold repair, port buffers, unloaded tie cells removed), and o2 reads r3.
+Slack in the sign-off rows is the worst of every mode and corner.
