@@ -472,7 +472,10 @@ outcomes result.
 Each reset pin is sampled in every domain that it resets by two plain flops,
 for assertion and for release alike. A reset therefore takes effect, and
 likewise ends, two or three cycles of the destination clock after the pin
-changes. A reset pulse must last at least 4 cycles of the slowest clock into
+changes. The outputs driven from the gated branch of a clock tree (rsp_valid,
+rsp_last, rsp_write, rsp_error, lnkN_tx_valid and lnkN_up) take their reset
+values one cycle later, within four cycles, because the synchronized reset
+first opens the root gate of its domain. A reset pulse must last at least 4 cycles of the slowest clock into
 which it is synchronized, as listed below.
 
 ========== ============= =================

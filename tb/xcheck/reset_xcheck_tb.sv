@@ -109,14 +109,17 @@ module reset_xcheck_tb;
   // ===========================================================================
 
   // A reset takes effect within three cycles of each clock that it is
-  // synchronized into, so every output is judged from the falling edge after
-  // the third rising edge of its own clock.
-  logic core_acted = 0, ring_acted = 0;
+  // synchronized into, and the outputs on a gated branch one cycle later,
+  // once the reset has opened their root gate. req_ready is judged from the
+  // falling edge after the third rising edge of core_clk and ring_out_valid
+  // after that of ring_clk; the gated outputs after the fourth.
+  logic core_acted = 0, core_gated_acted = 0, ring_acted = 0;
   logic [LINKS-1:0] link_acted = '0;
 
   initial begin
     repeat (3) @(posedge core_clk);
     @(negedge core_clk) core_acted = 1;
+    @(negedge core_clk) core_gated_acted = 1;
   end
 
   initial begin
@@ -126,7 +129,7 @@ module reset_xcheck_tb;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_acted
     initial begin
-      repeat (3) @(posedge link_clk[link]);
+      repeat (4) @(posedge link_clk[link]);
       @(negedge link_clk[link]) link_acted[link] = 1;
     end
   end
@@ -137,10 +140,16 @@ module reset_xcheck_tb;
 
   // Gates with known inputs give no unknown value, even for a moment, so a
   // check on every change is exact.
-  always @(core_acted or req_ready or rsp_valid or rsp_last or rsp_write or rsp_error) begin
-    if (core_acted && $isunknown({req_ready, rsp_valid, rsp_last, rsp_write, rsp_error})) begin
-      report($sformatf("req_ready %b rsp_valid %b rsp_last %b rsp_write %b rsp_error %b",
-                       req_ready, rsp_valid, rsp_last, rsp_write, rsp_error));
+  always @(core_acted or req_ready) begin
+    if (core_acted && $isunknown(req_ready)) begin
+      report($sformatf("req_ready %b", req_ready));
+    end
+  end
+
+  always @(core_gated_acted or rsp_valid or rsp_last or rsp_write or rsp_error) begin
+    if (core_gated_acted && $isunknown({rsp_valid, rsp_last, rsp_write, rsp_error})) begin
+      report($sformatf("rsp_valid %b rsp_last %b rsp_write %b rsp_error %b",
+                       rsp_valid, rsp_last, rsp_write, rsp_error));
     end
   end
 
@@ -163,7 +172,7 @@ module reset_xcheck_tb;
   // ===========================================================================
 
   always @(negedge core_clk) begin
-    if (core_acted && !core_rst_n && (req_ready !== 0 || rsp_valid !== 0)) begin
+    if (core_gated_acted && !core_rst_n && (req_ready !== 0 || rsp_valid !== 0)) begin
       report($sformatf("in core reset: req_ready %b rsp_valid %b", req_ready, rsp_valid));
     end
     if (rsp_valid === 1 && $isunknown({rsp_data, rsp_id})) begin
