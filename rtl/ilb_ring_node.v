@@ -194,10 +194,10 @@ module ilb_ring_node (
     // Status handshake, core side
     // --------------------------------------------------------------------------
 
-    // Neither side of the status handshake has a reset, so no reset can stall
-    // it or change the holding register under a sample, and a snapshot is
-    // never older than one round trip. The ring side filters its acknowledge,
-    // so the loop settles from any start state within a few ring cycles.
+    // Each side of the status handshake is reset by its own domain, so the
+    // loop starts from a known state; the holding register has no reset, so no
+    // reset changes it under a sample. The ring side filters its acknowledge,
+    // so the loop also settles from any start state within a few ring cycles.
     reg          status_request;
     reg  [144:0] status_hold;
     reg          status_acknowledge_ring;
@@ -211,7 +211,9 @@ module ilb_ring_node (
     );
 
     always @(posedge core_clk) begin
-        if (status_acknowledge_core) begin
+        if (!core_reset_n) begin
+            status_request <= 1'b0;
+        end else if (status_acknowledge_core) begin
             status_request <= 1'b0;
         end else begin
             status_request <= 1'b1;
@@ -241,8 +243,13 @@ module ilb_ring_node (
 
     // Acknowledge rises after two equal samples and falls on the first low one
     always @(posedge ring_clk) begin
-        status_request_seen     <= status_request_ring;
-        status_acknowledge_ring <= status_request_ring & (status_request_seen | status_acknowledge_ring);
+        if (!ring_reset_n) begin
+            status_request_seen     <= 1'b0;
+            status_acknowledge_ring <= 1'b0;
+        end else begin
+            status_request_seen     <= status_request_ring;
+            status_acknowledge_ring <= status_request_ring & (status_request_seen | status_acknowledge_ring);
+        end
     end
 
     always @(posedge ring_clk) begin

@@ -168,6 +168,7 @@ module miastko_ilb #(
     wire phy1_reset_n;
     wire core_phy0_reset_n;
     wire core_phy1_reset_n;
+    wire core_ring_reset_n;
 
     ilb_reset_sync u_core_reset_core (
         .clk        (core_free_clk),
@@ -197,6 +198,14 @@ module miastko_ilb #(
         .clk        (core_free_clk),
         .reset_n_in (phy0_rst_n),
         .reset_n    (core_phy0_reset_n)
+    );
+
+    // The core takes no mask update while the ring registers are in reset:
+    // before the ring reset acts, the ring side's request is unknown at power-up.
+    ilb_reset_sync u_ring_reset_core (
+        .clk        (core_free_clk),
+        .reset_n_in (ring_rst_n),
+        .reset_n    (core_ring_reset_n)
     );
 
     ilb_reset_sync u_phy1_reset_phy1 (
@@ -603,8 +612,8 @@ module miastko_ilb #(
     // Mask update
     // --------------------------------------------------------------------------
 
-    assign update_allowed = update_wanted & ~stages_busy & ~s4_valid & ~s5_valid & (queue_occupancy == 8'd0) &
-                            ~(|link_awaiting_idle);
+    assign update_allowed = update_wanted & core_ring_reset_n & ~stages_busy & ~s4_valid & ~s5_valid &
+                            (queue_occupancy == 8'd0) & ~(|link_awaiting_idle);
 
     // --------------------------------------------------------------------------
     // Root gate enables
