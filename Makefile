@@ -6,7 +6,7 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 CONFIG  := signoff/miastko_ilb.toml
 
-.PHONY: all model function early ci check-tools signoff full-signoff idle-power idle-power-fails clean
+.PHONY: all model function early ci check-tools signoff full-signoff scan-flush-final xcheck-final idle-power idle-power-fails clean
 
 all: place
 
@@ -65,7 +65,15 @@ ci:
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
 # project's own checks of the targets that sign-off does not measure.
-SIGNOFF_STEPS = synth place final backend-reports scan-flush xcheck full-signoff idle-power
+SIGNOFF_STEPS = synth place final backend-reports scan-flush-final xcheck-final full-signoff idle-power
+
+# The scan flush and the four-state check on the routed database
+FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
+FINAL_CHAINS = build/layout/results/asap7/miastko_ilb/base/scan_chains.txt
+
+scan-flush-final xcheck-final: %-final:
+	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(FINAL_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
+	    SCAN_SIM_DIR=build/scansim_final
 
 full-signoff:
 	$(SIGNOFF) run $(CONFIG)

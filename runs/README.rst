@@ -21,10 +21,13 @@ p1     depth 128, 120 x 192 um     placement   +120    0      \-      0         
 r1     depth 128, 120 x 192 um     route       +118    0      +9.2    0         0      12,170   placement.rst
 p2     depth 96, 124 x 198.5 um    placement   +105    0      \-      0         \-     \-       freeze.rst
 r2     depth 96, 124 x 198.5 um    route       +120    0      +9.7    0         0      11,603   freeze.rst
-o1     r2                          sign-off    \-      \-     -0.122  0         0      11,603   signoff.rst
+o1     r2                          sign-off    \-      \-     -122    0         0      11,603   signoff.rst
 p3     depth 96, 124 x 198.5 um    placement   +83     0      \-      0         \-     \-       signoff.rst
 r3     depth 96, 124 x 198.5 um    route       +76     0      +9.5    0         0      11,601   signoff.rst
-o2     r3                          sign-off    SIGNOFF2_WNS
+o2     r3                          sign-off    \-      \-     +9.2    0         0      11,601   signoff.rst
+p4     RTL fix, same outline       placement   +158    0      \-      0         \-     \-       signoff.rst
+r4     RTL fix, same outline       route       +42     0      +9.8    0         0      11,623   signoff.rst
+o3     r4                          sign-off    O3_ROW
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -32,5 +35,7 @@ Run r1 ran on a copy of p1 whose macros were moved onto their pin tracks, a
 fix that the floorplan script took over before p2. Runs p2 and r2 are the
 frozen RTL on the frozen outline. Sign-off o1 read r2 and found shift-mode
 hold misses and unbuffered ports; runs p3 and r3 carry the fixes (shift-mode
-hold repair, port buffers, unloaded tie cells removed), and o2 reads r3.
+hold repair, port buffers, unloaded tie cells removed), and o2 reads r3; o2
+was stopped after 16 checks, all passed, when the four-state reset check
+called for an RTL fix. Runs p4 and r4 carry that fix, and o3 reads r4.
 Slack in the sign-off rows is the worst of every mode and corner.

@@ -1,0 +1,92 @@
+..
+   ===========================================================================
+   signoff.rst    whole sign-off runs o1 to o3 and the fixes between them
+   ===========================================================================
+
+##############################
+Whole sign-off runs o1 to o3
+##############################
+
+Each run is ``signoff run signoff/miastko_ilb.toml`` on the routed layout
+named in the run table, both modes, every check.
+
+1. Run o1 on r2
+===============
+
+Run o1 was stopped after 21 checks, at 57 minutes, once the failures below
+were known and a new layout with their fixes was routed. The report's failing
+lines were these.
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 2 items passed
+         fail unlisted/func: 6554 crossings with no [[crossing]] entry
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 6 ports meet logic with no buffer or pad between:
+              lnk0_tx_ready, rsp_ready, scan_out[2], scan_out[3], scan_out[4] and 1 more
+   FAIL  slack        30 of 36 items passed
+         fail hold/shift/SS: -0.12172 ns, u_ring_node.transfer_mask0[18] to
+              u_ring_node.hash_mask0_core[18]; 167 of 40739 endpoints miss
+         fail output_hold/shift/FF: -0.021362 ns, g_link[2].u_tx.tx_flit[44] to
+              lnk2_tx_flit[44]; 276 of 460 endpoints miss
+
+Lock, placement, size, design, structure, grid, equiv, lvs, coverage,
+macros, parasitics, corners, rtl, bench, routing, drc, gatesim and mutants
+passed.
+
+The causes and fixes were these.
+
+* Crossings: the configuration listed none. The crossings of the design
+  (Gray pointers and counts, link-state flags, the two handshakes, the
+  transmit FIFO words, the held masks and status, the reset pins) are now
+  listed with their schemes and reasons.
+* Port buffers: setup repair had rebuilt the logic behind rsp_ready and
+  lnk0_tx_ready and taken out their buffers, and the scan outputs came
+  straight from their chains' last flops. After the tree every signal port now
+  gets a buffer, and repair keeps it.
+* Shift-mode hold: in shift, scan_clk reaches all four trees, whose insertion
+  differs by up to 165 ps, so paths between trees (the mask and status
+  transfers) and the link outputs missed hold. The functional hold repair
+  never sees them. A stage after the tree now repairs hold in the shift mode
+  at both corners, with 1,431 buffers in run r3.
+* The scan insertion of r2 also left 3,204 tie cells with no load after it
+  moved the inferred gates' test enables to scan_en; they are now removed.
+
+With the shift-mode hold buffers, one horizontal gcell edge in link 1's
+macro channel ran one track over at global route, so M4 and M6 keep 10% in
+reserve instead of 15%. The table below compares the two routes.
+
+==============================  ==========  ==========
+Figure                          r2          r3
+==============================  ==========  ==========
+Setup slack SS (ps)             +120.4      +76.4
+Hold slack FF (ps)              +9.7        +9.5
+Hold buffers, share of area     2.05%       2.93%
+Shift-mode hold at sign-off     -122 ps     +9.2 ps
+Ports without a buffer          6           0
+==============================  ==========  ==========
+
+2. Run o2 on r3
+===============
+
+Run o2 passed its first 16 checks, among them crossings, electrical and slack
+in both modes at every corner, and was stopped when the four-state reset
+check of the netlist (tb/xcheck) found two faults of the RTL:
+
+* req_ready was unknown for 50 ns after the core reset ended at power-up. The
+  core sampled the ring side's update request before the ring reset had acted
+  on it, and could have loaded masks from unreset transfer registers. The ring
+  reset is now synchronized into the core domain and blocks the update.
+* Every STATUS read returned unknown data, because neither side of the status
+  handshake had a reset. Each side is now reset by its own domain.
+
+The same check showed that the outputs behind the root gates take reset one
+cycle later than the others, at the fourth edge; the interface now states
+four cycles for them. Runs p4 and r4 carry the fix; the bench passes all
+eleven runs on it, coverage stays at 100% and 28 of 30 and 19 of 20 mutants
+are caught.
+
+3. Run o3 on r4
+===============
+
+O3_RESULTS
