@@ -88,11 +88,12 @@ constraints.
 Each domain has its own active-low reset. Functional flops use synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each reset pin
 reaches every domain that it resets through two plain flops, which
-synchronize both its assertion and its release (section 7). There are eight
+synchronize both its assertion and its release (section 7). There are nine
 such pairs: core_rst_n into the core and both PHY domains, each PHY reset into
-its own domain and the core, and ring_rst_n into the ring domain. The ring
-reset reaches the core only as a pending mask update. These 16 flops are the
-only flops without scan.
+its own domain and the core, and ring_rst_n into the ring domain and the core.
+In the core the ring reset only blocks mask updates, since before the ring
+reset has acted the ring side's update request is unknown at power-up. These
+18 flops are the only flops without scan.
 
 =====================
 3. Units and pipeline
@@ -407,8 +408,10 @@ pipeline and order queue are empty and no link awaits lnkN_idle. Both core
 copies then take the captured values in one core cycle, which the ring node
 also signals as mask_load. The hash reads the core copies directly. Its output
 config_loaded is low from core reset until the first load after it, and
-holds req_ready low. The status snapshot crosses the other way by the same
-kind of handshake.
+holds req_ready low. No update is taken while the ring reset, synchronized
+into the core, is asserted. The status snapshot crosses the other way by the
+same kind of handshake, whose request and acknowledge are reset by their own
+domains.
 
 ===============================
 9. Micro-architecture decisions
