@@ -57,12 +57,13 @@ set_layout_estimate -figures {pin_trees 16}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # ------------------------------------------------------------------------------
-# Synthesis
+# Synthesis, and the RTL as the equivalence check reads it
 # ------------------------------------------------------------------------------
 
 synthesize -effort medium -stages $out_dir/stages
 write_hints $out_dir/hints
 write_netlist $out_dir/miastko_ilb.v
+write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 
 # ------------------------------------------------------------------------------
 # Reports
