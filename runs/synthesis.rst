@@ -128,11 +128,47 @@ u_order_queue.g_link[1].second_index[4]      u_order_queue.g_link[1].second_inde
 u_tracker.s2_valid, u_tracker.s2_link[1]     u_tracker.link_request_count[3][31] (32 bits)
 ===========================================  ===============================================
 
-4. Open and unchecked
+4. Equivalence
+==============
+
+The first proofs of the synthesized netlist against the RTL ended without an
+answer after 20 to 80 minutes each, in replace, reset and settled modes alike:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (clock gates): candidate clockgate$_1, ... and 222 more
+   diagnosis: no trace: runs made paired registers differ, but no port showed it
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+There were two causes. The reference holds an x wherever ilb_order_queue reads
+its 96-entry arrays with a 7-bit index (entry_id, entry_pred, entry_next and
+four more), and under ``golden_x: free`` the netlist had to match every value
+of it. And the checker takes an inferred clock gate for an enable only where
+buffers and gates bring it the clock, which the AND-OR cell of each root clock
+mux does not; a small design with such a mux failed the same way and passed
+with a buffer in its place. The job now reads x as don't care whenever the
+reference's findings report one, and both designs are copied with the four root
+muxes read as buffers of the functional clock, which they are while scan_mode
+is held at 0.
+
+The table below gives the proof before and after, at depth 96.
+
+=============================  ==========================  ===================
+Job                            Verdict                     Time
+=============================  ==========================  ===================
+x free, muxes as cells         INCONCLUSIVE (exit 2)       20 min
+x don't care, muxes buffered   EQUIVALENT (exit 0)         53 s
+=============================  ==========================  ===================
+
+The proof ran on commit 8e27e1d, whose netlist has 48,373 cells and 18,414
+flops at depth 96. The same job on a copy with one AND2 cell changed to an OR2
+ended NOT-EQUIVALENT (exit 1) after 21 minutes.
+
+5. Open and unchecked
 =====================
 
-* The inferred clock gates have their test enable (SE) tied low. Scan
-  insertion must drive it from scan_en, or shift stops at every closed gate.
+* The reads past the end of the 96-entry arrays should be guarded in the RTL,
+  so that simulation and the netlist agree there too.
 * The estimate of section 2 rests on figures from other designs for hold and
   repair; the first placement gives the real counts.
 * Hold is not timed at synthesis.
