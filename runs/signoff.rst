@@ -89,4 +89,39 @@ are caught.
 3. Run o3 on r4
 ===============
 
-O3_RESULTS
+Run o3 took 50 minutes on 12 cores. It ended SIGNOFF FAIL with 26 checks
+passed, five not applicable (frozen, antenna, rebuilt, levels, faults) and
+three failed. The report's failing lines were these.
+
+.. code-block:: text
+
+   FAIL  power    power.workload is plusargs, or one of the bench's runs:
+                  ... test=workload,requests=4096, test=idle, ...
+   FAIL  ir       (the same)
+   FAIL  record   runs/signoff.csv has no row for miastko_ilb: run once with
+                  --record, and commit it
+
+Power and IR drop did not run: the configuration named the workload run
+test=workload, while the run's name carries its other plusarg. The name is
+corrected; power and ir are run again on their own (runs/README.rst) and the
+figures recorded with --record. Every timing check passed in both modes at
+every corner, as the table below shows.
+
+=====  ======  ===========  ==========  ===========================================
+Mode   Corner  Setup (ps)   Hold (ps)   Worst setup path
+=====  ======  ===========  ==========  ===========================================
+func   SS      +54.9        +33.7       u_tracker.s1_id to u_tracker.done_reads
+func   TT      +213.2       +21.1       lnk1_tx_ready to u_tx.tx_flit
+func   FF      +279.2       +9.7        lnk2_tx_ready to u_tx.read_pointer_gray
+shift  SS      +788.4       +20.8       core_rst_n to u_core_reset_phy1
+shift  TT      +853.9       +8.9        core_rst_n to u_core_reset_phy1
+shift  FF      +894.3       +5.6        core_rst_n to u_core_reset_phy1
+=====  ======  ===========  ==========  ===========================================
+
+The other figures of o3: 58,440 placed cells, utilization 58.8%, no router
+or DRC violation (26,821 markers in the 12 rules that stock blocks break too
+are not judged, and the deck ran on 55 of 273 windows), clock slew 25.4 ps at
+TT, port-register skew at most 11.3 ps, coverage 100% of lines and branches,
+mutants 28 of 30 and 19 of 20, and every bench run passing on the RTL and on
+both netlists.
+

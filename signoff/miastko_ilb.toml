@@ -9,7 +9,7 @@ patience = 3
 # The power check runs the workload by default; the idle figure comes from
 # the idle run over its quiet window (make idle-power).
 [vars]
-workload   = "test=workload"
+workload   = "test=workload,requests=4096"
 power_from = "load_start_ns"
 power_to   = "load_end_ns"
 
