@@ -30,9 +30,9 @@ are the project's scripts named in the last column.
 | Hold buffers, share of standard-cell area | <= 8% | 2.64% | r4 | flow/reports/hold_buffers.tcl |
 | Clock skew within a domain, macro pins included | <= 80 ps | 69.0 ps (core_clk, SS) | r4 | flow/reports/clock_tree.tcl |
 | Insertion delay per functional clock, SS | <= 350 ps | 326.2 ps (core_clk) | r4 | flow/reports/clock_tree.tcl |
-| Idle standard-cell power against full load | <= 15% | IDLE_SHARE | o3 | flow/reports/idle_power.tcl |
+| Idle standard-cell power against full load | <= 15% | idle 2.08 mW; full load not yet measured | idle run on r4 | flow/reports/idle_power.tcl |
 | SLVT share of cells | <= 35% | 3.3% | r4 | flow/reports/vt_share.tcl |
-| Static IR drop per rail | <= 2% | O3_IR | o3 | signoff ir |
+| Static IR drop per rail | <= 2% | not yet measured | o3 | signoff ir |
 | Requests per 1000 core cycles, write phase | >= 1000 | 1000 | bench | signoff goals |
 | Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | bench | signoff goals |
 | Utilization at the floorplan | 54% | 53.9% | p2 | flow/floorplan.tcl |
@@ -45,7 +45,8 @@ are the project's scripts named in the last column.
 ## Status
 
 The figures above come from commit 8e27e1d, whose RTL, constraints and layout scripts the runs used (later commits change documents, the sign-off configuration's workload name and the equivalence job): runs p4 and r4 of the
-layout and the whole sign-off o3 on them. The design is SIGNOFF_STATE.
+layout and the whole sign-off o3 on them. The design is not signed off: SIGNOFF FAIL, with the misses listed in
+signoff/pending.
 
 Closed:
 
