@@ -28,6 +28,7 @@ o2     r3                          sign-off    \-      \-     +9.2    0         
 p4     RTL fix, same outline       placement   +158    0      \-      0         \-     \-       signoff.rst
 r4     RTL fix, same outline       route       +42     0      +9.8    0         0      11,623   signoff.rst
 o3     r4                          sign-off    +55     0      +5.6    0         0      11,623   signoff.rst
+o3p    r4, power and ir alone      sign-off    \-      \-     \-      \-        \-     11,623   signoff.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.

@@ -125,3 +125,33 @@ TT, port-register skew at most 11.3 ps, coverage 100% of lines and branches,
 mutants 28 of 30 and 19 of 20, and every bench run passing on the RTL and on
 both netlists.
 
+
+4. Run o3p: power and IR drop alone on r4
+=========================================
+
+With the workload run named in full, ``signoff run --only power,ir --record``
+on r4 gave the figures below. The idle window of the idle run, from the same
+command with the idle run as workload, gave the idle figure.
+
+==============================  ===============================================
+Figure                          o3p
+==============================  ===============================================
+Power, workload window          95.27 mW, of which macros 77.27 mW
+Standard-cell power, full load  17.99 mW
+Standard-cell power, idle       2.08 mW, 11.5% of full load (limit 15%)
+IR drop                         6.02% on VSS, 5.83% on VDD (limit 2%)
+==============================  ===============================================
+
+.. code-block:: text
+
+   FAIL  ir    fail drop/VDD: 5.8277 % (at most 2), 40.8 mV at
+               g_link[3].u_buffer.u_even.u_macro (118.912, 37.968)
+               fail drop/VSS: 6.018 % (at most 2), 42.1 mV at
+               g_link[3].u_buffer.u_even.u_macro (118.912, 37.584)
+
+The drop is worst at link 3's macro column, nearest the east edge, where
+the 24 um feed points are furthest apart and the macros draw most of the
+block's current. The grid is M5 and M6 straps at a 5.4 um pitch over M1 and
+M2 rails, with the macros' M4 supply bars joined to the M5 straps. IR drop is
+open: the next layout change is a denser strap pitch over the macro columns
+or straps on M7, judged by this check before routing.

@@ -30,9 +30,9 @@ are the project's scripts named in the last column.
 | Hold buffers, share of standard-cell area | <= 8% | 2.64% | r4 | flow/reports/hold_buffers.tcl |
 | Clock skew within a domain, macro pins included | <= 80 ps | 69.0 ps (core_clk, SS) | r4 | flow/reports/clock_tree.tcl |
 | Insertion delay per functional clock, SS | <= 350 ps | 326.2 ps (core_clk) | r4 | flow/reports/clock_tree.tcl |
-| Idle standard-cell power against full load | <= 15% | idle 2.08 mW; full load not yet measured | idle run on r4 | flow/reports/idle_power.tcl |
+| Idle standard-cell power against full load | <= 15% | 11.5% (2.08 of 18.0 mW) | o3p and the idle run on r4 | flow/reports/idle_power.tcl |
 | SLVT share of cells | <= 35% | 3.3% | r4 | flow/reports/vt_share.tcl |
-| Static IR drop per rail | <= 2% | not yet measured | o3 | signoff ir |
+| Static IR drop per rail | <= 2% | 6.02% (VSS), 5.83% (VDD): missed | o3p | signoff ir |
 | Requests per 1000 core cycles, write phase | >= 1000 | 1000 | bench | signoff goals |
 | Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | bench | signoff goals |
 | Utilization at the floorplan | 54% | 53.9% | p2 | flow/floorplan.tcl |
@@ -71,10 +71,14 @@ Closed:
 Open:
 
 * The design is not signed off: the last whole run, o3, failed power, ir and
-  record (runs/signoff.rst). Power and IR drop had not run, because the
-  configuration named the workload run wrongly; the name is corrected and
-  the two checks were run again on their own, with the figures above.
-  signoff/pending lists what still fails, with its figure.
+  record (runs/signoff.csv has no row yet). Power and IR drop had not run,
+  because the configuration named the workload run wrongly; with the name
+  corrected, run o3p of those two checks alone passed power (95.3 mW, of which
+  77.3 mW are the macros) and failed IR drop at 6.0% against 2%, worst at link
+  3's response macros on the east edge. The grid of M5 and M6 straps fed at
+  the parent's 24 um points does not spread the macros' current; a denser
+  grid over the macro columns, or straps on M7, is the next layout change.
+  signoff/pending lists both misses with their figures.
 * Placed instances are 62,818 with taps, against about 50,000 planned. Depth
   96 is the smallest that the requirements accept, and synthesis keeps every
   register; runs/synthesis.rst gives the estimate at each depth.
