@@ -7,14 +7,10 @@ kit   = "asap7"
 cells = 100000                  # ceiling: twice the planned 50,000 instances
 
 [limits]
-ir_drop_pct = 2.0               # static drop per rail, 3 mW per SRAM macro
+ir_drop_pct = 2.0               # static drop per rail
 
 [routing]
 top_layer = "M7"                # signals on M1 to M7
-
-[power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeregfile_64x64  = 3.0
 
 # ------------------------------------------------------------------------------
 # Clocks: setup uncertainty 3% of each period, hold uncertainty 8 ps
@@ -81,6 +77,14 @@ input_ns  = [0.0, 5.0]
 name      = "ring_out_*"
 modes     = ["func"]
 output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 1.6:1, 54% starting utilization, 126.198 x 200.610 um die
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 25317
 
 # ------------------------------------------------------------------------------
 # Throughput, from the sustained workload
