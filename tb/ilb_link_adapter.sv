@@ -236,7 +236,8 @@ module ilb_link_adapter #(
       if (sampled_up) begin
         scoreboard.link_answer(current.request);
         link_status[LINK].answered++;
-      end
+      end else
+        link_status[LINK].answered_down++;
     end
   endfunction
 

@@ -31,6 +31,13 @@ package ilb_ref_model_pkg;
   int error_limit = 8;
   bit trace       = 0;
 
+  // Order-queue index check, present only in the project's own bench runs
+  bit queue_index_check  = 0;
+  int queue_index_checks = 0;
+
+  // A planted fault named by +fault= acts once a test arms it
+  bit fault_armed        = 0;
+
   function automatic void fail(string message);
     error_count++;
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
@@ -106,6 +113,7 @@ package ilb_ref_model_pkg;
     int taken_since_core_reset;
     int taken;
     int answered;
+    int answered_down;
   } link_status_t;
 
   link_knobs_t  link_knobs  [LINKS];
@@ -146,6 +154,8 @@ package ilb_ref_model_pkg;
     realtime         answered_time;
     bit              skipped       = 0;
     bit              responded     = 0;
+    realtime         response_time;
+    bit              errored       = 0;
     bit              dropped       = 0;
 
     function string describe();
@@ -542,7 +552,8 @@ package ilb_ref_model_pkg;
           outstanding.delete(i);
           break;
         end
-      request.responded = 1;
+      request.responded     = 1;
+      request.response_time = $realtime;
       responses_total++;
       if (trace)
         note($sformatf("response %s", request.describe()));
@@ -566,6 +577,7 @@ package ilb_ref_model_pkg;
         fail($sformatf("error response where service was required: %s", request.describe()));
       if (write)
         mark_uncertain(request);
+      request.errored = 1;
       errors_total++;
       retire(request);
     endfunction
