@@ -92,7 +92,8 @@
       "+test=resets +seed=8",
       "+test=workload +requests=4096",
       "+test=idle",
-      "+test=directed +seed=9"
+      "+test=directed +seed=9",
+      "+test=counterexamples +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,9 +176,18 @@ module miastko_ilb_tb;
   } request_t;
 
   // Core reset acts within this many core cycles of the pin
-  localparam int CORE_GRACE = 4;
+  localparam int CORE_GRACE     = 4;
+
+  // The specification's ORDER_QUEUE_DEPTH, which the bench keeps at its
+  // default, and the transmit FIFO depth
+  localparam int QUEUE_DEPTH    = 96;
+  localparam int TX_FIFO_DEPTH  = 8;
+
+  // S1 and the two skid entries hold requests ahead of those credits
+  localparam int AHEAD_OF_QUEUE = 3;
 
   request_t     request_queue[$];
+  ilb_request   recent[$];
   int           req_gap_percent     = 0;
   int           req_spacing         = 0;
   bit           present_next        = 0;
@@ -205,6 +214,9 @@ module miastko_ilb_tb;
   int           burst_count         = 0;
   logic [5:0]   burst_id;
   logic [127:0] burst_beats [4];
+
+  // core cycle of the last beat of the latest read
+  int           read_end_cycle      = -1;
 
   // figures of the current phase
   int           phase_accepts       = 0;
@@ -236,7 +248,9 @@ module miastko_ilb_tb;
   function automatic void request_accepted();
     if (core_reset_cycles >= CORE_GRACE)
       fail("request accepted while the core was in reset");
-    void'(scoreboard.accept(req_write, req_id, req_addr, req_wdata));
+    recent.push_back(scoreboard.accept(req_write, req_id, req_addr, req_wdata));
+    if (recent.size() > 64)
+      void'(recent.pop_front());
     phase_accepts++;
     if (phase_first_accept < 0)
       phase_first_accept = core_cycle;
@@ -260,7 +274,8 @@ module miastko_ilb_tb;
       count_read_beat();
       if (burst_count == 4) begin
         scoreboard.read_response(burst_id, burst_beats);
-        burst_count = 0;
+        burst_count    = 0;
+        read_end_cycle = core_cycle;
       end
     end else if (rsp_error_seen) begin
       if (!rsp_last_seen || rsp_data_seen != 0)
@@ -484,7 +499,7 @@ module miastko_ilb_tb;
   // Output FIFO entries, rounded up, that may hold retired requests
   localparam int OUTPUT_SLACK = 16;
 
-  typedef enum {DRAINED, TAKEN, ANSWERED, LINK_UP, READY, PAUSED} wait_kind_t;
+  typedef enum {DRAINED, TAKEN, ANSWERED, LINK_UP, READY, IDLE, PAUSED} wait_kind_t;
 
   function automatic bit waiting(wait_kind_t kind, int link);
     case (kind)
@@ -493,6 +508,7 @@ module miastko_ilb_tb;
       ANSWERED: return !scoreboard.all_answered();
       LINK_UP:  return link_up[link] !== 1'b1;
       READY:    return req_ready !== 1'b1;
+      IDLE:     return link_idle[link] !== 1'b1;
       default:  return !link_status[link].paused;
     endcase
   endfunction
@@ -1480,6 +1496,47 @@ module miastko_ilb_tb;
     wait_for(DRAINED, 0, 40000.0, "order queue full behind a slow link");
   endtask
 
+  // After a core reset with every adapter idle, the two links of one PHY
+  // pass the same steps on the same clock, so they come up together. The
+  // adapter of link 1 then holds lnk1_tx_ready low while writes for link 1
+  // arrive: its transmit FIFO takes exactly its depth, S1 and the skid
+  // buffer hold three more, and one header waits at the port.
+  task automatic check_links_after_core_reset();
+    realtime up_ns [LINKS];
+    int      taken;
+
+    wait_for(DRAINED, 0, 5000.0, "before the core reset");
+    core_cycles(100);
+    core_reset(8);
+    up_ns = '{default: 0.0};
+    while (up_ns[0] == 0.0 || up_ns[1] == 0.0 || up_ns[2] == 0.0 || up_ns[3] == 0.0) begin
+      @(negedge phy0_clk or negedge phy1_clk);
+      for (int link = 0; link < LINKS; link++)
+        if (up_ns[link] == 0.0 && link_up[link] === 1'b1)
+          up_ns[link] = $realtime;
+    end
+    for (int link = 0; link < LINKS; link += 2)
+      if (up_ns[link + 1] - up_ns[link] > 1.01 || up_ns[link] - up_ns[link + 1] > 1.01)
+        fail($sformatf("after a core reset lnk%0d_up rose at %0.3f ns and lnk%0d_up at %0.3f ns",
+                       link, up_ns[link], link + 1, up_ns[link + 1]));
+    wait_for(READY, 0, 5000.0, "after the core reset");
+
+    link_knobs[1].tx_ready_percent = 0;
+    taken = link_status[1].taken;
+    clear_phase();
+    for (int i = 0; i < TX_FIFO_DEPTH + 8; i++)
+      issue(1, 6'($urandom()), address_on(1));
+    core_cycles(100);
+    if (phase_accepts != TX_FIFO_DEPTH + AHEAD_OF_QUEUE)
+      fail($sformatf("%0d writes for link 1 taken while lnk1_tx_ready was low, expected %0d",
+                     phase_accepts, TX_FIFO_DEPTH + AHEAD_OF_QUEUE));
+    if (tx_valid[1] !== 1'b1 || link_status[1].taken != taken)
+      fail($sformatf("lnk1_tx_valid %b with %0d requests taken while lnk1_tx_ready was low",
+                     tx_valid[1], link_status[1].taken - taken));
+    link_knobs[1].tx_ready_percent = 100;
+    wait_for(DRAINED, 0, 5000.0, "writes held by lnk1_tx_ready");
+  endtask
+
   task automatic test_directed();
     set_quiet_knobs();
     check_alternating_rate();
@@ -1487,6 +1544,469 @@ module miastko_ilb_tb;
     sweep_recovery_request();
     sweep_second_phy_reset();
     fill_queue_behind_slow_link();
+    check_links_after_core_reset();
+    check_status(4'b0000, 0);
+  endtask
+
+  // ===========================================================================
+  // Counterexamples of the protocol models
+  // ===========================================================================
+
+  // Each test replays at the ports the trace with which one variant of a
+  // protocol model fails. A run with +fault= plants the fault of that variant.
+
+  task automatic wait_until_sent(ilb_request request, string where);
+    realtime start = $realtime;
+    while (request.sent_link < 0) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("%s: %s never reached its link", where, request.describe()));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_until_answered(ilb_request request, string where);
+    realtime start = $realtime;
+    while (!request.answered) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("%s: the link never answered %s", where, request.describe()));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Quiet knobs for each case, with the planted fault, if any, acting
+  task automatic begin_case();
+    set_quiet_knobs();
+    fault_armed = 1;
+  endtask
+
+  function automatic void restore_drain(int link);
+    link_knobs[link].drain_answer_percent  = 50;
+    link_knobs[link].drain_perform_percent = 50;
+    link_knobs[link].drain_delay_min       = 0;
+    link_knobs[link].drain_delay_max       = 20;
+  endfunction
+
+  // Five beats of another ID on link fill the output FIFO while rsp_ready is low
+  task automatic fill_output_fifo(int link);
+    logic [5:0] id = 6'($urandom());
+    rsp_ready_percent = 0;
+    issue(0, id, address_on(link));
+    issue(1, id, address_on(link));
+    wait_for(TAKEN, 0, 2000.0, "requests that fill the output FIFO");
+    wait_for(ANSWERED, 0, 2000.0, "requests that fill the output FIFO");
+    core_cycles(20);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Message model
+  // ---------------------------------------------------------------------------
+
+  // Variant 1. Adapter 0 performs a write long after its PHY reset, while a
+  // mask update moves the write's address to link 1, where a second write and
+  // then a read of it follow. The update waits for lnk0_idle, so the read
+  // returns the second write.
+  task automatic message_late_write();
+    logic [41:0] new0, new1;
+    logic [47:0] address;
+    logic [5:0]  id     = 6'($urandom());
+    int          errors = scoreboard.errors_total;
+    logic [31:0] value;
+
+    begin_case();
+    do begin
+      new0 = random_mask();
+      new1 = random_mask();
+    end while (new0 == new1);
+    address = moving_address(0, scoreboard.core_mask0, scoreboard.core_mask1, 1, new0, new1);
+
+    set_latency(0, 2000, 2000);
+    link_knobs[0].drain_answer_percent  = 0;
+    link_knobs[0].drain_perform_percent = 100;
+    link_knobs[0].drain_delay_min       = 600;
+    link_knobs[0].drain_delay_max       = 600;
+    recent.delete();
+    issue(1, id, address);
+    wait_for(TAKEN, 0, 2000.0, "write to link 0");
+    wait_until_sent(recent[0], "write to link 0");
+    phy_reset(0, 12);
+    wait_for(DRAINED, 0, 2000.0, "error beat of the write held by adapter 0");
+    if (scoreboard.errors_total != errors + 1)
+      fail("the write held by the reset link got no error beat");
+
+    // update asked for while adapter 0 still holds the write, which it has
+    // reached the core after ten ring cycles
+    ring.write_masks(new0, new1);
+    ring.write_register(8'h04, 1);
+    repeat (10) @(negedge ring_clk);
+    if (link_idle[0] !== 1'b0)
+      fail("adapter 0 raised lnk0_idle before the pending update was read");
+    ring.read_register(8'h04, value);
+    if (link_idle[0] === 1'b0 && !value[0])
+      fail("masks loaded while lnk0_idle was still low after lnk0_up fell");
+    issue(1, id, address);
+    wait_for(DRAINED, 0, 5000.0, "second write, after the mask change");
+    ring.wait_update(100);
+
+    // read after the late write
+    wait_for(IDLE, 0, 5000.0, "late write of adapter 0");
+    issue(0, id, address);
+    wait_for(DRAINED, 0, 2000.0, "read of the twice-written address");
+    wait_link_up(0, 3000.0);
+    restore_drain(0);
+  endtask
+
+  // Variant 2. A read for link 0 arrives while the link recovers from a PHY
+  // reset with nothing in flight, and a second read follows. A read taken
+  // after the hold has started is served, from a line that the receive unit
+  // writes.
+  task automatic message_recovering_read();
+    int recovering = 0;
+
+    begin_case();
+    set_latency(0, 2, 4);
+    link_knobs[0].drain_delay_min = 0;
+    link_knobs[0].drain_delay_max = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      logic [47:0] address = address_on(0);
+      realtime     hold_ns;
+      ilb_request  read;
+
+      phy_reset(0, 10);
+
+      // The Interface bounds the start of the hold by 3 phy0_clk and then 3
+      // core_clk cycles after the reset pin rises, lnk0_idle being high.
+      hold_ns = $realtime + 3.0 * 1.0 + 3.0 * core_period_ns;
+      core_cycles(offset);
+      recent.delete();
+      issue(0, 6'($urandom()), address);
+      present_next = 1;
+      wait_for(TAKEN, 0, 2000.0, "read during recovery");
+      read = recent[0];
+      issue(0, 6'($urandom()), address);
+      wait_for(DRAINED, 0, 3000.0, "reads during and after recovery");
+      wait_link_up(0, 3000.0);
+
+      // transfer edge half a cycle before the bench sees it
+      if (read.accept_time - 0.5 * core_period_ns > hold_ns) begin
+        if (read.errored)
+          fail($sformatf("error beat for a read taken after the hold started: %s", read.describe()));
+        if (read.accept_time < scoreboard.intervals[0][$].up_time)
+          recovering++;
+      end
+    end
+    if (recovering == 0)
+      fail("no read was taken between the start of the hold and lnk0_up");
+    restore_drain(0);
+  endtask
+
+  // Variant 3. Reads of one ID on two links, the later one answered first
+  task automatic message_two_links();
+    for (int first = 0; first < LINKS; first++) begin
+      int         second = (first + 1) % LINKS;
+      logic [5:0] id     = 6'($urandom());
+      begin_case();
+      set_latency(first, 150, 150);
+      set_latency(second, 2, 2);
+      recent.delete();
+      issue(0, id, address_on(first));
+      issue(0, id, address_on(second));
+      wait_for(TAKEN, 0, 2000.0, "reads of one ID on two links");
+      wait_for(ANSWERED, 0, 3000.0, "reads of one ID on two links");
+      if (recent[1].answered_time > recent[0].answered_time)
+        fail($sformatf("link %0d answered before link %0d, the case was not reached", first, second));
+      wait_for(DRAINED, 0, 3000.0, "reads of one ID on two links");
+    end
+  endtask
+
+  // Variant 4. Reads of one ID on two links are both received while the
+  // output FIFO is full. The first completes once rsp_ready returns and must
+  // wake the second, and a mask update must then complete.
+  task automatic message_wake();
+    for (int first = 0; first < LINKS; first++) begin
+      int         second = (first + 1) % LINKS;
+      logic [5:0] id     = 6'($urandom());
+      begin_case();
+      set_latency(first, 2, 2);
+      set_latency(second, 30, 30);
+      fill_output_fifo((first + 2) % LINKS);
+      recent.delete();
+      issue(0, id, address_on(first));
+      issue(0, id, address_on(second));
+      wait_for(TAKEN, 0, 2000.0, "reads of one ID on two links");
+      wait_for(ANSWERED, 0, 2000.0, "reads of one ID on two links");
+      core_cycles(10);
+      if (recent[0].responded || recent[0].answered_time > recent[1].answered_time)
+        fail("the first read was not answered first and held, the case was not reached");
+      rsp_ready_percent = 100;
+      wait_for(DRAINED, 0, 2000.0, "read woken by the first read's completion");
+    end
+    ring.apply_masks(scoreboard.core_mask0, scoreboard.core_mask1, 100);
+  endtask
+
+  // Variant 5. Adapter 0 answers a request after lnk0_up has fallen. The
+  // answer is ignored, the request gets an error beat, and the link serves
+  // later requests in step.
+  task automatic message_down_answer();
+    begin_case();
+    for (int round = 0; round < 2; round++) begin
+      int answered_down = link_status[0].answered_down;
+      set_latency(0, 40, 40);
+      link_knobs[0].drain_answer_percent = 100;
+      link_knobs[0].drain_delay_min      = 0;
+      link_knobs[0].drain_delay_max      = 0;
+      recent.delete();
+      issue(round == 0, 6'($urandom()), address_on(0));
+      wait_for(TAKEN, 0, 2000.0, "request to link 0");
+      wait_until_sent(recent[0], "request to link 0");
+      phy_reset(0, 12);
+      wait_for(DRAINED, 0, 3000.0, "request answered after lnk0_up fell");
+      wait_link_up(0, 3000.0);
+      if (link_status[0].answered_down == answered_down)
+        fail("adapter 0 sent no answer while lnk0_up was low, the case was not reached");
+      if (!recent[0].errored)
+        fail($sformatf("no error beat for a request answered while its link was down: %s",
+                       recent[0].describe()));
+      set_latency(0, 2, 6);
+      fill_link_lines(0, 3);
+      wait_for(DRAINED, 0, 3000.0, "requests after the ignored answer");
+    end
+    restore_drain(0);
+  endtask
+
+  // Variant 6. A write is outstanding on link 0 when a mask update moves its
+  // address to link 1, and a read of another ID follows. The update waits for
+  // the write, so the read returns its data.
+  task automatic message_undrained_load();
+    logic [41:0] new0, new1;
+    logic [47:0] address;
+    logic [31:0] value;
+    ilb_request  write;
+
+    begin_case();
+    do begin
+      new0 = random_mask();
+      new1 = random_mask();
+    end while (new0 == new1);
+    address = moving_address(0, scoreboard.core_mask0, scoreboard.core_mask1, 1, new0, new1);
+    set_latency(0, 500, 500);
+    recent.delete();
+    issue(1, 6'($urandom()), address);
+    wait_for(TAKEN, 0, 2000.0, "write to link 0");
+    write = recent[0];
+    wait_until_sent(write, "write to link 0");
+    ring.write_masks(new0, new1);
+    ring.write_register(8'h04, 1);
+    repeat (10) @(negedge ring_clk);
+    ring.read_register(8'h04, value);
+    if (!write.responded && !value[0])
+      fail("masks loaded while a write hashed with the old masks was outstanding");
+    issue(0, 6'($urandom()), address);
+    ring.wait_update(400);
+    wait_for(DRAINED, 0, 3000.0, "read after the mask change");
+    set_latency(0, 8, 16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pipeline model
+  // ---------------------------------------------------------------------------
+
+  // Variant 1. A read of the fast link is received behind a head that waits
+  // on a slow write of the same ID, and then a read of that ID goes to the
+  // slow link. It must wait for the received read, which has not completed.
+  task automatic pipeline_receive_tracking();
+    for (int slow = 0; slow < LINKS; slow++) begin
+      int         fast  = (slow + 3) % LINKS;
+      logic [5:0] id    = 6'($urandom());
+      logic [5:0] other = id ^ 6'h20;
+      begin_case();
+      set_latency(slow, 150, 150);
+      set_latency(fast, 2, 2);
+      recent.delete();
+      issue(1, id, address_on(slow));
+      issue(0, id, address_on(fast));
+      issue(0, other, address_on(slow));
+      wait_for(TAKEN, 0, 2000.0, "write and reads of one ID");
+      wait_until_answered(recent[1], "read of the fast link");
+      core_cycles(10);
+      issue(0, id, address_on(slow));
+      wait_for(TAKEN, 0, 2000.0, "read after the received one");
+      if (recent[0].answered || recent[1].responded)
+        fail("the slow write was answered early, the case was not reached");
+      wait_for(DRAINED, 0, 3000.0, "requests of one ID behind a slow write");
+    end
+  endtask
+
+  // Variant 2. A read is received while the next read of its ID passes S1 to
+  // S3, but completes only later because the output FIFO is full. The next
+  // read must wait for that completion. Its arrival is swept across the
+  // receipt.
+  task automatic pipeline_receive_wake();
+    begin_case();
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 2, 2);
+    for (int offset = 0; offset < 20; offset++) begin
+      logic [5:0] id = 6'($urandom());
+      fill_output_fifo(2);
+      recent.delete();
+      issue(0, id, address_on(1));
+      wait_for(TAKEN, 0, 2000.0, "read of link 1");
+      wait_until_sent(recent[0], "read of link 1");
+      core_cycles(offset);
+      issue(0, id, address_on(0));
+      wait_for(TAKEN, 0, 2000.0, "read of link 0");
+      wait_until_answered(recent[0], "read of link 1");
+      core_cycles(10);
+      rsp_ready_percent = 100;
+      wait_for(DRAINED, 0, 2000.0, "reads of one ID across a late completion");
+    end
+  endtask
+
+  // Variant 3. Requests of one ID on two links in consecutive cycles, the
+  // later one answered first. The later one reads the count table in the
+  // cycle in which the earlier one writes it. A finished request of the ID
+  // first leaves its count word written.
+  task automatic pipeline_last_update();
+    for (int round = 0; round < 8; round++) begin
+      int         slow  = round % LINKS;
+      int         fast  = (slow + 1 + round / LINKS) % LINKS;
+      logic [5:0] id    = 6'($urandom());
+      bit         write = round % 2;
+      begin_case();
+      set_latency(slow, 2, 2);
+      issue(write, id, address_on(slow));
+      wait_for(DRAINED, 0, 2000.0, "request that writes the count word");
+      set_latency(slow, 60, 60);
+      set_latency(fast, 1, 1);
+      recent.delete();
+      issue(write, id, address_on(slow));
+      issue(0, id, address_on(fast));
+      wait_for(TAKEN, 0, 2000.0, "requests of one ID in consecutive cycles");
+      if (recent[1].accept_time - recent[0].accept_time > 1.5 * core_period_ns)
+        fail("the two requests were not taken in consecutive cycles");
+      wait_for(DRAINED, 0, 2000.0, "requests of one ID in consecutive cycles");
+    end
+  endtask
+
+  // Variants 4 and 5. A read of link first, then a read of its ID on the
+  // link before it, presented so that the first read's last beat leaves the
+  // given number of cycles after the second is taken. At 6 the second is in
+  // S2 in the cycle that forwards the first's completion; at 7 it is in S3
+  // when that completion wakes the entry being written. The delta follows
+  // from the request stages (transfer, S1, S2, S3) and the completion path
+  // (registered event, two read stages, output register, transfer).
+  task automatic meet_completion(int target);
+    int met = 0;
+    begin_case();
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 2, 2);
+    for (int first = 0; first < LINKS; first++)
+      for (int delta = target - 2; delta <= target + 2; delta++) begin
+        int         second = (first + 3) % LINKS;
+        logic [5:0] id     = 6'($urandom());
+        int         round_trip;
+        int         measured;
+
+        // round trip of a lone read at the same clock phase
+        align_to_phy(0.2);
+        recent.delete();
+        issue(0, id, address_on(first));
+        wait_for(DRAINED, 0, 2000.0, "lone read");
+        round_trip = $rtoi((recent[0].response_time - recent[0].accept_time) / core_period_ns + 0.5);
+
+        align_to_phy(0.2);
+        recent.delete();
+        req_spacing = round_trip - delta;
+        issue(0, id, address_on(first));
+        issue(0, id, address_on(second));
+        wait_for(DRAINED, 0, 2000.0, "read meeting its predecessor's completion");
+        req_spacing = 0;
+        measured = $rtoi((recent[0].response_time - recent[1].accept_time) / core_period_ns + 0.5);
+        if (measured == target)
+          met++;
+        if (trace)
+          note($sformatf("read taken %0d cycles before its predecessor's last beat, %0d aimed at",
+                         measured, delta));
+      end
+    if (met == 0)
+      fail($sformatf("no read was taken %0d cycles before its predecessor's last beat", target));
+    note($sformatf("%0d reads taken %0d cycles before their predecessor's last beat", met, target));
+  endtask
+
+  // Variant 6. The order queue fills with writes that no link answers yet,
+  // then drains in order, each entry retiring in the cycle after it
+  // completes. Every credit must return, so the queue fills as far again.
+  task automatic pipeline_retire_credit();
+    logic [31:0] value;
+    begin_case();
+    for (int round = 0; round < 2; round++) begin
+      for (int link = 0; link < LINKS; link++)
+        set_latency(link, 1500, 1500);
+      clear_phase();
+      for (int i = 0; i < QUEUE_DEPTH + 16; i++)
+        issue(1, 6'(i % IDS), address_on(i % LINKS));
+      core_cycles(200);
+      if (phase_accepts != QUEUE_DEPTH + AHEAD_OF_QUEUE)
+        fail($sformatf("%0d requests taken while no link answered, expected %0d", phase_accepts,
+                       QUEUE_DEPTH + AHEAD_OF_QUEUE));
+      repeat (20) @(negedge ring_clk);
+      ring.read_register(8'h08, value);
+      if (value[7:0] != QUEUE_DEPTH)
+        fail($sformatf("STATUS occupancy %0d with the order queue full", value[7:0]));
+      for (int link = 0; link < LINKS; link++)
+        set_latency(link, 1, 4);
+      wait_for(DRAINED, 0, 10000.0, "full order queue");
+    end
+  endtask
+
+  task automatic pipeline_completion_forward();
+    meet_completion(6);
+  endtask
+
+  task automatic pipeline_s3_wake();
+    meet_completion(7);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Returns 0 for a name that is not a counterexample test
+  task automatic run_counterexample(string name, output bit found);
+    found = 1;
+    case (name)
+      "message_late_write":          message_late_write();
+      "message_recovering_read":     message_recovering_read();
+      "message_two_links":           message_two_links();
+      "message_wake":                message_wake();
+      "message_down_answer":         message_down_answer();
+      "message_undrained_load":      message_undrained_load();
+      "pipeline_receive_tracking":   pipeline_receive_tracking();
+      "pipeline_receive_wake":       pipeline_receive_wake();
+      "pipeline_last_update":        pipeline_last_update();
+      "pipeline_completion_forward": pipeline_completion_forward();
+      "pipeline_s3_wake":            pipeline_s3_wake();
+      "pipeline_retire_credit":      pipeline_retire_credit();
+      default:                       found = 0;
+    endcase
+  endtask
+
+  task automatic test_counterexamples();
+    string names [12] = '{"message_late_write", "message_recovering_read", "message_two_links",
+                          "message_wake", "message_down_answer", "message_undrained_load",
+                          "pipeline_receive_tracking", "pipeline_receive_wake",
+                          "pipeline_last_update", "pipeline_completion_forward",
+                          "pipeline_s3_wake", "pipeline_retire_credit"};
+    bit found;
+    foreach (names[i]) begin
+      note($sformatf("counterexample %s", names[i]));
+      run_counterexample(names[i], found);
+      wait_for(DRAINED, 0, 10000.0, names[i]);
+    end
+    ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 400);
     check_status(4'b0000, 0);
   endtask
 
@@ -1506,6 +2026,11 @@ module miastko_ilb_tb;
     for (int link = 0; link < LINKS; link++)
       note($sformatf("link %0d: %0d requests taken, %0d answered", link,
                      link_status[link].taken, link_status[link].answered));
+    if (queue_index_check) begin
+      note($sformatf("order-queue indexes checked at %0d clock edges", queue_index_checks));
+      if (queue_index_checks == 0)
+        fail("the order-queue index check saw no clock edge");
+    end
 
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1524,16 +2049,22 @@ module miastko_ilb_tb;
 
     power_on();
     case (test_name)
-      "traffic":    test_traffic();
-      "spread":     test_spread();
-      "masks":      test_masks();
-      "core_reset": test_core_reset();
-      "phy_reset":  test_phy_reset();
-      "resets":     test_resets();
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "directed":   test_directed();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "traffic":         test_traffic();
+      "spread":          test_spread();
+      "masks":           test_masks();
+      "core_reset":      test_core_reset();
+      "phy_reset":       test_phy_reset();
+      "resets":          test_resets();
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "directed":        test_directed();
+      "counterexamples": test_counterexamples();
+      default: begin
+        bit found;
+        run_counterexample(test_name, found);
+        if (!found)
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     wait_for(DRAINED, 0, 50000.0, "end of test");
     finish_run();
