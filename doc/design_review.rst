@@ -241,15 +241,45 @@ The mutant check of sign-off showed that the runs first named covered two
 rows less well than the table claimed. Mutants of the S2 completion forward
 (DR-1) and of the drained check of a recovering link (DR-13), and one of the
 order queue's retire compare, survived every run until the directed run was
-added. The mutants that
-survive since then change no outcome at the ports. Two remove a term of a
-root gate enable that another term of the same enable already covers (the
-receive unit's response flag and the transmit unit's count of requests
-between S2 and S5). The third resets a transmit write pointer to 2 instead of
-0, which leaves two stray FIFO entries after a core reset, and the packer
-drops them while the link is down, before it can come up. No mutant is made
-inside the clock roots, whose scan mux and test enable act only in shift
-mode, which the scan shift simulation covers.
+added.
+
+Of the three mutants that survived the directed run, one resets link 1's
+transmit write pointer to 2 instead of 0 after a core reset. The packer drops the two stray entries while the link is down,
+but the core sees the FIFO drained only once the read pointer has crossed
+back, so lnk1_up rises about three phy0_clk cycles after lnk0_up. The
+directed run now checks that the two links of a PHY come up on the same edge
+after a core reset with both adapters idle, and fails on that mutant. The
+mutant check then gives the figures below.
+
+============================= ======= ======== ===========
+Draw                          Caught  Drawn    Bar
+============================= ======= ======== ===========
+All modules                   28      30       26
+Control logic                 20      20       14
+============================= ======= ======== ===========
+
+The two survivors each remove a term of a root gate enable, and neither
+changes an outcome at the ports.
+
+* The count of requests between S2 and S5 in the core attention of link 0's
+  transmit unit. The count rises at the edge that loads S3 from S2 and falls
+  at the edge after S5, so it is nonzero in exactly the cycles in which a
+  request of the link is in S3, S4 or S5. In those cycles s3_valid, s4_valid
+  or s5_valid is high, and the core enable takes each of them, so the enable
+  is unchanged in every reachable cycle.
+* The response flag in the attention of link 0's receive unit. The flag is
+  set at a phy0_clk edge k only if the input register held a flit in the
+  cycle before, and that flit already opens edge k + 1, at which the flag is
+  consumed and the received count advances. The flag itself opens edge k + 2.
+  That edge does work only if something reaches the ungated branch at edge
+  k + 1 (a write pointer of link 0 or 1 through its synchronizer, the raise
+  enable or lnkN_idle), and its own term then opens edge k + 3. Without the
+  flag, that flit or the rise of lnkN_up comes one phy0_clk cycle later. The
+  Interface sets no cycle-exact latency there, so only a test that pins the
+  gate's timing cycle by cycle could catch this mutant, and none is written.
+
+No mutant is made inside the clock roots, whose scan mux and test enable act
+only in shift mode, which the scan shift simulation covers.
 
 ==========================
 3. Checked without a fault

@@ -695,6 +695,119 @@ completed counts read zero, and the queue is kept with its head in slot 0.
 The design compares counts only by difference, so neither changes an
 outcome, and both keep the state space small.
 
+10.3 Counterexamples in the testbench
+-------------------------------------
+
+The trace with which each variant fails is replayed at the ports by a bench
+test of its own, selected by +test and the name in the table below. Each test
+sets the adapters' latencies, their answers while a link is down and
+rsp_ready so that the events happen in the trace's order, checks that they
+did, and leaves the outcome to the reference model, with the directed check
+named where the trace needs one. The run +test=counterexamples runs all
+twelve, because the bench is allowed twelve runs. The counterexamples and the
+tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 7 50 32
+
+   * - Model
+     - Variant
+     - Counterexample
+     - Bench test
+   * - messages
+     - 1
+     - A write waits in the adapter of link 0 when its PHY resets. After its
+       error beat the masks move its address to link 1 and load at once, a
+       second write and a read of the address follow there, and the adapter
+       performs the first write between them, so the read returns stale data.
+     - message_late_write, and the update must still be pending while
+       lnk0_idle is low
+   * - messages
+     - 2
+     - A read arrives while link 0 recovers from a reset with nothing in
+       flight, is issued before the re-base and is given a line that the
+       receive unit never writes.
+     - message_recovering_read, and no read taken after the hold has
+       started may get an error beat
+   * - messages
+     - 3
+     - Reads of one ID go to links 0 and 1 and are not marked waiting, so the
+       later one, answered first, leaves first.
+     - message_two_links
+   * - messages
+     - 4
+     - Reads of one ID on links 0 and 1 are both answered. The first leaves
+       and wakes nothing, so the second waits for ever and a mask update
+       never loads.
+     - message_wake
+   * - messages
+     - 5
+     - Link 0 answers a write after its PHY reset has taken the link down,
+       and the answer is taken for a request that has had its error beat.
+     - message_down_answer, and the write must get an error beat
+   * - messages
+     - 6
+     - The masks move an address from link 0 to link 1 while a write to it is
+       outstanding, and a read of the address on link 1 returns the old data.
+     - message_undrained_load, and the update must be pending while the
+       write is outstanding
+   * - pipeline
+     - 1
+     - A read of link 0 waits behind a write of its ID on link 1 and is
+       received. Counted as complete at receipt, it no longer holds link 0,
+       so a later read of the ID on link 1 does not wait and leaves first.
+     - pipeline_receive_tracking
+   * - pipeline
+     - 2
+     - A read of link 1 is received, which wakes its waiters, while the next
+       read of its ID is still in S1 or S2. That read then waits for a
+       wake-up that has already happened.
+     - pipeline_receive_wake, with the next read swept across the receipt
+       and the completion held back by a full output FIFO
+   * - pipeline
+     - 3
+     - Reads of one ID on links 1 and 0 in consecutive cycles. The second
+       reads the count table before the first has written it and, without
+       the forward of that write, does not wait.
+     - pipeline_last_update
+   * - pipeline
+     - 4
+     - A read is in S2 in the cycle that forwards its predecessor's
+       completion. Without the forward it waits, and no later wake-up
+       reaches it.
+     - pipeline_completion_forward, taken 6 cycles before the predecessor's
+       last beat leaves
+   * - pipeline
+     - 5
+     - A read is in S3 when its predecessor's completion is broadcast. The
+       broadcast misses the entry being written, which waits for ever.
+     - pipeline_s3_wake, taken 7 cycles before the predecessor's last beat
+       leaves
+   * - pipeline
+     - 6
+     - Entries that complete and retire together return no credit, and the
+       order queue runs out of credits.
+     - pipeline_retire_credit, and the queue must take its 96 entries again
+       after draining
+
+The cycle counts of variants 4 and 5 follow from section 9.1 and the
+completion path. A request taken at edge a is in S2 from edge a + 2, and a
+completion in merge cycle c is forwarded from edge c + 1 and its last beat
+leaves at edge c + 5 with rsp_ready high. The tests measure the distance in
+each trial and fail unless the sweep met it.
+
+Ten of the tests are seen to fail with the fault of their variant planted.
+The bench forces the signal that the variant breaks when the run has
++fault=NAME. tests/cases/bench_faults.txt lists those runs with the failure
+that each must print, and tb/run_faults.sh runs them through the bench's make
+target and fails unless each fails so. The faults of pipeline variants 1 and 2 move the
+completion event to the receipt of the response, which no forced signal
+reproduces without changing the RTL, so those two tests are not shown
+failing. The forces, like the index check of section 15.1, reach inside the
+design, so they are compiled only into the project's own bench runs and not
+into the sign-off bench.
+
 =============
 11. Floorplan
 =============
@@ -1069,7 +1182,8 @@ stated.
        depth, 96, and 8 bits hold every depth of the accepted range.
      - 8 bits
    * - Order-queue index width
-     - Positions 0 to 95 of the order queue.
+     - Positions 0 to 95 of the order queue, which never reach 96 although 7
+       bits count to 127 (below).
      - 7 bits
    * - Link flit rate
      - One flit per PHY cycle per link. A write stream at full rate needs
@@ -1077,6 +1191,21 @@ stated.
        full rate needs the hash to spread writes over at least three links
        and reads over at least two.
      - 1 flit per ns
+
+Only the order queue has arrays whose depth is not a power of two. Its
+only index counters are allocate_index and retire_index in ilb_order_queue,
+and each returns from 95 to 0 (LAST_INDEX is ORDER_QUEUE_DEPTH - 1). Every
+other index is a copy of an allocated one. S3 writes the entry at the index
+allocated in S2, each list's tail register takes that index, and a list's
+second index takes it from S3 or from the next field of an entry, which S3
+wrote. The project's bench runs check every index at each edge of the
+queue's clock. The write and tail indexes are checked at each entry write,
+and the retire index at every edge, because that read has no enable and its
+register is reset. Each list's second index is checked while the list's
+second entry is valid, because those reads have no enable either but the
+register has no reset and its reads are used only then. No run has found an
+index of 96 or more. All other arrays are addressed by indexes whose full
+range they cover.
 
 The first synthesis, at depths 96, 128 and 192 (run s1), put about 105 cells
 and 28 flops on each entry from 96 to 128, and the links, mostly transmit
