@@ -1637,8 +1637,8 @@ module miastko_ilb_tb;
     if (scoreboard.errors_total != errors + 1)
       fail("the write held by the reset link got no error beat");
 
-    // update asked for while adapter 0 still holds the write, which it has
-    // reached the core after ten ring cycles
+    // Update asked for while adapter 0 still holds the write. Ten ring cycles
+    // later the request has reached the core and S1 has stopped.
     ring.write_masks(new0, new1);
     ring.write_register(8'h04, 1);
     repeat (10) @(negedge ring_clk);
@@ -1891,12 +1891,12 @@ module miastko_ilb_tb;
     end
   endtask
 
-  // Variants 4 and 5. A read of link first, then a read of its ID on the
-  // link before it, presented so that the first read's last beat leaves the
-  // given number of cycles after the second is taken. At 6 the second is in
-  // S2 in the cycle that forwards the first's completion; at 7 it is in S3
-  // when that completion wakes the entry being written. The delta follows
-  // from the request stages (transfer, S1, S2, S3) and the completion path
+  // Variants 4 and 5. A read of one link, then a read of its ID on the link
+  // before it, presented so that the first read's last beat leaves the given
+  // number of cycles after the second is taken. At 6 the second is in S2 in
+  // the cycle that forwards the first's completion. At 7 it is in S3 when
+  // that completion wakes the entry being written. The distance follows from
+  // the request stages (transfer, S1, S2, S3) and the completion path
   // (registered event, two read stages, output register, transfer).
   task automatic meet_completion(int target);
     int met = 0;
