@@ -3,16 +3,16 @@
 # run_faults.sh    bench runs with planted faults, each of which must fail
 # ==============================================================================
 
-# Usage: sh tb/run_faults.sh [bench|bench-poppy] [make variables]
+# Usage: sh tb/run_faults.sh [make target of a simulator's bench] [make variables]
 # Each line of the case list gives a run's plusargs and the failure it must
-# print. The runs go through the same make target as the bench, from a copy of
-# design.json that lists only them.
+# print. The runs go through the bench's make target, bench by default, from a
+# copy of design.json that lists only them.
 
 set -u
 
 target=${1:-bench}
 [ $# -gt 0 ] && shift
-cases=tests/cases/bench_faults.txt
+cases=${BENCH_FAULTS_CASES:-tests/cases/bench_faults.txt}
 dir=${BENCH_FAULTS_DIR:-build/bench_faults}/$target
 mkdir -p "$dir"
 
