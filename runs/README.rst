@@ -29,6 +29,11 @@ p4     RTL fix, same outline       placement   +158    0      \-      0         
 r4     RTL fix, same outline       route       +42     0      +9.8    0         0      11,623   signoff.rst
 o3     r4                          sign-off    +55     0      +5.6    0         0      11,623   signoff.rst
 o3p    r4, power and ir alone      sign-off    \-      \-     \-      \-        \-     11,623   signoff.rst
+o4p    r4, present limits          sign-off    \-      \-     \-      \-        \-     11,623   power_grid.rst
+p5     grid on M7, wide M6         placement   +158    0      \-      0         \-     \-       power_grid.rst
+r5     grid on M7, wide M6         route       +35     0      +9.3    0         0      11,599   power_grid.rst
+c5     r5, slack and layout        sign-off    +59     0      +1.8    0         0      11,599   power_grid.rst
+o5p    r5, power and ir alone      sign-off    \-      \-     \-      \-        \-     11,599   power_grid.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.

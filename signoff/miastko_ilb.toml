@@ -12,11 +12,12 @@ patience = 3
 workload   = "test=workload,requests=4096"
 power_from = "load_start_ns"
 power_to   = "load_end_ns"
+backend    = "build/backend"
 
 [files]
 synth = "build/synth/miastko_ilb.v"
-def   = "build/backend/miastko_ilb.def"
-gds   = "build/backend/miastko_ilb.gds"
+def   = "$backend/miastko_ilb.def"
+gds   = "$backend/miastko_ilb.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -155,7 +156,7 @@ reason = "selects scan_clk only in shift mode; the scan shift simulation of the 
 # ------------------------------------------------------------------------------
 
 # Full load is the workload run; the parent grid's feed points are in
-# power_sources.toml, one every 24 um on the M6 straps of each net.
+# power_sources.toml, one every 24 um on the M7 straps of each net.
 [power]
 mode     = "func"
 workload = "$workload"
