@@ -704,90 +704,82 @@ sets the adapters' latencies, their answers while a link is down and
 rsp_ready so that the events happen in the trace's order, checks that they
 did, and leaves the outcome to the reference model, with the directed check
 named where the trace needs one. The run +test=counterexamples runs all
-twelve, because the bench is allowed twelve runs. The counterexamples and the
-tests are listed below.
+twelve in one run, since sign-off allows the bench twelve runs. The
+counterexamples and the tests are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 7 50 32
+   :widths: 14 7 45 34
 
    * - Model
      - Variant
      - Counterexample
      - Bench test
-   * - messages
+   * - ilb_messages
      - 1
-     - A write waits in the adapter of link 0 when its PHY resets. After its
-       error beat the masks move its address to link 1 and load at once, a
-       second write and a read of the address follow there, and the adapter
-       performs the first write between them, so the read returns stale data.
-     - message_late_write, and the update must still be pending while
-       lnk0_idle is low
-   * - messages
+     - A write left in a reset link's adapter is performed after the masks
+       have moved its address, between a later write and read of it.
+     - message_late_write, and the update must be pending while lnk0_idle
+       is low
+   * - ilb_messages
      - 2
-     - A read arrives while link 0 recovers from a reset with nothing in
-       flight, is issued before the re-base and is given a line that the
-       receive unit never writes.
-     - message_recovering_read, and no read taken after the hold has
-       started may get an error beat
-   * - messages
+     - A read issued to a recovering link before the re-base is given a line
+       that is never written.
+     - message_recovering_read, and a read taken after the hold has started
+       must not get an error beat
+   * - ilb_messages
      - 3
-     - Reads of one ID go to links 0 and 1 and are not marked waiting, so the
-       later one, answered first, leaves first.
+     - Two reads of one ID on two links are not ordered, and the later one
+       leaves first.
      - message_two_links
-   * - messages
+   * - ilb_messages
      - 4
-     - Reads of one ID on links 0 and 1 are both answered. The first leaves
-       and wakes nothing, so the second waits for ever and a mask update
-       never loads.
+     - The first of two reads of one ID leaves without waking the second,
+       which waits for ever.
      - message_wake
-   * - messages
+   * - ilb_messages
      - 5
-     - Link 0 answers a write after its PHY reset has taken the link down,
-       and the answer is taken for a request that has had its error beat.
-     - message_down_answer, and the write must get an error beat
-   * - messages
+     - An answer sent after its link went down is taken for a request that
+       has had its error beat.
+     - message_down_answer, and the request must get an error beat
+   * - ilb_messages
      - 6
-     - The masks move an address from link 0 to link 1 while a write to it is
-       outstanding, and a read of the address on link 1 returns the old data.
+     - The masks move an address while a write to it is outstanding, and a
+       read on the new link returns the old data.
      - message_undrained_load, and the update must be pending while the
        write is outstanding
-   * - pipeline
+   * - ilb_pipeline
      - 1
-     - A read of link 0 waits behind a write of its ID on link 1 and is
-       received. Counted as complete at receipt, it no longer holds link 0,
-       so a later read of the ID on link 1 does not wait and leaves first.
+     - A read received behind a waiting head no longer holds its link, so a
+       later read of its ID overtakes it.
      - pipeline_receive_tracking
-   * - pipeline
+   * - ilb_pipeline
      - 2
-     - A read of link 1 is received, which wakes its waiters, while the next
-       read of its ID is still in S1 or S2. That read then waits for a
-       wake-up that has already happened.
-     - pipeline_receive_wake, with the next read swept across the receipt
-       and the completion held back by a full output FIFO
-   * - pipeline
+     - A read's receipt wakes its waiters while the next read of its ID is in
+       S2, and that read then waits for ever.
+     - pipeline_receive_wake, swept across the receipt with the completion
+       held back by a full output FIFO
+   * - ilb_pipeline
      - 3
-     - Reads of one ID on links 1 and 0 in consecutive cycles. The second
-       reads the count table before the first has written it and, without
-       the forward of that write, does not wait.
+     - A request reads the count table in the cycle in which its
+       predecessor writes it, and without that forward does not wait.
      - pipeline_last_update
-   * - pipeline
+   * - ilb_pipeline
      - 4
-     - A read is in S2 in the cycle that forwards its predecessor's
-       completion. Without the forward it waits, and no later wake-up
-       reaches it.
+     - A request in S2 during its predecessor's completion waits without the
+       completion forward, and is never woken.
      - pipeline_completion_forward, taken 6 cycles before the predecessor's
        last beat leaves
-   * - pipeline
+   * - ilb_pipeline
      - 5
-     - A read is in S3 when its predecessor's completion is broadcast. The
-       broadcast misses the entry being written, which waits for ever.
+     - The completion's wake-up misses the entry that S3 writes in that
+       cycle, which waits for ever.
      - pipeline_s3_wake, taken 7 cycles before the predecessor's last beat
        leaves
-   * - pipeline
+   * - ilb_pipeline
      - 6
-     - Entries that complete and retire together return no credit, and the
-       order queue runs out of credits.
+     - Entries that complete and retire in one cycle return no credit, and
+       the order queue runs out of credits.
      - pipeline_retire_credit, and the queue must take its 96 entries again
        after draining
 
