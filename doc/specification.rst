@@ -963,7 +963,7 @@ arrive at 273.0 to 292.6 ps at SS, against 323.0 ps at the mean register.
 12.3 Insertion and skew
 -----------------------
 
-The tree budgets at SS are listed below, with the figures of run r2 after
+The tree budgets at SS are listed below, with the figures of run r5 after
 extraction.
 
 .. list-table::
@@ -973,23 +973,23 @@ extraction.
    * - Budget
      - Limit
      - Basis
-     - Run r2
+     - Run r5
    * - Skew in each domain
      - 80 ps
      - target, macro pins included
-     - core 72.1, phy0 37.3, phy1 30.6, ring 4.6 ps
+     - core 66.2, phy0 49.7, phy1 36.8, ring 4.7 ps
    * - Insertion, each functional clock
      - 350 ps
      - target
-     - core 345.1, phy0 215.2, phy1 200.6, ring 181.9 ps
+     - core 320.3, phy0 220.1, phy1 208.7, ring 212.6 ps
    * - Core insertion estimate
      - about 310 ps
      - 180 um trunk on M5 with large buffers
-     - 345.1 ps
+     - 320.3 ps
    * - PHY and ring insertion estimate
      - about 200 ps
      - trees within two slices or the west side
-     - 181.9 to 215.2 ps
+     - 208.7 to 220.1 ps
    * - Port registers
      - within 30 ps of the domain's mean arrival
      - port budgets count from the mean arrival
@@ -999,7 +999,14 @@ extraction.
      - ASAP7 sign-off limit
      - \-
 
-Core insertion is within 5 ps of its limit. The port registers are on the
+Core insertion is set by the path from the core_clk pin at the north center
+to the farthest registers, in the south corners of links 0 and 3, about 260
+um of Manhattan distance. The root gate stands within 10 um of the pin, on
+that path. Moving it toward the center of its loads would not shorten the
+path, since the clock still comes from the pin, and it would put a longer
+ungated trunk ahead of the skid buffer at the north edge, so the gate stays
+beside the pin. Runs r2, r4 and r5 read 345.1, 326.2 and 320.3 ps. The port
+registers are on the
 ungated branch, which is short, so that branch is delayed to the mean arrival
 of its gated branch. The tree builder balances gated against free branches
 coarsely, so this is checked after every tree.
@@ -1035,20 +1042,26 @@ scan paths.
 13.1 Full load
 --------------
 
-The full-load estimate, at the typical corner, sizes the grid. The workload
-run gives the sign-off figure.
+The workload run gives full-load power at the typical corner. The split
+below is that of run o5p on layout r5. The macros count at the internal and
+leakage power of their typical-only Liberty views, so their figure is an
+estimate. Each draws 4.70 to 4.71 mW under the workload, above the 3 mW at
+full rate that the requirements give for IR analysis.
 
-======================= ===================================================== ==========
-Part                    Basis                                                 Estimate
-======================= ===================================================== ==========
-SRAM macros             3 mW each at full rate, ten macros                    30 mW
-Clock pins and tree     about 2 fJ per flop and cycle (0.75 fJ in the scan    31 mW
-                        flop's clock pin, the same again in the tree), every
-                        flop of section 11.1 at core rate
-Data paths              flop data and logic under the sustained workload      about 15 mW
-Leakage                 35% SLVT at most, about 10 nW per SLVT cell           under 1 mW
-Total                                                                         about 77 mW
-======================= ===================================================== ==========
+======================= ============================================== ==========
+Part                    Basis                                          Run o5p
+======================= ============================================== ==========
+SRAM macros, ten        typical-only Liberty, 4.70 to 4.71 mW each     47.07 mW
+Clock tree buffers      644 buffers of the four trees                  7.64 mW
+Flops                   18,414, mostly clock-pin power                 5.48 mW
+Clock gates             3,207, root and synthesis gates                2.16 mW
+Other logic             data paths, repair and hold buffers            2.75 mW
+Total                   of which leakage 1.38 mW, 1.29 of it macros    65.11 mW
+======================= ============================================== ==========
+
+The standard cells draw 18.04 mW. The plan had estimated 77 mW in all, with
+31 mW of clock power, because it counted every flop at core rate. The gates
+below the roots hold most registers still for most cycles.
 
 13.2 Idle
 ---------
@@ -1069,26 +1082,41 @@ Ring node, ring side                      373    ring_clk
 ========================================= ====== ===========
 
 About 1,100 flops at core or PHY rate and 373 at ring rate keep toggling, 6.2%
-of the flop clock power, or about 1.9 mW. With leakage, idle is about 2.4 mW,
-near 5% of the 46 mW of standard cells at full load, against the 15% limit.
+of the flop clock power, or about 1.9 mW. With leakage, idle is about 2.4 mW.
+Run o3p measured 2.08 mW over the idle run's quiet window, 11.5% of the
+17.99 mW of standard cells at full load, against the 15% limit.
 
 13.3 Power grid and IR drop
 ---------------------------
 
-The grid uses M1 and M2 rails on every row, with M5 straps of 0.12 um and M6
-straps of 0.288 um, each every 5.4 um. The M5 straps cross the macros and
-connect to their M4 supply bars. The block's supply pins are its M6 straps.
+The grid has M1 and M2 rails on every row, M5 straps of 0.12 um, and M6 and
+M7 straps of 0.544 um, each every 5.4 um on each net. M6 and M7 join at every
+crossing, with cuts 0.078 um apart. Over each macro a grid of its own has M5
+straps every 1.08 um, joined to every M4 supply bar of the macro and to M6.
+The block's supply pins are its M7 straps.
+
+M7 carries the current north-south and M6 east-west between the feed points,
+both at the widest strap the layers allow. With only M5 and M6 straps of 0.12
+and 0.288 um, layout r4 dropped 3.78% (run o4p), most of it in the M5 straps,
+and the macro bars reached a core strap up to 4 um from where their current
+enters. runs/power_grid.rst gives the analysis.
+
+The block assumes a parent grid whose lowest straps run east-west on M8, the
+first layer above the block's signal layers, and join the block's M7 straps
+through vias at points every 24 um in both directions, starting 12 um inside
+the core corner. That gives 5 columns by 8 rows, 40 points on each rail. The
+IR check feeds each rail at exactly those points, each moved onto the nearest
+M7 strap of its net. The list is generated from the floorplan's grid by
+flow/power_sources.tcl and is part of the sign-off configuration. At 93 mA a
+rail, each point carries 2.3 mA on average. Integration must connect at least
+at these points.
 
 Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V. This
 is the block's own share. The drop in the parent grid adds to it and belongs
-to the parent's share. The parent connects to the M6 straps at points every 24
-um in both directions, starting 12 um inside the core corner, which gives 5
-columns by 8 rows, 40 points on each rail. The IR check feeds each rail at
-exactly those points, each moved onto the nearest M6 strap of its net. The
-list of points is generated from the routed grid and is part of the sign-off
-configuration. At about 110 mA a rail, each point carries under 3 mA.
-Integration must connect at least at these points, and the block's signal
-routing on M7 must leave them free.
+to the parent's share. Run o5p measured 1.47% on each rail, 10.3 mV at link
+3's macro column, whose east side is beyond the last column of feed points.
+The figure is an estimate and pessimistic against the requirement, because
+the macros count at 4.7 mW each from their typical-only views, not at 3 mW.
 
 ========
 14. Scan
