@@ -1,0 +1,88 @@
+# ==============================================================================
+# handoff.mk    hand-off views written by laypnr
+# ==============================================================================
+
+# The routed layout that the views come from, and their folder. A later
+# layout replaces HANDOFF_SOURCE in place, so nothing here names a run.
+HANDOFF_SOURCE   ?= build/backend
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb/report.json
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+
+# The layout is taken as it stands. Absolute paths keep make from rebuilding
+# it by the layout flow's own rules, which name the same files relatively.
+HANDOFF_RESULTS   = $(abspath $(HANDOFF_SOURCE))/results/asap7/miastko_ilb/base
+HANDOFF_DB        = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_LAYOUT    = $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS       = $(abspath $(HANDOFF_SOURCE))/miastko_ilb.gds
+
+HANDOFF_ROUTER   ?= laypnr
+HANDOFF_JOBS     := 4
+HANDOFF_MODES     = func shift
+HANDOFF_CORNERS   = SS TT FF
+
+# Liberty of one corner: the kit's views, with run-time copies of the
+# sequential ones, and the register files' typical view
+HANDOFF_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+HANDOFF_NLDM      = $(HANDOFF_PLATFORM)/lib/NLDM
+HANDOFF_MACROS    = fakeregfile_64x64 fakeregfile_128x64
+handoff_libs      = $(foreach vt,RVT LVT SLVT, \
+                        $(HANDOFF_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                        $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                        $(HANDOFF_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                        $(HANDOFF_WORK)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                        $(HANDOFF_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                    $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_NLDM)/$(macro).lib)
+
+# $(1): script of flow/handoff, $(2): log name; the variables go before it.
+handoff_router    = $(HANDOFF_ROUTER) -no_init -no_splash -threads 1 -exit flow/handoff/$(1).tcl \
+                    > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Abstract and netlists
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/lef/miastko_ilb.lef: $(HANDOFF_DB) flow/handoff/abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ $(call handoff_router,abstract,abstract)
+
+$(HANDOFF_DIR)/netlist/miastko_ilb.v: $(HANDOFF_DB) flow/handoff/netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_NETLIST=$@ HANDOFF_PHYSICAL_NETLIST=$(@D)/miastko_ilb_physical.v \
+	    $(call handoff_router,netlist,netlist)
+
+# ------------------------------------------------------------------------------
+# Timing models, one session a mode and corner
+# ------------------------------------------------------------------------------
+
+define handoff_model_rule
+$(HANDOFF_DIR)/lib/miastko_ilb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef \
+        $(HANDOFF_WORK)/$(1)_$(2)_model.sdc $(call handoff_libs,$(2)) flow/handoff/timing_model.tcl flow/handoff/common.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS='$(call handoff_libs,$(2))' \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)_model.sdc \
+	    HANDOFF_LIBERTY=$$@ HANDOFF_MACRO_ARCS=$(HANDOFF_WORK)/macro_arcs_$(1)_$(2).tsv \
+	    $$(call handoff_router,timing_model,model_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_model_rule,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------------------
+# Scan chains, ready loads and feed points
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/scan/miastko_ilb.scandef: $(HANDOFF_DB) flow/handoff/scan_chains.tcl flow/domains.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SCANDEF=$@ HANDOFF_SCAN_TABLE=$(@D)/scan_chains.txt \
+	    $(call handoff_router,scan_chains,scan_chains)
+
+$(HANDOFF_DIR)/port_loads.tsv: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_SS.spef $(HANDOFF_WORK)/func_SS_model.sdc \
+                                $(call handoff_libs,SS) flow/handoff/port_loads.tcl flow/handoff/common.tcl
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_SS.spef \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_SS_model.sdc HANDOFF_PORT_LOADS=$@ \
+	    $(call handoff_router,port_loads,port_loads)
+
+# The same points as the sign-off configuration's, taken from the routed grid
+$(HANDOFF_DIR)/power/feed_points.toml: $(HANDOFF_DB) flow/handoff/feed_points.tcl flow/power_sources.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) FEED_PITCH_UM=$(FEED_PITCH_UM) FEED_OUTPUT=$@ $(call handoff_router,feed_points,feed_points)
