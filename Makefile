@@ -36,17 +36,19 @@ early: place
 # Each step runs to its end whatever the others did, and counts. A step that
 # fails counts as a failure always; the run fails unless every failing step is
 # a miss listed in signoff/pending under the step's name, with its figure.
+# Each step's wall time is printed beside its result.
 define run_steps
 	@passed=0; failed=0; listed=0; \
 	for step in $(1); do \
 	    echo "=== $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	        passed=$$((passed + 1)); echo "=== $$step: pass in $$(($$(date +%s) - start)) s"; \
 	    elif grep -q "^$$step " signoff/pending 2>/dev/null; then \
 	        failed=$$((failed + 1)); listed=$$((listed + 1)); \
-	        echo "=== $$step: FAIL, a listed miss: $$(grep "^$$step " signoff/pending)"; \
+	        echo "=== $$step: FAIL in $$(($$(date +%s) - start)) s, a listed miss: $$(grep "^$$step " signoff/pending)"; \
 	    else \
-	        failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+	        failed=$$((failed + 1)); echo "=== $$step: FAIL in $$(($$(date +%s) - start)) s"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -58,10 +60,37 @@ endef
 # the floorplan check, each counted
 # ------------------------------------------------------------------------------
 
-CI_STEPS = function place eqcheck-placed early check-floorplan check-floorplan-fails
+# The function steps need no layout, so they run beside the layout lane, each
+# lane's log kept apart and printed when both have ended. The project's own
+# bench runs add the checks that sign-off's bench can't hold, such as the
+# order-queue index bounds, and the planted faults that each must fail.
+CI_FUNCTION_STEPS = function bench bench-faults
+CI_LAYOUT_STEPS   = place eqcheck-placed early check-floorplan check-floorplan-fails
+CI_LOGS           = $(BUILD)/ci
+
+.PHONY: ci-function ci-layout bench-faults
+
+bench-faults:
+	sh tb/run_faults.sh bench
+
+ci-function:
+	$(call run_steps,$(CI_FUNCTION_STEPS))
+
+ci-layout:
+	$(call run_steps,$(CI_LAYOUT_STEPS))
 
 ci:
-	$(call run_steps,$(CI_STEPS))
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
+	grep -h '^=== .*: \(pass\|FAIL\)' $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
+	echo "CI took $$(($$(date +%s) - start)) s"; \
+	grep -h '^[0-9]* passed, [0-9]* failed$$' $(CI_LOGS)/function.log $(CI_LOGS)/layout.log | \
+	    awk '{ passed += $$1; failed += $$3 } END { print passed + 0 " passed, " failed + 0 " failed" }'; \
+	test $$function_status -eq 0 -a $$layout_status -eq 0
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
 # project's own checks of the targets that sign-off does not measure.
@@ -75,8 +104,9 @@ scan-flush-final xcheck-final: %-final:
 	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(FINAL_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
 	    SCAN_SIM_DIR=build/scansim_final
 
+# RECORD=1 writes the run's main figures into runs/signoff.csv.
 full-signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
