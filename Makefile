@@ -88,7 +88,7 @@ ci:
 	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
 	grep -h '^=== .*: \(pass\|FAIL\)' $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
 	echo "CI took $$(($$(date +%s) - start)) s"; \
-	grep -h '^[0-9]* passed, [0-9]* failed$$' $(CI_LOGS)/function.log $(CI_LOGS)/layout.log | \
+	for log in $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; do grep '^[0-9]* passed, [0-9]* failed$$' $$log | tail -1; done | \
 	    awk '{ passed += $$1; failed += $$3 } END { print passed + 0 " passed, " failed + 0 " failed" }'; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 

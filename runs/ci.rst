@@ -1,0 +1,52 @@
+..
+   ===========================================================================
+   ci.rst    time of the CI run, by step
+   ===========================================================================
+
+###########
+CI run time
+###########
+
+CI aims at 20 minutes. The last landing's CI ran the six steps one after
+another in 912 s on the CI machine. Measured on the build machine, with
+other layout and sign-off runs loading it to about 20 of its 15 cores, the
+same steps took 1,382 s, and early sign-off and the function steps took
+most of it.
+
+The function steps (sign-off's lock, design, bench, coverage and mutants
+checks) need no layout, so CI now runs them in a lane of their own beside
+the layout lane (synthesis and placement, equivalence of the placed netlist,
+early sign-off, the floorplan check and its bad inputs). The function lane
+also gained two steps: the project's own bench runs, which hold the
+order-queue index check that sign-off's bench can't, and the runs with
+planted faults, each of which must fail. Synthesis runs once, in the layout
+lane, and every tool runs at a fixed thread count. Nothing that CI checked
+before was dropped.
+
+The times below come from one run of ``.ci/run`` in a fresh clone of commit
+a848a12, under the same load. Each step prints its wall time, and the CI
+log ends with the total.
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    449
+bench                       function    226
+bench-faults                function    233
+place                       layout      256
+eqcheck-placed              layout      128
+early                       layout      545
+check-floorplan             layout      1
+check-floorplan-fails       layout      3
+==========================  ==========  ============================
+
+=======================================  ==============  ==============
+Set of steps                             One lane (s)    Two lanes (s)
+=======================================  ==============  ==============
+The six steps of the last landing        1,382           \-
+The eight steps of now                   1,841           933
+=======================================  ==============  ==============
+
+The two lanes end within 25 s of each other, so CI now takes 15.6 minutes
+under load, with two more steps than before. Early sign-off, at 545 s, is
+the longest single step.
