@@ -403,6 +403,9 @@ shift FF     +894.320    +894.320    +5.595      +5.595
 ===== ====== =========== =========== =========== ===========
 
 In the parent session the register to req_valid path had +874.0 ps of setup
-slack at SS and the rsp_valid to register path +615.5 ps. ``make
+slack at SS and the rsp_valid to register path +615.5 ps. The same targets,
+pointed at layout r5 with its M7 grid, built its views unchanged and read
+them with every check passed, the slack again matching run c5 to its last
+digit. ``make
 integration-read-fails`` shows the read failing on a pin moved in the
 abstract and on constraints that name a missing port (tests/cases).
