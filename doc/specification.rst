@@ -1123,7 +1123,7 @@ the macros count at 4.7 mW each from their typical-only views, not at 3 mW.
 ========
 
 Scan is inserted after the floorplan and stitched by location after global
-placement. Scan insertion swaps every flop but the 16 of the reset
+placement. Scan insertion swaps every flop but the 18 of the reset
 synchronizers for a scan flop, 18,396 in run p2, and gives the clock gates
 that synthesis inferred the root gates' test enable (section 12.1). There are
 eight chains, and none crosses a clock domain, because the four trees are not
