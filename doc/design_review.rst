@@ -13,8 +13,9 @@ limits, errors and mode changes, and budgets. Every finding was shown with a
 failing case, and the plan was changed to the fix given. The fixes are part of
 the miastko_ilb Specification and the miastko_ilb Interface. Rows DR-10 to
 DR-14 were found after the first review, when the port-level rules were fixed,
-and rows DR-15 to DR-17 in the RTL, synthesis and the first layout. Each was
-held against the plan in the same way.
+rows DR-15 to DR-17 in the RTL, synthesis and the first layout, and rows
+DR-18 to DR-22 in a review of the power grid on M7, which changed the plan
+after run o4p. Each was held against the plan in the same way.
 
 ===========
 1. Findings
@@ -232,6 +233,49 @@ row in the run table.
        pin edge onto an M5 track.
      - Run r1 on a corrected copy of p1, and run r2 from the floorplan
        script, both with no router violation.
+   * - DR-18
+     - The specification gave the whole 2% of static drop to the block and
+       left the parent's share unstated. At 14 mV in the block, the busiest
+       feed point (4.96 mA on VDD in run o5p) through a 7 x 7 array of V7
+       cuts of 8.2 ohm adds 0.83 mV, 2.12% in all.
+     - serious
+     - The bridge is one level, so the 2% is its share, counted from the
+       feed points, and the compute die's grid above them has its own
+       budget. The specification now says so, gives the measured 10.3 mV
+       (1.47%), and gives the peak current of a feed point so that the
+       parent can size its vias and straps for it.
+     - Run o5p, and the whole sign-off run's ir check.
+   * - DR-19
+     - Only the average current of a feed point, 2.3 mA, was stated. Run o5p
+       has 0.71 to 4.96 mA on a VDD point and up to 5.31 mA on a VSS point,
+       and a row or a column of points carries up to 20.1 mA of VDD.
+     - minor
+     - The specification and the integration notes give the peak per point
+       and per row and column.
+     - Run o5p, ir/VDD.current.csv and ir/VSS.current.csv.
+   * - DR-20
+     - VDD and VSS feed points stood on the same rows, for example
+       (13.520, 13.080) and (12.880, 13.080), so a parent with east-west M8
+       straps would have to join both rails on one strap.
+     - minor
+     - The VSS points stand 1 um north of the VDD points, as the parent's
+       VSS strap beside each VDD strap would reach them.
+     - The whole sign-off run's ir check, with the new points.
+   * - DR-21
+     - The macro grid was said to join every M4 supply bar, but the 2 um
+       halo of each response macro cuts the grid of the macro it abuts: in
+       each column the grid straps stop about 2 um short of the abutment on both
+       sides, and 11 of the column's 176 bars get no V4 via.
+     - minor
+     - Not changed in layout r5. The specification states the gap. The IR
+       check puts each macro's current at one point and does not see it, so
+       the drop at those bars is not measured.
+     - None; listed as open in the README.
+   * - DR-22
+     - The specification cited the run record by its file name.
+     - minor
+     - It cites the record by its title.
+     - \-
 
 ===============================
 2. Coverage shown by mutation

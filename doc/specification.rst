@@ -1092,28 +1092,36 @@ Run o3p measured 2.08 mW over the idle run's quiet window, 11.5% of the
 The grid has M1 and M2 rails on every row, M5 straps of 0.12 um, and M6 and
 M7 straps of 0.544 um, each every 5.4 um on each net. M6 and M7 join at every
 crossing, with cuts 0.078 um apart. Over each macro a grid of its own has M5
-straps every 1.08 um, joined to every M4 supply bar of the macro and to M6.
-The block's supply pins are its M7 straps.
+straps every 1.08 um, joined to the macro's M4 supply bars and to M6. Where
+the two response macros of a column abut, each one's 2 um halo cuts the
+other's grid, so 11 of the column's 176 bars, within about 2 um of the
+abutment, get no via. The block's supply pins are its M7 straps.
 
 M7 carries the current north-south and M6 east-west between the feed points,
 both at the widest strap the layers allow. With only M5 and M6 straps of 0.12
 and 0.288 um, layout r4 dropped 3.78% (run o4p), most of it in the M5 straps,
 and the macro bars reached a core strap up to 4 um from where their current
-enters. runs/power_grid.rst gives the analysis.
+enters. The run record Static IR drop, runs o4p to o5p, gives the analysis.
 
 The block assumes a parent grid whose lowest straps run east-west on M8, the
 first layer above the block's signal layers, and join the block's M7 straps
 through vias at points every 24 um in both directions, starting 12 um inside
-the core corner. That gives 5 columns by 8 rows, 40 points on each rail. The
-IR check feeds each rail at exactly those points, each moved onto the nearest
-M7 strap of its net. The list is generated from the floorplan's grid by
-flow/power_sources.tcl and is part of the sign-off configuration. At 93 mA a
-rail, each point carries 2.3 mA on average. Integration must connect at least
-at these points.
+the core corner. The parent's VSS strap runs 1 um north of each VDD strap,
+so the VSS points stand 1 um north of the VDD points. That gives 5 columns by
+8 rows, 40 points on each rail. The IR check feeds each rail at exactly those
+points, each moved onto the nearest M7 strap of its net. The list is
+generated from the floorplan's grid by flow/power_sources.tcl and is part of
+the sign-off configuration. At 93 mA a rail, a point carries 2.3 mA on
+average. Run o5p had 0.71 to 4.96 mA on a VDD point and up to 5.31 mA on a
+VSS point, both in the column nearest the east edge, and up to 20.1 mA of
+VDD in one row or one column of points. Integration must connect at least at
+these points and size its vias and straps for those currents.
 
-Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V. This
-is the block's own share. The drop in the parent grid adds to it and belongs
-to the parent's share. Run o5p measured 1.47% on each rail, 10.3 mV at link
+Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V,
+counted from the feed points. The bridge is one level, so the whole 2% is
+its share. The drop in the compute die's grid, from its bumps to the feed
+points, adds to it and belongs to the compute die's own budget. Run o5p
+measured 1.47% on each rail, 10.3 mV at link
 3's macro column, whose east side is beyond the last column of feed points.
 The figure is an estimate and pessimistic against the requirement, because
 the macros count at 4.7 mW each from their typical-only views, not at 3 mW.
