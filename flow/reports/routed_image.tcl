@@ -15,5 +15,5 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::fit
-    save_image -resolution 0.08 $::env(REPORTS_DIR)/routed.png
+    save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
 } false
