@@ -34,7 +34,7 @@ BACKEND_MAKE      = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -
 
 BACKEND_RUN       = $(BACKEND_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
 
-.PHONY: cts route final clock-report backend-reports backend-checks-fail backend-clean
+.PHONY: cts route final clock-report backend-reports backend-checks-fail backend-clean layout-picture
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -88,11 +88,17 @@ $(BACKEND_DIR)/miastko_ilb.def: $(BACKEND_RESULTS)/6_final.def
 $(BACKEND_DIR)/miastko_ilb.gds: $(BACKEND_RESULTS)/6_final.gds
 	cp $< $@
 
-# laypnr draws no picture, so openroad draws it from the final DEF.
+# laypnr draws no picture, so openroad draws it from the final DEF, at
+# 0.08 um a pixel for the build and 0.4 um for the README's small picture.
 $(BACKEND_DIR)/routed.png: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
 	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) OPENROAD_EXE=$(BACKEND_PICTURE) \
-	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_image
-	cp $(BACKEND_REPORTS)/routed.png $@
+	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_image \
+	    IMAGE_RESOLUTION=0.08 IMAGE_FILE=$(abspath $@)
+
+layout-picture: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) OPENROAD_EXE=$(BACKEND_PICTURE) \
+	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_small_image \
+	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(abspath doc/layout.png)
 
 final: $(BACKEND_DIR)/miastko_ilb.def $(BACKEND_DIR)/miastko_ilb.gds $(BACKEND_DIR)/routed.png backend-reports
 
