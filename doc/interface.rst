@@ -212,6 +212,29 @@ Specification, section 15.1, gives the figures. Without contention, a request
 is written into its link's transmit FIFO at most 7 core cycles after its
 transfer at the request port.
 
+A request that does not wait in the pipeline (section 8.1 lists what makes a
+request wait) is written into the transmit FIFO at the sixth core_clk edge
+after its transfer. If its link is up and every earlier flit of the link has
+been transferred, the header flit then follows on phyP_clk, the clock of the
+link, at the edge given below, where the first phyP_clk edge after that
+core_clk edge is edge 1. lnkN_tx_valid rises at that edge.
+
+================================================================ ===========
+Response flits on the links of the same PHY                      Header at
+================================================================ ===========
+A link took a response flit at edge 0, 1 or 2                    edge 3
+No link took a response flit at edge 0, 1 or 2                   edge 3 or 4
+================================================================ ===========
+
+A link takes a response flit at an edge when its lnkN_rx_valid is high there
+while its lnkN_up is high, unless the flit is a protocol-error header
+(section 5.2). Edge 4 is the latency of a PHY whose links have been quiet,
+because its root clock gate has closed and opens one cycle late. The figures
+hold when no phyP_clk edge falls within 0.3 ns after the core_clk edge at the
+ports. An edge that close may miss the new write pointer, because of the
+difference in insertion delay between the two clocks and the clock-to-output
+time of the pointer flop, and the header can then come one edge later.
+
 ===============
 4. Address hash
 ===============
