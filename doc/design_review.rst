@@ -288,39 +288,48 @@ order queue's retire compare, survived every run until the directed run was
 added.
 
 Of the three mutants that survived the directed run, one resets link 1's
-transmit write pointer to 2 instead of 0 after a core reset. The packer drops the two stray entries while the link is down,
-but the core sees the FIFO drained only once the read pointer has crossed
-back, so lnk1_up rises about three phy0_clk cycles after lnk0_up. The
-directed run now checks that the two links of a PHY come up on the same edge
-after a core reset with both adapters idle, and fails on that mutant. The
-mutant check then gives the figures below.
+transmit write pointer to 2 instead of 0 after a core reset. The packer drops
+the two stray entries while the link is down, but the core sees the FIFO
+drained only once the read pointer has crossed back, so lnk1_up rises about
+three phy0_clk cycles after lnk0_up. The directed run now checks that the two
+links of a PHY come up on the same edge after a core reset with both adapters
+idle, and fails on that mutant.
+
+A second removes the response flag from the attention of link 0's receive
+unit, a term of the phy0 root gate enable. The flag is set at a phy0_clk edge
+k only if the input register held a flit in the cycle before, and that flit
+already opens edge k + 1, at which the flag is consumed and the received
+count advances. The flag itself opens edge k + 2. That edge does work only if
+something reaches the ungated branch at edge k + 1 (a write pointer of link 0
+or 1 through its synchronizer, the raise enable or lnkN_idle). Without the
+flag, a request flit or the rise of lnkN_up that follows a write acknowledge
+on link 0 in that way comes one phy0_clk cycle later. The Interface first set
+no cycle-exact latency there. Section 3.5 of the Interface now gives the
+latency from the request port to the link port to the phyP_clk edge, with the
+third edge after the transmit FIFO write whenever a link of the PHY took a
+response flit at one of the three edges before. The directed run sweeps the
+write acknowledge of each link, one phyP_clk cycle at a time, across the
+header flit of a lone read on each link of the same PHY, and judges every
+read whose transmit FIFO write is at least 0.3 ns clear of the next phyP_clk
+edge. With the mutant, the header that follows an acknowledge of link 0 by
+three edges leaves at edge 4, and the run fails. The rise of lnkN_up is still
+not timed to the edge, because the raise enable that precedes it has no
+reference at the ports. The mutant check then gives the figures below.
 
 ============================= ======= ======== ===========
 Draw                          Caught  Drawn    Bar
 ============================= ======= ======== ===========
-All modules                   28      30       26
+All modules                   29      30       26
 Control logic                 20      20       14
 ============================= ======= ======== ===========
 
-The two survivors each remove a term of a root gate enable, and neither
-changes an outcome at the ports.
-
-* The count of requests between S2 and S5 in the core attention of link 0's
-  transmit unit. The count rises at the edge that loads S3 from S2 and falls
-  at the edge after S5, so it is nonzero in exactly the cycles in which a
-  request of the link is in S3, S4 or S5. In those cycles s3_valid, s4_valid
-  or s5_valid is high, and the core enable takes each of them, so the enable
-  is unchanged in every reachable cycle.
-* The response flag in the attention of link 0's receive unit. The flag is
-  set at a phy0_clk edge k only if the input register held a flit in the
-  cycle before, and that flit already opens edge k + 1, at which the flag is
-  consumed and the received count advances. The flag itself opens edge k + 2.
-  That edge does work only if something reaches the ungated branch at edge
-  k + 1 (a write pointer of link 0 or 1 through its synchronizer, the raise
-  enable or lnkN_idle), and its own term then opens edge k + 3. Without the
-  flag, that flit or the rise of lnkN_up comes one phy0_clk cycle later. The
-  Interface sets no cycle-exact latency there, so only a test that pins the
-  gate's timing cycle by cycle could catch this mutant, and none is written.
+The survivor removes a term of a root gate enable and changes no outcome at
+the ports. It is the count of requests between S2 and S5 in the core
+attention of link 0's transmit unit. The count rises at the edge that loads
+S3 from S2 and falls at the edge after S5, so it is nonzero in exactly the
+cycles in which a request of the link is in S3, S4 or S5. In those cycles
+s3_valid, s4_valid or s5_valid is high, and the core enable takes each of
+them, so the enable is unchanged in every reachable cycle.
 
 No mutant is made inside the clock roots, whose scan mux and test enable act
 only in shift mode, which the scan shift simulation covers.
