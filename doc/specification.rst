@@ -704,84 +704,96 @@ sets the adapters' latencies, their answers while a link is down and
 rsp_ready so that the events happen in the trace's order, checks that they
 did, and leaves the outcome to the reference model, with the directed check
 named where the trace needs one. The run +test=counterexamples runs all
-twelve in one run, since sign-off allows the bench twelve runs. The
-counterexamples and the tests are listed below.
+twelve in one run, since sign-off allows the bench twelve runs. Each test
+also runs alone, as a run named after it with +seed=10. tb/named_runs.txt
+lists those twelve runs, and tb/run_named.sh runs them through the bench's
+make target and fails unless every one passes. It fails on the list in
+tests/cases/bench_named_failing.txt, which plants a fault in one run and
+names an unknown test in another. The counterexamples, the tests and the runs
+that cover them are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 7 45 34
+   :widths: 14 7 41 38
 
    * - Model
      - Variant
      - Counterexample
-     - Bench test
+     - Bench test and the runs that cover it
    * - ilb_messages
      - 1
      - A write left in a reset link's adapter is performed after the masks
        have moved its address, between a later write and read of it.
      - message_late_write, and the update must be pending while lnk0_idle
-       is low
+       is low. Runs message_late_write and counterexamples.
    * - ilb_messages
      - 2
      - A read issued to a recovering link before the re-base is given a line
        that is never written.
      - message_recovering_read, and a read taken after the hold has started
-       must not get an error beat
+       must not get an error beat. Runs message_recovering_read and
+       counterexamples.
    * - ilb_messages
      - 3
      - Two reads of one ID on two links are not ordered, and the later one
        leaves first.
-     - message_two_links
+     - message_two_links. Runs message_two_links and counterexamples.
    * - ilb_messages
      - 4
      - The first of two reads of one ID leaves without waking the second,
        which waits for ever.
-     - message_wake
+     - message_wake. Runs message_wake and counterexamples.
    * - ilb_messages
      - 5
      - An answer sent after its link went down is taken for a request that
        has had its error beat.
-     - message_down_answer, and the request must get an error beat
+     - message_down_answer, and the request must get an error beat. Runs
+       message_down_answer and counterexamples.
    * - ilb_messages
      - 6
      - The masks move an address while a write to it is outstanding, and a
        read on the new link returns the old data.
      - message_undrained_load, and the update must be pending while the
-       write is outstanding
+       write is outstanding. Runs message_undrained_load and
+       counterexamples.
    * - ilb_pipeline
      - 1
      - A read received behind a waiting head no longer holds its link, so a
        later read of its ID overtakes it.
-     - pipeline_receive_tracking
+     - pipeline_receive_tracking. Runs pipeline_receive_tracking and
+       counterexamples.
    * - ilb_pipeline
      - 2
      - A read's receipt wakes its waiters while the next read of its ID is in
        S2, and that read then waits for ever.
      - pipeline_receive_wake, swept across the receipt with the completion
-       held back by a full output FIFO
+       held back by a full output FIFO. Runs pipeline_receive_wake and
+       counterexamples.
    * - ilb_pipeline
      - 3
      - A request reads the count table in the cycle in which its
        predecessor writes it, and without that forward does not wait.
-     - pipeline_last_update
+     - pipeline_last_update. Runs pipeline_last_update and
+       counterexamples.
    * - ilb_pipeline
      - 4
      - A request in S2 during its predecessor's completion waits without the
        completion forward, and is never woken.
      - pipeline_completion_forward, taken 6 cycles before the predecessor's
-       last beat leaves
+       last beat leaves. Runs pipeline_completion_forward and
+       counterexamples.
    * - ilb_pipeline
      - 5
      - The completion's wake-up misses the entry that S3 writes in that
        cycle, which waits for ever.
      - pipeline_s3_wake, taken 7 cycles before the predecessor's last beat
-       leaves
+       leaves. Runs pipeline_s3_wake and counterexamples.
    * - ilb_pipeline
      - 6
      - Entries that complete and retire in one cycle return no credit, and
        the order queue runs out of credits.
      - pipeline_retire_credit, and the queue must take its 96 entries again
-       after draining
+       after draining. Runs pipeline_retire_credit and counterexamples.
 
 The cycle counts of variants 4 and 5 follow from section 9.1 and the
 completion path. A request taken at edge a is in S2 from edge a + 2, and a
