@@ -308,13 +308,14 @@ no cycle-exact latency there. Section 3.5 of the Interface now gives the
 latency from the request port to the link port to the phyP_clk edge, with the
 third edge after the transmit FIFO write whenever a link of the PHY took a
 response flit at one of the three edges before. The directed run sweeps the
-write acknowledge of each link, one phyP_clk cycle at a time, across the
-header flit of a lone read on each link of the same PHY, and judges every
-read whose transmit FIFO write is at least 0.3 ns clear of the next phyP_clk
-edge. With the mutant, the header that follows an acknowledge of link 0 by
-three edges leaves at edge 4, and the run fails. The rise of lnkN_up is still
-not timed to the edge, because the raise enable that precedes it has no
-reference at the ports. The mutant check then gives the figures below.
+response to a write, and then to a read, on each link, one phyP_clk cycle at
+a time, across the header flit of a lone read on each link of the same PHY.
+It judges every read whose transmit FIFO write is at least 0.3 ns clear of
+the next phyP_clk edge. With the mutant, the header that follows an
+acknowledge of link 0 by three edges leaves at edge 4, and the run fails.
+The rise of lnkN_up is still not timed to the edge, because the raise enable
+that precedes it has no reference at the ports. The mutant check then gives
+the figures below.
 
 ============================= ======= ======== ===========
 Draw                          Caught  Drawn    Bar

@@ -1588,15 +1588,15 @@ module miastko_ilb_tb;
     wait_for(DRAINED, 0, 5000.0, "writes held by lnk1_tx_ready");
   endtask
 
-  // A lone read for each link meets the write acknowledge of a link of the
-  // same PHY, which the adapter latency moves one phyP_clk cycle at a time
-  // from before the read's header flit to after it. The header is due at
-  // the third phyP_clk edge after the transmit FIFO write whenever a link
-  // of that PHY took a flit at one of the three edges before, and at the
-  // fourth at the latest. An acknowledge taken three edges before, with
-  // nothing after it, is the case that only the PHY gate's look-ahead
-  // covers, and each link must meet it. The adapters send no
-  // protocol-error header here, so every flit on an up link counts.
+  // A lone read for each link meets the response to an earlier write or
+  // read on a link of the same PHY, which the adapter latency moves one
+  // phyP_clk cycle at a time from before the read's header flit to after
+  // it. The header is due at the third phyP_clk edge after the transmit FIFO
+  // write whenever a link of that PHY took a flit at one of the three edges
+  // before, and at the fourth at the latest. A write acknowledge taken three
+  // edges before, with nothing after it, is the case that only the PHY
+  // gate's look-ahead covers, and each link must meet it. The adapters send
+  // no protocol-error header here, so every flit on an up link counts.
   task automatic sweep_request_latency();
     int judged = 0, third = 0, fourth = 0;
     int woken [LINKS] = '{default: 0};
@@ -1607,75 +1607,77 @@ module miastko_ilb_tb;
       record_phy_edges(0);
       record_phy_edges(1);
     join_none
-    for (int link = 0; link < LINKS; link++)
-      for (int other = 0; other < 2; other++)
-        for (int phase = 0; phase < 4; phase++)
-          for (int latency = 1; latency <= 9; latency++) begin
-            int         answer_link = link ^ other;
-            int         phy         = link / 2;
-            int         write_edge, first, rise;
-            realtime    write_ns;
-            bit         taken [3];
-            ilb_request read;
+    for (int write = 1; write >= 0; write--)
+      for (int link = 0; link < LINKS; link++)
+        for (int other = 0; other < 2; other++)
+          for (int phase = 0; phase < 4; phase++)
+            for (int latency = 1; latency <= 9; latency++) begin
+              int         answer_link = link ^ other;
+              int         phy         = link / 2;
+              int         write_edge, first, rise;
+              realtime    write_ns;
+              bit         taken [3];
+              ilb_request read;
 
-            clear_edges();
-            set_latency(answer_link, latency, latency);
-            set_latency(link ^ 1 ^ other, 8, 16);
-            align_to_phy(0.1 + 0.25 * phase);
-            recent.delete();
-            req_spacing = 10;
-            issue(1, 6'(2 * link), address_on(answer_link));
-            issue(0, 6'(2 * link + 1), address_on(link));
-            wait_for(DRAINED, 0, 2000.0, "read meeting a write acknowledge");
-            req_spacing = 0;
-            read = recent[1];
+              clear_edges();
+              set_latency(answer_link, latency, latency);
+              set_latency(link ^ 1 ^ other, 8, 16);
+              align_to_phy(0.1 + 0.25 * phase);
+              recent.delete();
+              req_spacing = 10;
+              issue(write, 6'(2 * link), address_on(answer_link));
+              issue(0, 6'(2 * link + 1), address_on(link));
+              wait_for(DRAINED, 0, 2000.0, "read meeting a response");
+              req_spacing = 0;
+              read = recent[1];
 
-            // transfer edge, then the edge that writes the transmit FIFO
-            write_edge = -1;
-            foreach (core_edge_ns[i])
-              if (core_edge_ns[i] < read.accept_time)
-                write_edge = i + 6;
-            if (write_edge < 6 || write_edge >= core_edge_ns.size()) begin
-              fail("core_clk edges of the read's transfer not recorded");
-              continue;
+              // transfer edge, then the edge that writes the transmit FIFO
+              write_edge = -1;
+              foreach (core_edge_ns[i])
+                if (core_edge_ns[i] < read.accept_time)
+                  write_edge = i + 6;
+              if (write_edge < 6 || write_edge >= core_edge_ns.size()) begin
+                fail("core_clk edges of the read's transfer not recorded");
+                continue;
+              end
+              write_ns = core_edge_ns[write_edge];
+
+              // The Interface leaves out phases with a phyP_clk edge within
+              // 0.3 ns after the write, since that edge may miss the pointer.
+              first = -1;
+              foreach (phy_edge_ns[phy][i])
+                if (first < 0 && phy_edge_ns[phy][i] > write_ns)
+                  first = i;
+              if (first < 1 || phy_edge_ns[phy][first] - write_ns < 0.3)
+                continue;
+
+              rise = -1;
+              for (int i = first; i < tx_valid_after[link].size() && rise < 0; i++)
+                if (tx_valid_after[link][i])
+                  rise = i - first + 1;
+              if (tx_valid_after[link][first - 1])
+                fail($sformatf("lnk%0d_tx_valid high before the read was written", link));
+
+              for (int i = 0; i < 3; i++)
+                taken[i] = phy_flit_taken[phy][first - 1 + i];
+              if (trace)
+                note($sformatf("link %0d: %s response of link %0d at latency %0d, flits taken %b%b%b, header at edge %0d",
+                               link, write ? "write" : "read", answer_link, latency, taken[0], taken[1],
+                               taken[2], rise));
+              judged++;
+              if (rise == 3)
+                third++;
+              else if (rise == 4)
+                fourth++;
+              else
+                fail($sformatf("lnk%0d_tx_valid rose at phy%0d_clk edge %0d after the transmit FIFO write, expected the third or fourth",
+                               link, phy, rise));
+              if ((taken[0] || taken[1] || taken[2]) && rise != 3)
+                fail($sformatf("lnk%0d_tx_valid rose at phy%0d_clk edge %0d after the transmit FIFO write with a flit taken %0d edges before edge 3",
+                               link, phy, rise, taken[2] ? 1 : taken[1] ? 2 : 3));
+              if (write && taken[0] && !taken[1] && !taken[2])
+                woken[answer_link]++;
             end
-            write_ns = core_edge_ns[write_edge];
-
-            // The Interface leaves out phases with a phyP_clk edge within
-            // 0.3 ns after the write, since that edge may miss the pointer.
-            first = -1;
-            foreach (phy_edge_ns[phy][i])
-              if (first < 0 && phy_edge_ns[phy][i] > write_ns)
-                first = i;
-            if (first < 1 || phy_edge_ns[phy][first] - write_ns < 0.3)
-              continue;
-
-            rise = -1;
-            for (int i = first; i < tx_valid_after[link].size() && rise < 0; i++)
-              if (tx_valid_after[link][i])
-                rise = i - first + 1;
-            if (tx_valid_after[link][first - 1])
-              fail($sformatf("lnk%0d_tx_valid high before the read was written", link));
-
-            for (int i = 0; i < 3; i++)
-              taken[i] = phy_flit_taken[phy][first - 1 + i];
-            if (trace)
-              note($sformatf("link %0d: write acknowledge of link %0d at latency %0d, flits taken %b%b%b, header at edge %0d",
-                             link, answer_link, latency, taken[0], taken[1], taken[2], rise));
-            judged++;
-            if (rise == 3)
-              third++;
-            else if (rise == 4)
-              fourth++;
-            else
-              fail($sformatf("lnk%0d_tx_valid rose at phy%0d_clk edge %0d after the transmit FIFO write, expected the third or fourth",
-                             link, phy, rise));
-            if ((taken[0] || taken[1] || taken[2]) && rise != 3)
-              fail($sformatf("lnk%0d_tx_valid rose at phy%0d_clk edge %0d after the transmit FIFO write with a flit taken %0d edges before edge 3",
-                             link, phy, rise, taken[2] ? 1 : taken[1] ? 2 : 3));
-            if (taken[0] && !taken[1] && !taken[2])
-              woken[answer_link]++;
-          end
     record_edges = 0;
     clear_edges();
     for (int link = 0; link < LINKS; link++)
