@@ -63,15 +63,19 @@ endef
 # The function steps need no layout, so they run beside the layout lane, each
 # lane's log kept apart and printed when both have ended. The project's own
 # bench runs add the checks that sign-off's bench can't hold, such as the
-# order-queue index bounds, and the planted faults that each must fail.
-CI_FUNCTION_STEPS = function bench bench-faults
+# order-queue index bounds, the planted faults that each must fail, and each
+# protocol-model counterexample as a run of its own.
+CI_FUNCTION_STEPS = function bench bench-faults bench-named
 CI_LAYOUT_STEPS   = place eqcheck-placed early check-floorplan check-floorplan-fails
 CI_LOGS           = $(BUILD)/ci
 
-.PHONY: ci-function ci-layout bench-faults
+.PHONY: ci-function ci-layout bench-faults bench-named
 
 bench-faults:
 	sh tb/run_faults.sh bench
+
+bench-named:
+	sh tb/run_named.sh bench
 
 ci-function:
 	$(call run_steps,$(CI_FUNCTION_STEPS))
