@@ -1,2 +1,21 @@
 name,figure,value
-miastko_ilb,power_mw,95.2688
+miastko_ilb,bench_beat_per_kcycle,1000
+miastko_ilb,bench_cycles,8810
+miastko_ilb,bench_idle_end_ns,10921
+miastko_ilb,bench_idle_start_ns,921
+miastko_ilb,bench_load_end_ns,10071
+miastko_ilb,bench_load_start_ns,354
+miastko_ilb,bench_req_per_kcycle,1000
+miastko_ilb,cell_area_um2,11598.6
+miastko_ilb,core_area_um2,24615.3
+miastko_ilb,die_area_um2,25316.6
+miastko_ilb,excepted_endpoints,1314
+miastko_ilb,exceptions,16
+miastko_ilb,hold_slack_ns,0.001789
+miastko_ilb,max_delays_ns,2.17647
+miastko_ilb,period_ns,1.17647
+miastko_ilb,power_mw,65.108
+miastko_ilb,setup_slack_ns,0.059405
+miastko_ilb,synth_cells,48363
+miastko_ilb,timed_endpoints,82418
+miastko_ilb,wire_length_um,553455

@@ -155,3 +155,83 @@ block's current. The grid is M5 and M6 straps at a 5.4 um pitch over M1 and
 M2 rails, with the macros' M4 supply bars joined to the M5 straps. IR drop is
 open: the next layout change is a denser strap pitch over the macro columns
 or straps on M7, judged by this check before routing.
+
+The run record Static IR drop, runs o4p to o5p, takes this up.
+
+
+5. Run o6: the whole recorded sign-off of r5
+============================================
+
+``make signoff RECORD=1`` ran in a fresh clone of commit 6149976, with an
+empty build folder. It synthesized, placed and routed the design again (the
+routed DEF is byte for byte that of r5), ran the project's own reports, the
+scan flush and the four-state reset check on the routed database, the whole
+sign-off with ``--record``, and the idle power run. Every step passed, and
+the sign-off ended as below. The lock check had no locked limits to compare
+in that clone, and the record check wrote runs/signoff.csv instead of
+comparing it.
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      4 of 4 items passed         28 of 30 caught, 20 of 20 in control logic
+   PASS  slack        36 of 36 items passed       setup +59.4 ps, hold +1.8 ps
+   PASS  power        6 of 6 items passed         65.11 mW under the workload
+   PASS  ir           2 of 2 items passed         VSS 1.52%, VDD 1.47% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS miastko_ilb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst slack of each kind:
+
+=====  ======  =================  ===========================================================
+Mode   Corner  Check              Path
+=====  ======  =================  ===========================================================
+func   SS      output setup       +59.4 ps, g_link[3].u_tx.tx_flit[28] to lnk3_tx_flit[28]
+func   SS      input setup        +137.9 ps, lnk3_tx_ready to g_link[3].u_tx.read_pointer_gray[3]
+func   FF      hold               +6.0 ps, lnk3_rx_flit[32] to g_link[3].u_rx.rx_flit_q[32]
+shift  FF      hold               +1.8 ps, req_wdata[113] to u_ingress.spare_wdata[113]
+=====  ======  =================  ===========================================================
+
+The hold-buffer report of the routed database, by clock-domain pair, macro
+paths and scan paths (excerpt; pairs of under 10 buffers are left out):
+
+.. code-block:: text
+
+   paths                                 buffers  area (um2)  share %
+   core_clk to core_clk                      376       32.05     0.28
+   core_clk+port to core_clk                  79        4.74     0.04
+   macro paths                               194       15.38     0.13
+   phy0_clk to core_clk                       90        8.18     0.07
+   phy0_clk to port                          271       23.08     0.20
+   phy1_clk to core_clk                      100        8.97     0.08
+   phy1_clk to port                          311       28.15     0.24
+   port to core_clk                           74        4.32     0.04
+   port to phy0_clk                          362       33.85     0.29
+   port to phy1_clk                          258       21.11     0.18
+   ring_clk to core_clk                      287       24.98     0.22
+   ring_clk to port                          152       13.57     0.12
+   scan paths                               1449      117.72     1.01
+   total                                    4030      338.33     2.92
+   hold buffers: PASS (2.92% of standard-cell area, limit 8%)
+
+The clock-tree report at SS (excerpt):
+
+.. code-block:: text
+
+   clock      corner registers  macros earliest     mean   latest macro lo macro hi     skew
+   core_clk   slow       17009      12    295.1    308.1    320.3    254.1    276.8     66.2
+   phy0_clk   slow         515       4    207.0    211.5    220.1    170.5    174.3     49.7
+   phy1_clk   slow         515       4    195.2    200.2    208.7    172.0    182.6     36.8
+   ring_clk   slow         375       0    207.9    210.9    212.6        -        -      4.7
+   clock tree: PASS (skew at most 80.0 ps, insertion at most 350.0 ps)
+
+The project's own checks in the same run: idle standard-cell power 2.088 mW
+against 18.035 mW at full load (11.6%, limit 15%), SLVT 4.0% of cells,
+utilization 58.7% of the core, the scan flush of all eight chains (18,396 flops, no bit
+wrong) and the four-state reset check (no unknown control output) passed.
+The hold slack in shift mode is thin, +1.8 ps at FF on a request data input
+whose budget counts from the tree; a parent that times the block flat should
+expect a few ps less there.
