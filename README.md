@@ -11,98 +11,96 @@ phy1_clk 1 GHz, ring_clk and scan_clk 100 MHz) and two modes (func, shift).
 
 <img src="doc/layout.png" alt="Routed layout of miastko_ilb" width="240">
 
-The routed layout (run r4): the request and response ports on the north edge,
+The routed layout (run r5): the request and response ports on the north edge,
 the two count macros of the tracker in the upper middle, each link's two
 response-buffer macros in one column above its slice on the south edge, and
-the ring and scan ports on the west edge.
+the ring and scan ports on the west edge. The supply pins are M7 straps.
 
 ## Targets and results
 
-The table gives every target of the specification with its measured figure
-and the run that made it (runs/README.rst). Timing is sign-off's, on the
-extracted layout, the worst of every corner in each mode; the own checks
-are the project's scripts named in the last column.
+The table gives every target of the specification with its measured figure.
+Unless the run column says otherwise, the figures come from run o6, the whole
+recorded sign-off (`make signoff RECORD=1`) of layout r5 from a clean
+checkout of commit 6149976 (runs/README.rst). Timing is sign-off's, on the
+extracted layout, the worst of every corner in each mode. The project's own
+checks are the scripts named in the last column, run in the same `make
+signoff`.
 
 | Target | Limit | Measured | Run | Checked by |
 |---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF | >= 0 | +54.9 ps (func, SS) | o3 | signoff slack |
-| Hold, func and shift, SS, TT and FF | >= 0 | +5.6 ps (shift, FF) | o3 | signoff slack |
-| Hold buffers, share of standard-cell area | <= 8% | 2.64% | r4 | flow/reports/hold_buffers.tcl |
-| Clock skew within a domain, macro pins included | <= 80 ps | 69.0 ps (core_clk, SS) | r4 | flow/reports/clock_tree.tcl |
-| Insertion delay per functional clock, SS | <= 350 ps | 326.2 ps (core_clk) | r4 | flow/reports/clock_tree.tcl |
-| Idle standard-cell power against full load | <= 15% | 11.5% (2.08 of 18.0 mW) | o3p and the idle run on r4 | flow/reports/idle_power.tcl |
-| SLVT share of cells | <= 35% | 3.3% | r4 | flow/reports/vt_share.tcl |
-| Static IR drop per rail | <= 2% | 6.02% (VSS), 5.83% (VDD): missed | o3p | signoff ir |
-| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | bench | signoff goals |
-| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | bench | signoff goals |
+| Setup, func and shift, SS, TT and FF | >= 0 | +59.4 ps (func, SS) | o6 | signoff slack |
+| Hold, func and shift, SS, TT and FF | >= 0 | +1.8 ps (shift, FF) | o6 | signoff slack |
+| Hold buffers, share of standard-cell area, by domain pair, macro and scan paths | <= 8% | 2.92% | o6 | flow/reports/hold_buffers.tcl |
+| Clock skew within a domain, macro pins included | <= 80 ps | 66.2 ps (core_clk, SS) | o6 | flow/reports/clock_tree.tcl |
+| Insertion delay per functional clock, SS | <= 350 ps | 320.3 ps (core_clk) | o6 | flow/reports/clock_tree.tcl |
+| Idle standard-cell power against full load | <= 15% | 11.6% (2.09 of 18.04 mW) | o6 | flow/reports/idle_power.tcl |
+| SLVT share of cells | <= 35% | 4.0% | o6 | flow/reports/vt_share.tcl |
+| Static IR drop per rail, from the feed points | <= 2% | 1.52% (VSS), 1.47% (VDD) | o6 | signoff ir |
+| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | o6 | signoff goals |
+| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | o6 | signoff goals |
+| Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | o6 | signoff goals |
 | Utilization at the floorplan | 54% | 53.9% | p2 | flow/floorplan.tcl |
-| Placed instances | about 50,000 | 58,440 cells, 4,368 taps, 10 macros | r4 | runs/synthesis.rst |
-| Scan chains flushed | 8 of 8 | 8 of 8, 18,396 flops, no bit wrong | r4 | tb/scan (make scan-flush-final) |
-| Control outputs known after reset | all | all, four-state | r4 | tb/xcheck (make xcheck-final) |
-| Routing layers | M1 to M7 | M1 to M7 | r4 | signoff routing |
+| Placed instances | about 50,000 | 58,753 cells, 4,368 taps, 10 macros | o6 | runs/synthesis.rst |
+| Scan chains flushed | 8 of 8 | 8 of 8, 18,396 flops, no bit wrong | o6 | tb/scan (make scan-flush-final) |
+| Control outputs known after reset | all | all, four-state | o6 | tb/xcheck (make xcheck-final) |
+| Routing layers | M1 to M7 | M1 to M7 | o6 | signoff routing |
 
+Full load under the sustained workload is 65.11 mW, 47.07 mW of it in the
+ten macros, whose figure rests on their typical-only Liberty views and is an
+estimate (doc/specification.rst, section 13.1).
 
 ## Status
 
-The figures above come from commit 8e27e1d, whose RTL, constraints and layout scripts the runs used (later commits change documents, the sign-off configuration's workload name and the equivalence job): runs p4 and r4 of the
-layout and the whole sign-off o3 on them. The design is not signed off: SIGNOFF FAIL, with the misses listed in
-signoff/pending.
+Run o6 gave `SIGNOFF PASS miastko_ilb: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record`, and every project script in
+`make signoff` passed, so the design is signed off at every target. runs/signoff.csv
+holds its figures, and signoff/pending is empty. Later commits change the
+testbench, documents and CI only.
 
 Closed:
 
-* RTL, testbench and reference model: eleven bench runs pass in Verilator and
-  in the simulator, coverage is 100% of lines and branches, and the benches
-  catch 28 of 30 mutants and 19 of 20 in control logic.
-* Two Murphi models (make model) check the link messages and the tracker
-  pipeline at two IDs, two links and a four-entry queue; doc/specification.rst
-  says what they leave out.
-* The RTL is frozen at ORDER_QUEUE_DEPTH 96 on a core of 124.0 x 198.5 um
-  (runs/freeze.rst). Two RTL changes followed the freeze, each from a failing
-  check (runs/signoff.rst).
-* Floorplan, power grid, scan (eight chains by location, none crossing a
-  domain), one clock tree per domain with the macro clock pins hung early,
-  hold repair in both modes, routing with no overflow and no router
-  violation, GDS.
-* The project's own checks of the targets that sign-off does not measure pass
-  on r4: skew and insertion, hold-buffer share, SLVT share, utilization, the
-  scan flush of all eight chains and the four-state reset check. Each is seen
-  to fail on a bad input in tests/cases/.
+* RTL, testbench and reference model: twelve sign-off bench runs pass on the
+  RTL and on both netlists, coverage is 100% of lines and branches, and the
+  benches catch 28 of 30 mutants and 20 of 20 in control logic.
+* The counterexamples of the two Murphi models (make model) each replay as a
+  bench test of their own, and the project's bench checks every order-queue
+  index against the queue's 96 entries.
+* Floorplan, power grid on M7, scan (eight chains, none crossing a domain),
+  one clock tree per domain, hold repair in both modes, routing with no
+  overflow and no router violation, GDS.
+* Static IR drop, from 3.78% on r4 to 1.52% on r5, by straps on M7 as the
+  supply pins, wider M6 straps and an M5 grid over each macro
+  (runs/power_grid.rst).
+* The hand-off views (`make handoff`) and their integration read
+  (`make integration-read`), with the notes in doc/integration.rst.
+* CI runs in two lanes in about 16 minutes (runs/ci.rst).
 
-Open:
+Open, and weaknesses found:
 
-* The design is not signed off: the last whole run, o3, failed power, ir and
-  record (runs/signoff.csv has no row yet). Power and IR drop had not run,
-  because the configuration named the workload run wrongly; with the name
-  corrected, run o3p of those two checks alone passed power (95.3 mW, of which
-  77.3 mW are the macros) and failed IR drop at 6.0% against 2%, worst at link
-  3's response macros on the east edge. The grid of M5 and M6 straps fed at
-  the parent's 24 um points does not spread the macros' current; a denser
-  grid over the macro columns, or straps on M7, is the next layout change.
-  signoff/pending lists both misses with their figures.
-* Placed instances are 62,818 with taps, against about 50,000 planned. Depth
+* Placed instances are 63,131 with taps, against about 50,000 planned. Depth
   96 is the smallest that the requirements accept, and synthesis keeps every
   register; runs/synthesis.rst gives the estimate at each depth.
+* Each macro draws 4.7 mW from its typical-only view, above the 3 mW at full
+  rate that the requirements give for IR analysis, so the IR figure is
+  pessimistic against the requirement.
+* The macro grid leaves 11 supply bars of each response-macro column without
+  a via, where the two macros abut (doc/design_review.rst, DR-21). The IR
+  check puts each macro's current at one point and does not see them.
+* Hold in shift mode is +1.8 ps at FF on a request data input. A parent that
+  times the block flat should expect a few ps less.
 * The macro clock pins of the PHY write ports lead their registers by 15 to
-  25 ps, not the planned 40, because the PHY trees are too shallow to tap
-  earlier. Hold at those pins is met.
-* Core insertion is 326 ps at SS against the limit of 350.
-* rsp_ready and lnkN_tx_ready, after their port budgets, drive wide register
-  enables instead of a port register, as the synthesis record notes. Timing
-  is met with 55 ps to spare, so the frozen RTL keeps them.
-* ilb_order_queue reads its 96-entry arrays with 7-bit indexes. Simulation
-  sees an unknown value past entry 95 and the netlist a defined one; no bench
-  run or gate simulation has shown a difference, but the reads are not
-  guarded.
-* The counterexamples of the Murphi models' broken variants are covered by
-  the directed and reset runs of the bench as scenarios, not each as a bench
-  test of its own.
-* CI takes about 35 minutes, not the 20 aimed at: mutants and the early
-  sign-off take most of it.
-* The hand-off views (abstract LEF, Liberty timing models, SPEF and SDC per
-  corner) are not built by make yet; the GDS, netlist and DEF are.
-* Run o3 sampled DRC on 55 of the die's 273 windows, as sign-off does for a
+  25 ps, not the planned 40. Hold at those pins is met.
+* The kit ships no layout for the register-file macros, so their cells in
+  the GDS are empty.
+* The lock check was not applicable in run o6, whose clone had no locked
+  limits beside it; CI and the release run compare them.
+* Run o6 sampled DRC on 55 of the die's 273 windows, as sign-off does for a
   die of this size.
 
+## Release
+
+The release run, `signoff run signoff/miastko_ilb.toml --release`, has not
+been made yet on this commit, so release 1.0 is not yet cut.
 
 ## Layout of the repository
 
@@ -115,7 +113,7 @@ Open:
 | flow/ | floorplan, power grid, scan, clock tree, routing and report scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 | tests/cases/ | bad inputs that the project's own checks must reject |
 
@@ -130,15 +128,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the testbench, coverage and mutants through `signoff run --only`,
-synthesis and the layout flow through detailed placement (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), the equivalence of the placed netlist with the
-RTL, `signoff run --early` on the placed DEF, and the floorplan check with
-its bad inputs.
+It runs two lanes side by side. The function lane runs the testbench,
+coverage and mutants through `signoff run --only`, the project's own bench
+runs (with the order-queue index check), the runs with planted faults, each
+of which must fail, and each model counterexample as a run of its own. The
+layout lane runs synthesis and the layout flow through detailed placement
+(failing on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the equivalence of the placed
+netlist with the RTL, `signoff run --early` on the placed DEF, and the
+floorplan check with its bad inputs. Each step prints its wall time.
 
 Other targets: `make bench` and `make bench-poppy` (all bench runs in each
 simulator), `make synth`, `make place`, `make final` (clock trees, routing,
-GDS and the own reports), `make model`, and `make signoff`, which rebuilds
-everything from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks.
+GDS and the own reports), `make model`, `make signoff` (`RECORD=1` to record
+the figures), which rebuilds everything from a clean checkout to GDS and runs
+the whole sign-off and the project's own checks, `make handoff`, which writes
+the hand-off views into build/handoff, and `make integration-read`, which
+reads them as the parent would (doc/integration.rst).
