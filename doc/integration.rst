@@ -9,16 +9,19 @@ miastko_ilb Integration Notes
 
 miastko_ilb is delivered to the compute die as a hardened block of class
 BLOCK, 126.198 x 200.610 um, with its signal pins on the north, south and west
-edges and its supplies on M6 straps. It holds ten register-file macros and
-about 58,000 standard cells, and it has five clock inputs and two modes. This
+edges and its supplies on M7 straps. It holds ten register-file macros and
+58,753 standard cells, and it has five clock inputs and two modes. This
 document gives what the parent needs to place, connect, time and test it.
-Ports, protocols and register behaviour are in the miastko_ilb Interface. The
-block is not signed off yet; the open items stand in signoff/pending.
+Ports, protocols and register behaviour are in the miastko_ilb Interface.
 
-Every figure names the run that made it: r4 is the routed layout, o3 the
-whole sign-off of r4, and o3p and o4p its power and IR-drop runs, as the Run
-table lists them. Figures marked r4 are rebuilt from the layout by
-``make handoff``.
+Every figure names the run that made it. r5 is the routed layout with its
+grid on M7. A clean checkout rebuilt it into a DEF identical to r5's, and
+``make handoff`` wrote the views of that build, from which the figures marked
+r5 are taken. Run o6 is the whole sign-off of the same build by ``make
+signoff``, with the idle run that follows it. Run o6 gave SIGNOFF PASS, and
+the project's own checks in the same run passed. The clean checkout held no
+locked copy of the limits, so sign-off's lock check had nothing to compare
+and was not applicable.
 
 ========
 1. Views
@@ -26,12 +29,12 @@ table lists them. Figures marked r4 are rebuilt from the layout by
 
 ``make handoff`` writes the views below into build/handoff from the routed
 layout in build/backend (``HANDOFF_SOURCE`` names another), together with a
-README.txt that gives the sign-off slack of the same layout and the figures
-that this document takes from the build. Nothing in build/ is committed.
+README.txt that gives the figures this document takes from the build.
+Nothing in build/ is committed.
 
-================================ ===================================================== ===========
+================================ ===================================================== ================
 View                             Contents                                              Written by
-================================ ===================================================== ===========
+================================ ===================================================== ================
 gds/miastko_ilb.gds              layout, top cell miastko_ilb, standard cells merged   layout flow
 lef/miastko_ilb.lef              abstract: outline, pins, supply straps, obstructions  the router
 lib/miastko_ilb_MODE_CORNER.lib  timing models, func and shift at SS, TT and FF        the router
@@ -42,8 +45,11 @@ sdc/miastko_ilb_MODE_CORNER.sdc  stand-alone constraints, func and shift        
 sdc/margins_MODE_CORNER.tsv      slack of each port under those constraints            OpenROAD
 scan/miastko_ilb.scandef         scan chains as a DEF SCANCHAINS section               the router
 scan/scan_chains.txt             scan chains as a table, with the shift protocol       the router
-power/feed_points.toml           parent-grid feed points on the top straps             the router
-================================ ===================================================== ===========
+power/feed_points.toml           parent-grid feed points on the M7 straps              the router
+port_loads.tsv                   fan-out behind the ready inputs                       the router
+signoff_figures.tsv              sign-off slack of the same layout, when its report    the notes script
+                                 exists at the time of the build
+================================ ===================================================== ================
 
 The kit has no layout for fakeregfile_64x64 and fakeregfile_128x64, so their
 cells in the GDS are empty. The parent's DRC and LVS must bring the memories'
@@ -58,10 +64,10 @@ between asynchronous clocks (set_max_delay from one clock to another), so an
 arc that crosses clocks is held to the full clock relation.
 
 The parasitics come from OpenROAD's extractor with the platform's rules, as
-sign-off's do. The router's own extractor read 8.8% more wire capacitance on
-r4 (94.9 against 87.2 pF) and 14 ps less setup slack at SS, so views written
-from it would not match the sign-off figures. The kit has one set of
-extraction rules, so the three SPEF files hold the same parasitics.
+sign-off's do. The router's own extractor reads more wire capacitance and
+less setup slack than sign-off's, as the Tools document, section 5, gives, so
+views written from it would not match the sign-off figures. The kit has one
+set of extraction rules, so the three SPEF files hold the same parasitics.
 
 The kit's sequential Liberty views make each clock gate's CLK to GCLK arc
 conditional on ENA or SE, which OpenSTA reads as no edge while either is held
@@ -75,7 +81,7 @@ condition. A parent session that times the netlist flat needs the same copies.
 
 The outline starts at the origin. Every signal pin is a rectangle 0.024 um
 wide along the edge and 0.240 um deep, on the edge and layer listed below.
-Extents are measured along the edge from the south-west corner, in um (r4).
+Extents are measured along the edge from the south-west corner, in um (r5).
 
 ====== ===== ================================================ ===== ===================
 Edge   Layer Ports                                            Pins  Extent
@@ -95,11 +101,13 @@ West   M4    scan_clk, scan_mode, scan_en, scan_in, scan_out  19    3.552 to 93.
 East   \-    none                                             0     \-
 ====== ===== ================================================ ===== ===================
 
-The supplies are VDD and VSS, each 37 horizontal M6 straps of 0.288 um across
-the core (x from 1.080 to 125.118 um) at a pitch of 5.4 um, VDD from y = 1.833
-and VSS from y = 1.449 um (r4). Signals use M1 to M7. The abstract obstructs
-each layer where the block has metal, grown until close shapes merge, so the
-parent may route over the block on M7 only where the abstract leaves it free.
+The supply pins are VDD and VSS, each 23 vertical M7 straps of 0.544 um that
+run from y = 1.071 to 199.539 um at a pitch of 5.4 um, VDD from x = 2.448 and
+VSS from x = 1.808 um (r5). Below them the block's own grid has M6 straps of
+0.544 um east-west and a denser M5 grid over each macro, as the miastko_ilb
+Specification, section 13.3, describes. Signals use M1 to M7. The abstract
+obstructs each layer up to M7 where the block has metal, grown until close
+shapes merge, so the parent's grid and routing over the block start on M8.
 
 =========
 3. Clocks
@@ -109,32 +117,40 @@ The four functional clocks are asynchronous to each other, and scan_clk
 replaces all four in shift mode. Each clock pin feeds one tree inside the
 block. The table below gives the insertion at each corner for balancing the
 parent's trees: the earliest, mean and latest register arrival, each midway
-between its early and late time (r4, flow/reports/clock_tree.tcl), and the
-models' min and max clock-tree path with the 5% derates (r4). Port budgets
-count from a register near the mean arrival (section 4). Times are in ps.
+between its early and late time (r5, flow/reports/clock_tree.tcl), and the
+models' min and max clock-tree path with the 5% derates (r5). The models take
+an input transition of 0 ps at the clock pin, so their max can fall slightly
+below the latest register arrival. Port budgets count from a register near
+the mean arrival (section 4). Times are in ps.
 
 ======== ====== ======== ====== ======= ========== ==========
 Clock    Corner Earliest Mean   Latest  Model min  Model max
 ======== ====== ======== ====== ======= ========== ==========
-core_clk SS     290.0    305.5  326.2   249.6      336.0
-core_clk TT     213.6    224.0  241.9   181.4      249.3
-core_clk FF     169.2    179.1  196.2   142.8      203.0
-phy0_clk SS     220.4    229.0  237.5   210.4      238.5
-phy0_clk TT     157.8    164.5  171.0   152.0      172.0
-phy0_clk FF     121.6    128.5  134.5   118.0      135.7
-phy1_clk SS     212.0    216.5  224.9   198.9      225.1
-phy1_clk TT     152.8    155.4  161.4   144.5      161.9
-phy1_clk FF     119.5    121.8  126.9   114.0      127.7
-ring_clk SS     229.3    231.7  233.8   220.3      234.3
-ring_clk TT     167.6    169.3  170.9   162.0      171.9
-ring_clk FF     132.4    133.8  137.1   128.9      138.6
-scan_clk SS     \-       \-     \-      301.8      445.6
-scan_clk TT     \-       \-     \-      216.6      324.2
-scan_clk FF     \-       \-     \-      169.4      259.3
+core_clk SS     295.1    308.1  320.3   251.6      328.3
+core_clk TT     216.9    227.5  239.6   188.1      246.5
+core_clk FF     173.5    183.0  195.3   148.8      201.4
+phy0_clk SS     207.0    211.5  220.1   194.2      222.6
+phy0_clk TT     148.0    153.0  161.8   140.3      164.1
+phy0_clk FF     114.9    120.5  129.4   109.8      131.6
+phy1_clk SS     195.2    200.2  208.7   182.4      209.2
+phy1_clk TT     136.7    142.8  150.5   128.6      150.9
+phy1_clk FF     103.9    110.7  121.1   98.5       120.7
+ring_clk SS     207.9    210.9  212.6   201.2      214.0
+ring_clk TT     151.1    153.5  155.1   147.4      157.0
+ring_clk FF     119.0    121.3  122.8   117.0      125.1
+scan_clk SS     \-       \-     \-      280.7      437.8
+scan_clk TT     \-       \-     \-      206.8      327.6
+scan_clk FF     \-       \-     \-      162.0      265.8
 ======== ====== ======== ====== ======= ========== ==========
 
 scan_clk reaches all four trees through the root muxes, so its model spans
 the earliest register of the fastest tree to the latest of the slowest.
+
+Sign-off checks that every port register lies close to the mean arrival of
+its domain, since the port budgets count from there. In run o6 every port
+register of a functional clock lay within 8.4 ps of its domain's mean at SS,
+TT and FF, and every port register in shift mode within 116.3 ps of the
+scan_clk mean.
 
 =========================
 4. Port budgets and loads
@@ -168,8 +184,8 @@ Each budget assumes the following.
   balanced to section 3.
 * The minimum delay outside is 0 in both directions: data may change at the
   balanced clock edge and no earlier. A parent register fed straight from the
-  clock pin, with no insertion of its own, missed hold into req_valid by
-  106.8 ps at SS in the integration read (r4).
+  clock pin, with no insertion of its own, misses hold into req_valid by
+  147.2 ps at SS in the integration read (r5).
 * Every input is driven by a BUFx2_ASAP7_75t_R and every output loaded with
   5 fF.
 * The setup uncertainty is 3% of each period and the hold uncertainty 8 ps,
@@ -180,39 +196,64 @@ Each budget assumes the following.
 The stand-alone constraints hold these budgets as numbers from the clock edge
 at the port. Input delays add the late arrival of the reference register for
 -max and the early one for -min, and output delays subtract them. The
-reference registers' arrivals are listed below in ps (r4), and each SDC
-names its register.
+reference register is chosen on the layout at each corner, and each SDC names
+its own in its header. The registers and their clock arrivals are listed
+below in ps (r5).
 
-======== ============== ============== ==============
-Clock    SS early, late TT early, late FF early, late
-======== ============== ============== ==============
-core_clk 282.4, 337.6   207.3, 247.6   166.6, 197.6
-phy0_clk 211.8, 249.2   152.6, 178.5   119.2, 139.2
-phy1_clk 199.3, 235.5   144.1, 168.1   112.7, 132.0
-ring_clk 216.4, 252.7   158.6, 184.5   125.9, 145.7
-scan_clk 381.7, 452.0   \-             \-
-======== ============== ============== ==============
-
-The shift arrivals at TT and FF head their own SDC files.
+======== ====== ======================================================== ===== =====
+Clock    Corner Reference register                                       Early Late
+======== ====== ======================================================== ===== =====
+core_clk SS     ``u_tracker.completed_reads[195][6]$_SDFFE_PP0P_``       282.4 338.3
+core_clk TT     ``u_tracker.completed_reads[180][6]$_SDFFE_PP0P_``       209.4 250.1
+core_clk FF     ``u_tracker.completed_reads[115][7]$_SDFFE_PP0P_``       169.5 200.8
+phy0_clk SS     ``g_link[0].u_tx.tx_flit[20]$_DFFE_PP_``                 194.9 230.8
+phy0_clk TT     ``g_link[1].u_rx.write_data[26]$_DFFE_PP_``              141.5 166.6
+phy0_clk FF     ``g_link[0].u_tx.u_phy_sync.second_stage[3]$_DFF_P_``    112.2 130.6
+phy1_clk SS     ``g_link[3].u_rx.rx_flit_q[43]$_DFF_P_``                 184.9 216.7
+phy1_clk TT     ``g_link[3].u_tx.idle_sampled$_DFF_P_``                  133.1 154.3
+phy1_clk FF     ``g_link[2].u_rx.write_address[6]$_DFFE_PP_``            103.0 121.2
+ring_clk SS     ``u_ring_node.transfer_mask1[24]$_DFFE_PP_``             199.0 231.0
+ring_clk TT     ``u_ring_node.u_config_loaded_sync.first_stage$_DFF_P_`` 145.6 168.5
+ring_clk FF     ``u_ring_node.mask0[17]$_DFFE_PP_``                      115.7 133.1
+scan_clk SS     ``u_tracker.completed_writes[112][2]$_SDFFE_PP0P_``      381.2 448.3
+scan_clk TT     ``u_tracker.completed_writes[241][4]$_SDFFE_PP0P_``      282.3 330.5
+scan_clk FF     ``g_link[2].u_tx.storage[6][71]$_DFFE_PP_``              226.9 264.3
+======== ====== ======================================================== ===== =====
 
 4.2 Ready inputs
 ----------------
 
 rsp_ready and lnkN_tx_ready each reach one port buffer, which drives the
-enables of many registers directly, without a port register. The parent
+enables of many registers without a port register between. The parent
 therefore sees a pin of under 1 fF with the whole fan-out behind the buffer.
-The figures are below (r4), with the pin capacitance from the models, wire
-included, and the worst setup and hold slack of each pin against its budget.
+The loads are listed below (r5), with the pin capacitance from the models,
+wire included.
 
-============= ================== ========= ====== ====== ====== ========== =========
-Port          Port buffer        Registers SS fF  TT fF  FF fF  Setup SS   Hold FF
-============= ================== ========= ====== ====== ====== ========== =========
-rsp_ready     BUFx2_ASAP7_75t_R  696       0.60   0.63   0.67   115.9 ps   50.0 ps
-lnk0_tx_ready BUFx3_ASAP7_75t_SL 75        0.75   0.80   0.88   141.3 ps   13.8 ps
-lnk1_tx_ready BUFx2_ASAP7_75t_R  75        0.61   0.64   0.68   115.2 ps   32.6 ps
-lnk2_tx_ready BUFx3_ASAP7_75t_SL 75        0.75   0.80   0.87   129.6 ps   17.7 ps
-lnk3_tx_ready BUFx3_ASAP7_75t_SL 75        0.73   0.78   0.85   128.4 ps   39.5 ps
-============= ================== ========= ====== ====== ====== ========== =========
+============= ================== ============== ========= ====== ====== ======
+Port          Port buffer        Buffer fan-out Registers SS fF  TT fF  FF fF
+============= ================== ============== ========= ====== ====== ======
+rsp_ready     BUFx2_ASAP7_75t_R  1              696       0.60   0.63   0.67
+lnk0_tx_ready BUFx3_ASAP7_75t_SL 2              75        0.74   0.79   0.87
+lnk1_tx_ready BUFx2_ASAP7_75t_R  1              75        0.61   0.64   0.68
+lnk2_tx_ready BUFx3_ASAP7_75t_SL 2              75        0.74   0.79   0.86
+lnk3_tx_ready BUFx3_ASAP7_75t_SL 1              75        0.73   0.78   0.85
+============= ================== ============== ========= ====== ====== ======
+
+Each pin's worst setup and hold slack against its budget in func mode is
+given below in ps, from the margins of the views (r5). In shift mode the
+same pins keep at least 8.7 ns of setup and 34.3 ps of hold slack.
+
+============= ======== ======= ======== ======= ======== =======
+Port          Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
+============= ======== ======= ======== ======= ======== =======
+rsp_ready     144.7    95.4    290.1    65.1    366.1    46.9
+lnk0_tx_ready 184.2    43.8    262.0    29.8    305.3    21.6
+lnk1_tx_ready 162.0    69.6    253.6    42.1    302.3    26.6
+lnk2_tx_ready 150.6    30.3    240.5    21.2    287.6    17.4
+lnk3_tx_ready 137.9    89.8    234.6    64.2    286.7    50.3
+============= ======== ======= ======== ======= ======== =======
+
+lnk3_tx_ready sets the worst input setup slack of the func mode at SS.
 
 =========
 5. Resets
@@ -243,7 +284,7 @@ may change only while all four resets are asserted.
 =================
 
 The mode is set by static pins, which the constraints hold by case analysis
-as listed below.
+as listed below (r5).
 
 ===== ========= ======= ======== ================================================
 Mode  scan_mode scan_en scan_clk Functional clocks
@@ -257,8 +298,8 @@ scan_clk at up to 100 MHz. Each scan_in is sampled at the rising edge of
 scan_clk. Every scan flop is an SDFH, whose QN alone is used, so each flop
 inverts and a chain inverts once per flop. The first bit shifted in ends in
 the chain's last flop. The chains below were traced through the routed
-netlist (r4), and the full order is in the scan views. The scan flush of the
-netlist shifted every chain with no bit wrong (r4).
+netlist (r5), and the full order is in the scan views. The scan flush of
+the routed netlist in run o6 shifted every chain with no bit wrong.
 
 ======= ========== ========= ======= ======================
 Chain   Ports      Domain    Length  Inversions in to out
@@ -278,61 +319,76 @@ crosses a domain, so the chains need no lockup latches.
 7. Power supply
 ===============
 
-7.1 Feed points
----------------
+7.1 Parent grid and feed points
+-------------------------------
 
-The parent grid feeds the block's top straps from above at the points below,
-one every 24 um in both directions starting 12 um inside the core, each moved
-onto the nearest strap of its net (r4, power/feed_points.toml of the views,
-generated by flow/power_sources.tcl from the routed grid). The grid is about
-to change, so the build's file is the reference. Sign-off analyses IR drop
-with the supplies ideal at exactly these points. Coordinates are in um.
+The block assumes a parent grid whose lowest straps run east-west on M8, the
+first layer above its signal layers, with each VSS strap 1 um north of its
+VDD strap, as the miastko_ilb Specification, section 13.3, states. The parent
+feeds the block's M7 straps from above through vias at points every 24 um in
+both directions, starting 12 um inside the core corner, each moved onto the
+nearest M7 strap of its net. That gives 5 columns by 8 rows, 40 points on
+each rail, listed below in um (r5, power/feed_points.toml of the views,
+generated by flow/power_sources.tcl from the routed grid). Sign-off analyses
+IR drop with the supplies ideal at exactly these points. The abstract has no
+obstruction above M7, so every point can take a via from above.
 
 ==== ===== ========================================================
 Net  Layer Points
 ==== ===== ========================================================
-VDD  M6    x = 13.080, 37.080, 61.080, 85.080, 109.080 at
-           y = 12.777, 39.777, 61.377, 82.977, 109.977, 131.577,
-           158.577, 180.177
-VSS  M6    x as for VDD at y = 12.393, 39.393, 60.993, 82.593,
-           109.593, 131.193, 158.193, 179.793
+VDD  M7    x = 13.520, 35.120, 62.120, 83.720, 110.720 at
+           y = 13.080, 37.080, 61.080, 85.080, 109.080, 133.080,
+           157.080, 181.080
+VSS  M7    x = 12.880, 34.480, 61.480, 83.080, 110.080 at
+           y = 14.080, 38.080, 62.080, 86.080, 110.080, 134.080,
+           158.080, 182.080
 ==== ===== ========================================================
 
-The parent must reach every point from above. r4's supply pins are M6
-straps, and its M7 signal wires cover 12 of the 80 points, while the
-abstract's M7 obstructions cover 46 of them, so those points can't take a via
-from above in r4. The grid of run r5 makes M7 straps of 0.544 um the supply
-pins and assumes a parent grid whose lowest straps run east-west on M8, as
-the miastko_ilb Specification, section 13.3, now states. The views follow
-once that layout is delivered.
+The parent must connect at least at these points and size its vias and
+straps for the currents below. Each is the current that leaves a point's node
+in the sign-off IR analysis of run o6, taken from its branch currents, and the
+40 points of each rail carry the rail's whole 93.0 mA.
+
+=============================== =============================== ===============================
+Figure                          VDD                             VSS
+=============================== =============================== ===============================
+Mean per point                  2.33 mA                         2.33 mA
+Range per point                 0.71 to 4.96 mA                 0.56 to 4.70 mA
+Busiest point                   (110.720, 61.080)               (110.080, 38.080)
+Busiest row of five points      20.1 mA at y = 61.080           18.7 mA at y = 38.080
+Busiest column of eight points  21.5 mA at x = 83.720           21.5 mA at x = 83.080
+=============================== =============================== ===============================
+
+The busiest single points stand in the column nearest the east edge, which
+alone feeds link 3's macro column beyond it.
 
 7.2 IR drop and power
 ---------------------
 
-The block's own share of the IR-drop budget is a static drop of 2% of the
-supply on each rail (14 mV at 0.7 V), with the supplies ideal at the feed
-points. The drop in the parent's grid up to those points belongs to the
-parent's share and adds to it. The figures of the delivered layout, r4, are
-below. Run o4p counts each macro at its Liberty power under the workload, as
-the present limits do. Run o3p had charged each macro 3 mW more, which leaves
-its standard-cell figures unchanged.
+Static IR drop is limited to 2% of the supply on each rail (14 mV at 0.7 V),
+counted from the feed points with the supplies ideal there. The bridge is one
+level, so the whole 2% is its own share. The drop in the compute die's grid,
+from its bumps down to the feed points, adds to it and belongs to the compute
+die's own budget, as the Specification, section 13.3, sets it. The figures
+of run o6 are below.
 
-=============================== ============================= =====
-Figure                          Value                         Run
-=============================== ============================= =====
-Static IR drop, VSS             3.78% (limit 2%), missed      o4p
-Static IR drop, VDD             3.67% (limit 2%), missed      o4p
-Full load, whole block          65.27 mW                      o4p
-Full load, macros               47.27 mW                      o4p
-Full load, standard cells       17.99 mW                      o3p
-Idle, standard cells            2.08 mW, 11.5% of full load   o3p
-=============================== ============================= =====
+=============================== ================================================ ===
+Figure                          Value                                            Run
+=============================== ================================================ ===
+Static IR drop, VSS             1.52% (10.6 mV, limit 2%) at link 3's even macro o6
+Static IR drop, VDD             1.47% (10.3 mV, limit 2%) at link 3's odd macro  o6
+Full load, whole block          65.11 mW                                         o6
+Full load, macros               47.07 mW                                         o6
+Full load, standard cells       18.04 mW                                         o6
+Idle, standard cells            2.09 mW, 11.6% of full load (limit 15%)          o6
+=============================== ================================================ ===
 
 Full load is the workload run's sustained window of one request and one
-response beat per core cycle, and idle the quiet window of the idle run, both
-at TT with activity from the testbench. The worst drop lies at link 3's even
-response macro on the east edge. With the M7 grid, layout r5 dropped 1.47%
-on each rail (run o5p).
+response beat per core cycle, and idle the quiet window of the idle run
+(10 us), both at TT with activity from the testbench. The IR check puts each
+macro's current at one point, so it does not see the 11 supply bars of each
+response macro column, next to the abutment, that the macro grid leaves
+without a via (miastko_ilb Design Review, DR-21).
 
 ============================
 8. Typical-only macro models
@@ -344,12 +400,12 @@ macro's own arcs, so the figures below rest on that view and are estimates.
 
 * Setup and hold of the paths to and from the ten macros inside the block,
   the count-table loop and the response read paths among them.
-* All macro power (47.27 mW of the 65.27 mW at full load, run o4p) and so
-  the IR drop, most of which the macros draw.
+* All macro power (47.07 mW of the 65.11 mW at full load, run o6) and so
+  the IR drop and the feed-point currents, most of which the macros draw.
 * Hold at the macros' pins, whose 50 ps requirement comes from the typical
   view at every corner.
 
-No arc of the timing models starts or ends at a macro (r4), so the models'
+No arc of the timing models starts or ends at a macro (r5), so the models'
 port arcs rest on standard-cell views alone.
 
 ===============================
@@ -378,34 +434,37 @@ following.
   direction.
 * The scan DEF and the scan table differ, or a chain names a flop that is no
   scan flop of the netlist, or a scan flop of the netlist is on no chain.
-* A fresh OpenSTA session on the netlist, SPEF and SDC of each mode and
-  corner prints any message while reading, finds an unconstrained endpoint,
-  or gives a worst setup or hold slack more than 1 ps from the sign-off run
-  of the same layout, or a port's slack more than 1 ps from its slack under
-  the committed constraints.
+* The views hold no sign-off slack of their own layout, or a fresh OpenSTA
+  session on the netlist, SPEF and SDC of each mode and corner prints any
+  message while reading, finds an unconstrained endpoint, or gives a worst
+  setup or hold slack more than 1 ps from that sign-off slack, or a port's
+  slack more than 1 ps from its slack under the committed constraints.
 * A parent netlist that instantiates the block from the abstract and its func
   SS model does not time a path from a parent register through req_valid and
   from rsp_valid into a parent register.
 
-The read of r4 took 3 to 4.5 minutes on 4 threads of the shared build
-machine. Every check passed, and the worst slack of each session matched
-sign-off run o3 to the last digit that o3 reports, as below.
+The read of r5 in the clean clone, run after o6, passed every check but
+one. The constraints check failed because the views had been built before
+o6's report existed and so held no sign-off slack of their layout. Running
+``make handoff`` again after sign-off adds that slack (signoff_figures.tsv)
+and changes no other view. A copy of the same views with o6's slack added
+passed every check in 249 s on 4 threads, and the worst slack of each session
+matched run o6 to the last digit that o6 reports, as below in ps.
 
 ===== ====== =========== =========== =========== ===========
-Mode  Corner Setup, read Setup, o3   Hold, read  Hold, o3
+Mode  Corner Setup, read Setup, o6   Hold, read  Hold, o6
 ===== ====== =========== =========== =========== ===========
-func  SS     +54.903     +54.902     +33.677     +33.677
-func  TT     +213.166    +213.166    +21.088     +21.088
-func  FF     +279.221    +279.221    +9.728      +9.728
-shift SS     +788.444    +788.444    +20.797     +20.798
-shift TT     +853.877    +853.877    +8.940      +8.940
-shift FF     +894.320    +894.320    +5.595      +5.595
+func  SS     +59.405     +59.405     +26.918     +26.918
+func  TT     +203.066    +203.066    +14.540     +14.540
+func  FF     +283.565    +283.565    +5.989      +5.989
+shift SS     +831.679    +831.679    +14.887     +14.887
+shift TT     +888.079    +888.079    +5.206      +5.206
+shift FF     +919.059    +919.059    +1.789      +1.789
 ===== ====== =========== =========== =========== ===========
 
-In the parent session the register to req_valid path had +874.0 ps of setup
-slack at SS and the rsp_valid to register path +615.5 ps. The same targets,
-pointed at layout r5 with its M7 grid, built its views unchanged and read
-them with every check passed, the slack again matching run c5 to its last
-digit. ``make
-integration-read-fails`` shows the read failing on a pin moved in the
+Every port's slack in the six sessions lay within 1 ps of the margins in the
+views. In the parent session the register to req_valid path had +1000.9 ps
+of setup slack at SS and the rsp_valid to register path +611.8 ps.
+
+``make integration-read-fails`` shows the read failing on a pin moved in the
 abstract and on constraints that name a missing port (tests/cases).
