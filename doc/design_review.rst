@@ -248,7 +248,8 @@ row in the run table.
    * - DR-19
      - Only the average current of a feed point, 2.3 mA, was stated. Run o5p
        has 0.71 to 4.96 mA on a VDD point and up to 5.31 mA on a VSS point,
-       and a row or a column of points carries up to 20.1 mA of VDD.
+       and one row of points carries up to 20.1 mA of VDD and one column
+       21.5 mA.
      - minor
      - The specification and the integration notes give the peak per point
        and per row and column.

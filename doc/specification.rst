@@ -1122,19 +1122,19 @@ the core corner. The parent's VSS strap runs 1 um north of each VDD strap,
 so the VSS points stand 1 um north of the VDD points. That gives 5 columns by
 8 rows, 40 points on each rail. The IR check feeds each rail at exactly those
 points, each moved onto the nearest M7 strap of its net. The list is
-generated from the floorplan's grid by flow/power_sources.tcl and is part of
-the sign-off configuration. At 93 mA a rail, a point carries 2.3 mA on
-average. Run o5p had 0.71 to 4.96 mA on a VDD point and up to 5.31 mA on a
-VSS point, both in the column nearest the east edge, and up to 20.1 mA of
-VDD in one row or one column of points. Integration must connect at least at
-these points and size its vias and straps for those currents.
+generated from the grid by flow/power_sources.tcl and is part of the
+sign-off configuration. At 93 mA a rail, a point carries 2.3 mA on average.
+Run o6 had 0.71 to 4.96 mA on a VDD point, the most in the column nearest
+the east edge, and 0.56 to 4.70 mA on a VSS point. One row of points carries
+up to 20.1 mA of VDD and one column up to 21.5 mA. Integration must connect
+at least at these points and size its vias and straps for those currents.
 
 Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V,
 counted from the feed points. The bridge is one level, so the whole 2% is
 its share. The drop in the compute die's grid, from its bumps to the feed
-points, adds to it and belongs to the compute die's own budget. Run o5p
-measured 1.47% on each rail, 10.3 mV at link
-3's macro column, whose east side is beyond the last column of feed points.
+points, adds to it and belongs to the compute die's own budget. Run o6
+measured 1.52% on VSS and 1.47% on VDD, 10.6 and 10.3 mV at link 3's macro
+column, whose east side is beyond the last column of feed points.
 The figure is an estimate and pessimistic against the requirement, because
 the macros count at 4.7 mW each from their typical-only views, not at 3 mW.
 
