@@ -63,10 +63,11 @@ endef
 # The function steps need no layout, so they run beside the layout lane, each
 # lane's log kept apart and printed when both have ended. The project's own
 # bench runs add the checks that sign-off's bench can't hold, such as the
-# order-queue index bounds, the planted faults that each must fail, and each
-# protocol-model counterexample as a run of its own.
-CI_FUNCTION_STEPS = function bench bench-faults bench-named
-CI_LAYOUT_STEPS   = place eqcheck-placed early check-floorplan check-floorplan-fails
+# order-queue index bounds, each protocol-model counterexample as a run of its
+# own, and the planted faults that each must fail, which end the layout lane
+# to even out the two lanes' times.
+CI_FUNCTION_STEPS = function bench bench-named
+CI_LAYOUT_STEPS   = place eqcheck-placed early check-floorplan check-floorplan-fails bench-faults
 CI_LOGS           = $(BUILD)/ci
 
 .PHONY: ci-function ci-layout bench-faults bench-named

@@ -47,6 +47,15 @@ The six steps of the last landing        1,382           \-
 The eight steps of now                   1,841           933
 =======================================  ==============  ==============
 
-The two lanes end within 25 s of each other, so CI now takes 15.6 minutes
+The two lanes ended within 25 s of each other, so CI took 15.6 minutes
 under load, with two more steps than before. Early sign-off, at 545 s, is
 the longest single step.
+
+A ninth step came later: each protocol-model counterexample test as a run
+of its own (bench-named), 448 s on the same loaded machine, most of it the
+simulator's build of its own copy of the bench. With it, the function lane
+holds function, bench and bench-named (1,123 s by the times above) and the
+layout lane ends with bench-faults (1,166 s), so CI should take about 19.5
+minutes under that load; the whole set has not been timed in one run since.
+Each of the three bench steps builds the bench once for itself, about 4
+minutes each, which a shared build would save.
