@@ -35,6 +35,7 @@ r5     grid on M7, wide M6         route       +35     0      +9.3    0         
 c5     r5, slack and layout        sign-off    +59     0      +1.8    0         0      11,599   power_grid.rst
 o5p    r5, power and ir alone      sign-off    \-      \-     \-      \-        \-     11,599   power_grid.rst
 o6     r5 from a clean checkout    sign-off    +59     0      +1.8    0         0      11,599   signoff.rst
+rel    r5, release run             sign-off    +59     0      +1.8    0         0      11,599   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.

@@ -60,8 +60,10 @@ testbench, documents and CI only.
 Closed:
 
 * RTL, testbench and reference model: twelve sign-off bench runs pass on the
-  RTL and on both netlists, coverage is 100% of lines and branches, and the
-  benches catch 28 of 30 mutants and 20 of 20 in control logic.
+  RTL and on both netlists, and coverage is 100% of lines and branches. In
+  the release run the benches catch 29 of 30 mutants and 20 of 20 in control
+  logic. The survivor removes a term of the core gate enable that other terms
+  hold in every reachable cycle (doc/design_review.rst, section 2).
 * The counterexamples of the two Murphi models (make model) each replay as a
   bench test of their own, and the project's bench checks every order-queue
   index against the queue's 96 entries.
@@ -73,7 +75,8 @@ Closed:
   (runs/power_grid.rst).
 * The hand-off views (`make handoff`) and their integration read
   (`make integration-read`), with the notes in doc/integration.rst.
-* CI runs in two lanes in about 16 minutes (runs/ci.rst).
+* CI runs in two lanes, about 20 minutes on a loaded build machine
+  (runs/ci.rst).
 
 Open, and weaknesses found:
 
@@ -93,14 +96,19 @@ Open, and weaknesses found:
 * The kit ships no layout for the register-file macros, so their cells in
   the GDS are empty.
 * The lock check was not applicable in run o6, whose clone had no locked
-  limits beside it; CI and the release run compare them.
+  limits beside it; the release run compared them and passed.
 * Run o6 sampled DRC on 55 of the die's 273 windows, as sign-off does for a
   die of this size.
 
 ## Release
 
-The release run, `signoff run signoff/miastko_ilb.toml --release`, has not
-been made yet on this commit, so release 1.0 is not yet cut.
+Release 1.0 is commit 1046b69. The release run, `signoff run
+signoff/miastko_ilb.toml --release`, in the clean clone of run o6 with the
+locked limits beside it, gave `SIGNOFF PASS miastko_ilb: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, the lock and record
+checks among the passes. `make handoff` and `make integration-read` passed
+in the same clone. runs/release.rst records both. The commits after 1046b69
+change documents, run records and the order of the CI steps only.
 
 ## Layout of the repository
 
