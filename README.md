@@ -21,7 +21,7 @@ the ring and scan ports on the west edge. The supply pins are M7 straps.
 The table gives every target of the specification with its measured figure.
 Unless the run column says otherwise, the figures come from run o6, the whole
 recorded sign-off (`make signoff RECORD=1`) of layout r5 from a clean
-checkout of commit 6149976 (runs/README.rst). Timing is sign-off's, on the
+checkout of commit 6149976 (the Run table in runs/). Timing is sign-off's, on the
 extracted layout, the worst of every corner in each mode. The project's own
 checks are the scripts named in the last column, run in the same `make
 signoff`.
@@ -40,14 +40,14 @@ signoff`.
 | Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | o6 | signoff goals |
 | Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | o6 | signoff goals |
 | Utilization at the floorplan | 54% | 53.9% | p2 | flow/floorplan.tcl |
-| Placed instances | about 50,000 | 58,753 cells, 4,368 taps, 10 macros | o6 | runs/synthesis.rst |
+| Placed instances | about 50,000 | 58,753 cells, 4,368 taps, 10 macros | o6 | synthesis run record |
 | Scan chains flushed | 8 of 8 | 8 of 8, 18,396 flops, no bit wrong | o6 | tb/scan (make scan-flush-final) |
 | Control outputs known after reset | all | all, four-state | o6 | tb/xcheck (make xcheck-final) |
 | Routing layers | M1 to M7 | M1 to M7 | o6 | signoff routing |
 
 Full load under the sustained workload is 65.11 mW, 47.07 mW of it in the
 ten macros, whose figure rests on their typical-only Liberty views and is an
-estimate (doc/specification.rst, section 13.1).
+estimate (the miastko_ilb Specification, section 13.1).
 
 ## Status
 
@@ -63,7 +63,7 @@ Closed:
   RTL and on both netlists, and coverage is 100% of lines and branches. In
   the release run the benches catch 29 of 30 mutants and 20 of 20 in control
   logic. The survivor removes a term of the core gate enable that other terms
-  hold in every reachable cycle (doc/design_review.rst, section 2).
+  hold in every reachable cycle (the miastko_ilb Design Review, section 2).
 * The counterexamples of the two Murphi models (make model) each replay as a
   bench test of their own, and the project's bench checks every order-queue
   index against the queue's 96 entries.
@@ -72,22 +72,23 @@ Closed:
   overflow and no router violation, GDS.
 * Static IR drop, from 3.78% on r4 to 1.52% on r5, by straps on M7 as the
   supply pins, wider M6 straps and an M5 grid over each macro
-  (runs/power_grid.rst).
+  (the run record Static IR drop, runs o4p to o5p).
 * The hand-off views (`make handoff`) and their integration read
-  (`make integration-read`), with the notes in doc/integration.rst.
+  (`make integration-read`), with the miastko_ilb Integration Notes.
 * CI runs in two lanes, about 20 minutes on a loaded build machine
-  (runs/ci.rst).
+  (the run record CI run time).
 
 Open, and weaknesses found:
 
 * Placed instances are 63,131 with taps, against about 50,000 planned. Depth
   96 is the smallest that the requirements accept, and synthesis keeps every
-  register; runs/synthesis.rst gives the estimate at each depth.
+  register; the run record Synthesis at three order-queue depths gives the
+  estimate at each depth.
 * Each macro draws 4.7 mW from its typical-only view, above the 3 mW at full
   rate that the requirements give for IR analysis, so the IR figure is
   pessimistic against the requirement.
 * The macro grid leaves 11 supply bars of each response-macro column without
-  a via, where the two macros abut (doc/design_review.rst, DR-21). The IR
+  a via, where the two macros abut (the Design Review, DR-21). The IR
   check puts each macro's current at one point and does not see them.
 * Hold in shift mode is +1.8 ps at FF on a request data input. A parent that
   times the block flat should expect a few ps less.
@@ -107,7 +108,7 @@ signoff/miastko_ilb.toml --release`, in the clean clone of run o6 with the
 locked limits beside it, gave `SIGNOFF PASS miastko_ilb: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, the lock and record
 checks among the passes. `make handoff` and `make integration-read` passed
-in the same clone. runs/release.rst records both. The commits after 1046b69
+in the same clone. The run record Release 1.0 gives both. The commits after 1046b69
 change documents, run records and the order of the CI steps only.
 
 ## Layout of the repository
@@ -119,7 +120,7 @@ change documents, run records and the order of the CI steps only.
 | model/ | Murphi models of the link messages and the tracker pipeline (`make model`) |
 | constraints/ | SDC for the func and shift modes, by clock and interface |
 | flow/ | floorplan, power grid, scan, clock tree, routing and report scripts |
-| tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
@@ -129,7 +130,7 @@ change documents, run records and the order of the CI steps only.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator, OpenROAD and KLayout, and the tools listed
-in tools/README.rst. Only `SIGNOFF PASS` from `signoff run
+in the Tools document of tools/. Only `SIGNOFF PASS` from `signoff run
 signoff/miastko_ilb.toml` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -152,4 +153,4 @@ GDS and the own reports), `make model`, `make signoff` (`RECORD=1` to record
 the figures), which rebuilds everything from a clean checkout to GDS and runs
 the whole sign-off and the project's own checks, `make handoff`, which writes
 the hand-off views into build/handoff, and `make integration-read`, which
-reads them as the parent would (doc/integration.rst).
+reads them as the parent would (the miastko_ilb Integration Notes).
