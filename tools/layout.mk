@@ -29,7 +29,7 @@ UNMATCHED_CODES  = 0101|0349|0351|0353|0361|0363|0366|0440|0471
 # The flow's run target pipes its tool through tee: keep the tool's status.
 LAYOUT_RUN       = $(LAYOUT_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
 
-.PHONY: floorplan place check-floorplan check-floorplan-fails eqcheck-placed layout-clean
+.PHONY: floorplan place check-floorplan check-floorplan-fails equivalence-placed layout-clean
 
 # ------------------------------------------------------------------------------
 # Netlist and constraints
@@ -100,7 +100,7 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_place.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(LAYOUT_DIR)/write_netlist.tcl
 	$(LAYOUT_TOOL) -exit -no_init -threads 4 -no_splash $(LAYOUT_DIR)/write_netlist.tcl
 
-eqcheck-placed: $(PLACED_NETLIST)
+equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=build/eqcheck_placed
 
 # Checks, congestion and timing at SS

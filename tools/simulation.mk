@@ -48,7 +48,7 @@ define BENCH_LOOP
 	test $$failed -eq 0
 endef
 
-.PHONY: bench bench-poppy bench-build
+.PHONY: bench bench-four-state bench-build
 
 # ------------------------------------------------------------------------------
 # Verilator, as the sign-off runs it
@@ -67,10 +67,10 @@ bench: $(BENCH_BINARY)
 	$(call BENCH_LOOP,verilator,$(BENCH_BINARY))
 
 # ------------------------------------------------------------------------------
-# Poppy, four-state
+# Four-state simulation
 # ------------------------------------------------------------------------------
 
-bench-poppy:
+bench-four-state:
 	$(call BENCH_LOOP,poppy,$(POPPY) sim $(BENCH_SOURCES) --top $(BENCH_TOP) --seed 1 \
 	    --timescale 1ns/1ps --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
 	    --cache $(BENCH_DIR)/poppy/cache)
