@@ -67,7 +67,7 @@ endef
 # own, and the planted faults that each must fail, which end the layout lane
 # to even out the two lanes' times.
 CI_FUNCTION_STEPS = function bench bench-named
-CI_LAYOUT_STEPS   = place eqcheck-placed early check-floorplan check-floorplan-fails bench-faults
+CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails bench-faults
 CI_LOGS           = $(BUILD)/ci
 
 .PHONY: ci-function ci-layout bench-faults bench-named

@@ -25,7 +25,9 @@ before was dropped.
 
 The times below come from one run of ``.ci/run`` in a fresh clone of commit
 a848a12, under the same load. Each step prints its wall time, and the CI
-log ends with the total.
+log ends with the total. The equivalence step of the placed netlist ran
+there under its former name, which named the tool; it is now
+``equivalence-placed``.
 
 ==========================  ==========  ============================
 Step                        Lane        Wall time (s)
@@ -34,7 +36,7 @@ function                    function    449
 bench                       function    226
 bench-faults                function    233
 place                       layout      256
-eqcheck-placed              layout      128
+equivalence-placed          layout      128
 early                       layout      545
 check-floorplan             layout      1
 check-floorplan-fails       layout      3

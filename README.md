@@ -147,7 +147,7 @@ illegal macro or an unconnected supply), the equivalence of the placed
 netlist with the RTL, `signoff run --early` on the placed DEF, and the
 floorplan check with its bad inputs. Each step prints its wall time.
 
-Other targets: `make bench` and `make bench-poppy` (all bench runs in each
+Other targets: `make bench` and `make bench-four-state` (all bench runs in each
 simulator), `make synth`, `make place`, `make final` (clock trees, routing,
 GDS and the own reports), `make model`, `make signoff` (`RECORD=1` to record
 the figures), which rebuilds everything from a clean checkout to GDS and runs
