@@ -233,3 +233,18 @@ integration-read-fails:
 	    grep -q -- "$$expected" $$copy/read.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
 	    echo "$$case: failed as expected ($$expected)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan-picture
+
+# doc/floorplan.png is generated here and committed for the README. The DEF is
+# not a prerequisite, because a newer script upstream would rerun the whole
+# flow for a picture.
+FLOORPLAN_DEF = $(BACKEND_RESULTS)/6_final.def
+
+floorplan-picture: flow/reports/floorplan_image.py
+	@test -f $(FLOORPLAN_DEF) || { echo "no routed layout at $(FLOORPLAN_DEF), run make final"; exit 1; }
+	$(PYTHON_EXE) flow/reports/floorplan_image.py $(FLOORPLAN_DEF) doc/floorplan.png $(HANDOFF_LEFS)
