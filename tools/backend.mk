@@ -34,7 +34,8 @@ BACKEND_MAKE      = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -
 
 BACKEND_RUN       = $(BACKEND_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
 
-.PHONY: cts route final clock-report backend-reports backend-checks-fail backend-clean layout-picture
+.PHONY: cts route final eco clock-report backend-reports eco-reports supply-vias supply-vias-r5 backend-checks-fail \
+        backend-clean layout-picture
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -103,30 +104,86 @@ layout-picture: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
 final: $(BACKEND_DIR)/miastko_ilb.def $(BACKEND_DIR)/miastko_ilb.gds $(BACKEND_DIR)/routed.png backend-reports
 
 # ------------------------------------------------------------------------------
+# Supply-via change on the routed database
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is a metal-only change of layout r5, in a flow variant of its
+# own beside the base results. The flow's finishing steps take the SDC of the
+# routed stage under the names that they expect.
+ECO_RESULTS       = $(BACKEND_DIR)/results/asap7/miastko_ilb/eco
+ECO_MAKE          = $(BACKEND_MAKE) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_eco_start.odb: $(BACKEND_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(BACKEND_RESULTS)/6_final.odb $@
+	cp $(BACKEND_RESULTS)/6_final.sdc $(@:.odb=.sdc)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_start.odb flow/supply_eco.tcl
+	$(BACKEND_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/supply_eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	    ECO_START=6_eco_start
+	cp $(ECO_RESULTS)/6_eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_report.tcl flow/reports/slack.tcl
+	$(ECO_MAKE) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_MAKE) do-gds
+
+$(BACKEND_DIR)/miastko_ilb_eco.def: $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+$(BACKEND_DIR)/miastko_ilb_eco.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+eco: $(BACKEND_DIR)/miastko_ilb_eco.def $(BACKEND_DIR)/miastko_ilb_eco.gds
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-# $(call backend_report,SCRIPT,STAGE): one report of flow/reports on a stage's
-# database. The clock and slack reports also load TT beside SS and FF.
+# $(call backend_report,SCRIPT,STAGE[,VARIANT]): one report of flow/reports on
+# a stage's database, of the base layout or a variant. The clock and slack
+# reports also load TT beside SS and FF.
 BACKEND_CHECKS    = clock_tree hold_buffers vt_share utilization
 BACKEND_SCRIPTS   = $(foreach check,$(BACKEND_CHECKS),flow/reports/$(check).tcl) flow/reports/common.tcl \
                     flow/reports/slack_corners.tcl flow/reports/slack.tcl
 backend_report    = $(BACKEND_RUN) RUN_SCRIPT=$(abspath flow/reports/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(2) \
-                    REPORT_STAGE=$(2) $(if $(filter clock_tree slack_corners,$(1)),CORNERS='slow typ fast')
+                    REPORT_STAGE=$(2) $(if $(filter clock_tree slack_corners,$(1)),CORNERS='slow typ fast') \
+                    $(if $(3),FLOW_VARIANT=$(3))
 
 clock-report: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
 	$(call backend_report,clock_tree,4_cts)
 
-backend-reports: $(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+# $(call final_reports,REPORTS,VARIANT): every report of the routed database
+define final_reports
 	@failed=0; \
 	$(foreach check,$(BACKEND_CHECKS), \
-	    rm -f $(BACKEND_REPORTS)/$(check)_6_final.rpt; \
-	    $(call backend_report,$(check),6_final) > /dev/null 2>&1 || failed=1; \
-	    cat $(BACKEND_REPORTS)/$(check)_6_final.rpt || failed=1; \
+	    rm -f $(1)/$(check)_6_final.rpt; \
+	    $(call backend_report,$(check),6_final,$(2)) > /dev/null 2>&1 || failed=1; \
+	    cat $(1)/$(check)_6_final.rpt || failed=1; \
 	    echo;) \
-	$(call backend_report,slack_corners,6_final) > /dev/null 2>&1 || failed=1; \
-	cat $(BACKEND_REPORTS)/slack_corners_6_final.rpt || failed=1; \
+	$(call backend_report,slack_corners,6_final,$(2)) > /dev/null 2>&1 || failed=1; \
+	cat $(1)/slack_corners_6_final.rpt || failed=1; \
 	exit $$failed
+endef
+
+backend-reports: $(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+	$(call final_reports,$(BACKEND_REPORTS))
+
+eco-reports: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+	$(call final_reports,$(BACKEND_DIR)/reports/asap7/miastko_ilb/eco,eco)
+
+# The supply-via check of the change and of layout r5, which it mends
+supply_vias       = rm -f $(BACKEND_DIR)/reports/asap7/miastko_ilb/$(1)/supply_vias_6_final.rpt; \
+                    $(call backend_report,supply_vias,6_final,$(2)) > /dev/null 2>&1; status=$$?; \
+                    cat $(BACKEND_DIR)/reports/asap7/miastko_ilb/$(1)/supply_vias_6_final.rpt && exit $$status
+
+supply-vias: $(ECO_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
+	@$(call supply_vias,eco,eco)
+
+supply-vias-r5: $(BACKEND_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
+	@$(call supply_vias,base)
 
 # Each case edits the database in memory and must fail the check named on
 # its second line, with the text on its first.

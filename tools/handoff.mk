@@ -2,19 +2,20 @@
 # handoff.mk    hand-off views written by laypnr
 # ==============================================================================
 
-# The routed layout that the views come from, and their folder. A later
-# layout replaces HANDOFF_SOURCE in place, so nothing here names a run.
+# The routed layout that the views come from, and their folder. Release 1.1
+# hands off the metal-only change of layout r5, its flow variant eco.
 HANDOFF_SOURCE   ?= build/backend
+HANDOFF_VARIANT  ?= eco
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb/report.json
+HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb_eco/report.json
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 
 # The layout is taken as it stands. Absolute paths keep make from rebuilding
 # it by the layout flow's own rules, which name the same files relatively.
-HANDOFF_RESULTS   = $(abspath $(HANDOFF_SOURCE))/results/asap7/miastko_ilb/base
+HANDOFF_RESULTS   = $(abspath $(HANDOFF_SOURCE))/results/asap7/miastko_ilb/$(HANDOFF_VARIANT)
 HANDOFF_DB        = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_LAYOUT    = $(HANDOFF_RESULTS)/6_final.def
-HANDOFF_GDS       = $(abspath $(HANDOFF_SOURCE))/miastko_ilb.gds
+HANDOFF_GDS       = $(HANDOFF_RESULTS)/6_final.gds
 
 HANDOFF_ROUTER   ?= laypnr
 HANDOFF_JOBS     := 4
