@@ -2,11 +2,13 @@
 # Makefile    builds, checks and signs off the interleave bridge
 # ==============================================================================
 
-BUILD   ?= build
-SIGNOFF ?= signoff
-CONFIG  := signoff/miastko_ilb.toml
+BUILD      ?= build
+SIGNOFF    ?= signoff
+CONFIG     := signoff/miastko_ilb.toml
+ECO_CONFIG := signoff/miastko_ilb_eco.toml
 
-.PHONY: all model function early ci check-tools signoff full-signoff scan-flush-final xcheck-final idle-power idle-power-fails clean
+.PHONY: all model function early ci check-tools signoff full-signoff full-signoff-eco scan-flush-final xcheck-final \
+        scan-flush-eco xcheck-eco idle-power idle-power-eco idle-power-fails clean
 
 all: place
 
@@ -98,20 +100,35 @@ ci:
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
-# project's own checks of the targets that sign-off does not measure.
-SIGNOFF_STEPS = synth place final backend-reports scan-flush-final xcheck-final full-signoff idle-power
+# project's own checks of the targets that sign-off does not measure, on
+# layout r5 and then on release 1.1's metal-only change of it. The supply-via
+# check fails on r5, whose gaps the change mends, and that miss is listed.
+SIGNOFF_STEPS = synth place final backend-reports supply-vias-r5 scan-flush-final xcheck-final full-signoff \
+                idle-power eco eco-reports supply-vias scan-flush-eco xcheck-eco full-signoff-eco idle-power-eco
 
-# The scan flush and the four-state check on the routed database
+# The scan flush and the four-state check on each routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
+ECO_DB       = build/backend/results/asap7/miastko_ilb/eco/6_final.odb
 FINAL_CHAINS = build/layout/results/asap7/miastko_ilb/base/scan_chains.txt
 
 scan-flush-final xcheck-final: %-final:
 	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(FINAL_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
 	    SCAN_SIM_DIR=build/scansim_final
 
-# RECORD=1 writes the run's main figures into runs/signoff.csv.
+scan-flush-eco xcheck-eco: %-eco:
+	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(ECO_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
+	    SCAN_SIM_DIR=build/scansim_eco
+
+# RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
+# makes each whole run a release run, which needs the locked limits beside
+# the checkout.
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 full-signoff:
-	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+full-signoff-eco:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -125,12 +142,18 @@ clean:
 
 # The whole sign-off gives full load from the workload; a power run of its own
 # gives the idle run's quiet window.
-IDLE_OUT = $(BUILD)/signoff/idle
+# $(call idle_power,CONFIG,NAME): the idle run of one configuration
+define idle_power
+	$(SIGNOFF) run $(1) --only power -D workload=test=idle -D power_from=idle_start_ns \
+	    -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2)
+	tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json $(BUILD)/signoff/idle_$(2)/report.json
+endef
 
 idle-power:
-	$(SIGNOFF) run $(CONFIG) --only power -D workload=test=idle -D power_from=idle_start_ns \
-	    -D power_to=idle_end_ns --out $(IDLE_OUT)
-	tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/miastko_ilb/report.json $(IDLE_OUT)/report.json
+	$(call idle_power,$(CONFIG),miastko_ilb)
+
+idle-power-eco:
+	$(call idle_power,$(ECO_CONFIG),miastko_ilb_eco)
 
 # An idle window busier than 15% of full load must fail, and by its figure
 idle-power-fails:
