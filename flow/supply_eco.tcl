@@ -316,7 +316,7 @@ foreach net [$block getNets] {
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     set hit 0
-    while {!$hit && [$iterator next $shape]} {
+    while {$hit eq "0" && [$iterator next $shape]} {
         if {[$shape isVia]} {
             set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
             set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
@@ -328,18 +328,20 @@ foreach net [$block getNets] {
             if {$new_layer ni $layers} { continue }
             if {[$shape xMax] > $x0 - $keep_clear && [$shape xMin] < $x1 + $keep_clear
                 && [$shape yMax] > $y0 - $keep_clear && [$shape yMin] < $y1 + $keep_clear} {
-                set hit 1
+                set hit [format "%s near the new %s at %.3f %.3f" [$net getName] $new_layer \
+                             [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
                 break
             }
         }
     }
-    if {$hit} {
-        lappend in_way $net
+    if {$hit ne "0"} {
+        lappend in_way [list $net $hit]
     }
 }
 puts "Signal nets in the way: [llength $in_way]"
-foreach net $in_way {
-    puts "  [$net getName] [$net getSigType]"
+foreach entry $in_way {
+    lassign $entry net text
+    puts "  $text"
     odb::dbWire_destroy [$net getWire]
 }
 
