@@ -19,3 +19,23 @@ miastko_ilb,setup_slack_ns,0.059405
 miastko_ilb,synth_cells,48363
 miastko_ilb,timed_endpoints,82418
 miastko_ilb,wire_length_um,553455
+miastko_ilb_eco,bench_beat_per_kcycle,1000
+miastko_ilb_eco,bench_cycles,8810
+miastko_ilb_eco,bench_idle_end_ns,10921
+miastko_ilb_eco,bench_idle_start_ns,921
+miastko_ilb_eco,bench_load_end_ns,10071
+miastko_ilb_eco,bench_load_start_ns,354
+miastko_ilb_eco,bench_req_per_kcycle,1000
+miastko_ilb_eco,cell_area_um2,11598.6
+miastko_ilb_eco,core_area_um2,24615.3
+miastko_ilb_eco,die_area_um2,25316.6
+miastko_ilb_eco,excepted_endpoints,1314
+miastko_ilb_eco,exceptions,16
+miastko_ilb_eco,hold_slack_ns,0.00338
+miastko_ilb_eco,max_delays_ns,2.17647
+miastko_ilb_eco,period_ns,1.17647
+miastko_ilb_eco,power_mw,65.1077
+miastko_ilb_eco,setup_slack_ns,0.059405
+miastko_ilb_eco,synth_cells,48363
+miastko_ilb_eco,timed_endpoints,82418
+miastko_ilb_eco,wire_length_um,553348
