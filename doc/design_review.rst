@@ -13,9 +13,10 @@ limits, errors and mode changes, and budgets. Every finding was shown with a
 failing case, and the plan was changed to the fix given. The fixes are part of
 the miastko_ilb Specification and the miastko_ilb Interface. Rows DR-10 to
 DR-14 were found after the first review, when the port-level rules were fixed,
-rows DR-15 to DR-17 in the RTL, synthesis and the first layout, and rows
+rows DR-15 to DR-17 in the RTL, synthesis and the first layout, rows
 DR-18 to DR-22 in a review of the power grid on M7, which changed the plan
-after run o4p. Each was held against the plan in the same way.
+after run o4p, and row DR-23 in the grid step's own warnings, read for
+release 1.1. Each was held against the plan in the same way.
 
 ===========
 1. Findings
@@ -268,15 +269,29 @@ row in the run table.
        each column the grid straps stop about 2 um short of the abutment on both
        sides, and 11 of the column's 176 bars get no V4 via.
      - minor
-     - Not changed in layout r5. The specification states the gap. The IR
-       check puts each macro's current at one point and does not see it, so
-       the drop at those bars is not measured.
-     - None; listed as open in the README.
+     - Layout r5 of release 1.0 keeps the gap. Release 1.1 closes it by a
+       metal-only change of r5 (layout r5e): each macro strap is carried
+       across the abutment, with a V4 via to every bar under it and a V5 via
+       to each M6 strap in the gap. The IR check puts each macro's current
+       at one point, so it measures neither the gap nor its repair.
+     - The supply-via check (make supply-vias), which finds the 44 bars on
+       r5 and none on r5e, and the whole sign-off runs o7e and o8e of r5e.
    * - DR-22
      - The specification cited the run record by its file name.
      - minor
      - It cites the record by its title.
      - \-
+   * - DR-23
+     - The grid step warns that the VSS rail along the top edge of each
+       count macro's grid region, at y = 157.68 um, has no via up over two
+       strap pitches (16.2 um beside each macro), because the core straps
+       there start 0.24 um above it.
+     - minor
+     - Release 1.1 extends the two core VSS straps over that stretch down
+       to the rail and gives each the rail's via stack, in the same
+       metal-only change.
+     - The supply-via check, which measures every rail beside a macro and
+       finds the two stretches on r5 and none on r5e.
 
 ===============================
 2. Coverage shown by mutation

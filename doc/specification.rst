@@ -865,6 +865,16 @@ South band     0 to 20       link port registers, packers and receive units
 West side      full height   ring node, ring and scan pins
 ============== ============= ===============================================================
 
+The table is the plan. The macros and pins stand where it puts them, but the
+placer keeps the standard cells to its regions only loosely, as the floorplan
+picture of layout r5 (doc/floorplan.png) shows. The transmit logic of links 0
+and 1 lies in two rows across slices 0 and 1, link 0's to the south, and that
+of links 3 and 2 likewise across slices 2 and 3. Each link's receive logic
+lies at its own pins. The ingress forms a band 120 to 136 um high on the west
+side rather than under the request pins, the tracker fills the north-west,
+the order queue covers the east half from 85 to 198 um, and the merge lies in
+the centre. Timing, routing and the drop were met with these places.
+
 11.3 Link slice
 ---------------
 
@@ -1104,10 +1114,21 @@ Run o3p measured 2.08 mW over the idle run's quiet window, 11.5% of the
 The grid has M1 and M2 rails on every row, M5 straps of 0.12 um, and M6 and
 M7 straps of 0.544 um, each every 5.4 um on each net. M6 and M7 join at every
 crossing, with cuts 0.078 um apart. Over each macro a grid of its own has M5
-straps every 1.08 um, joined to the macro's M4 supply bars and to M6. Where
-the two response macros of a column abut, each one's 2 um halo cuts the
-other's grid, so 11 of the column's 176 bars, within about 2 um of the
-abutment, get no via. The block's supply pins are its M7 straps.
+straps every 1.08 um, joined to the macro's M4 supply bars and to M6. The
+block's supply pins are its M7 straps.
+
+Where the two response macros of a column abut, each one's 2 um halo cuts the
+other's grid. Layout r5 of release 1.0 therefore leaves 11 of each column's
+176 bars, within about 2 um of the abutment, without a via, and the VSS rail
+along the top edge of each count macro's grid region without a via over
+16.2 um. Release 1.1 joins them by a metal-only change of r5 (layout r5e).
+Each macro strap is carried across the abutment, with a V4 via to every bar
+under it and a V5 via to each M6 strap in the gap, and the two core VSS
+straps over each such stretch of rail are extended 0.3 um down to it with the
+rail's via stack. Every bar must carry a via up, and every rail beside a
+macro must have a via up at least every two strap pitches (10.8 um), as
+flow/reports/supply_vias.tcl checks on the routed database. The check finds
+44 bars and 2 rail stretches on r5 and none on r5e.
 
 M7 carries the current north-south and M6 east-west between the feed points,
 both at the widest strap the layers allow. With only M5 and M6 straps of 0.12
