@@ -9,12 +9,28 @@ order, at one request and one 128-bit response beat per core cycle
 in ASAP7: ten SRAM macros, five clocks (core_clk 850 MHz, phy0_clk and
 phy1_clk 1 GHz, ring_clk and scan_clk 100 MHz) and two modes (func, shift).
 
-<img src="doc/layout.png" alt="Routed layout of miastko_ilb" width="240">
+<img src="doc/floorplan.png" alt="Floorplan of miastko_ilb" width="600">
 
-The routed layout (run r5): the request and response ports on the north edge,
-the two count macros of the tracker in the upper middle, each link's two
-response-buffer macros in one column above its slice on the south edge, and
-the ring and scan ports on the west edge. The supply pins are M7 straps.
+The floorplan of layout r5, whose cells and places release 1.1's layout r5e
+keeps exactly, drawn by `make floorplan-picture` with routing left out. Each
+unit's cells have a colour of their own, and a cell that synthesis or repair
+named takes the unit of most of the cells that it connects to. The request
+and response ports are on the north edge, the two count macros of the tracker
+in the upper middle, each link's two response-buffer macros in one column
+above its slice on the south edge, and the ring and scan ports on the west
+edge. Each macro is framed, with a black bar on its pin edge. The supply pins
+are M7 straps. doc/layout.png shows the routed layout of r5.
+
+| Colour | Unit |
+|---|---|
+| Red | ingress |
+| Mustard | tracker, with the read and write count macros |
+| Cyan | order queue |
+| Pink | request stages S4 and S5 |
+| Olive | merge |
+| Grey | ring node |
+| Blue, orange, green, purple | links 0 to 3: transmit in the full shade, receive darker, response buffer lighter |
+| Black square | clock root gate |
 
 ## Targets and results
 
