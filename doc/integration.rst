@@ -14,14 +14,16 @@ edges and its supplies on M7 straps. It holds ten register-file macros and
 document gives what the parent needs to place, connect, time and test it.
 Ports, protocols and register behaviour are in the miastko_ilb Interface.
 
-Every figure names the run that made it. r5 is the routed layout with its
-grid on M7. A clean checkout rebuilt it into a DEF identical to r5's, and
-``make handoff`` wrote the views of that build, from which the figures marked
-r5 are taken. Run o6 is the whole sign-off of the same build by ``make
-signoff``, with the idle run that follows it. Run o6 gave SIGNOFF PASS, and
-the project's own checks in the same run passed. The clean checkout held no
-locked copy of the limits, so sign-off's lock check had nothing to compare
-and was not applicable.
+Every figure names the run that made it. r5 is the routed layout of release
+1.0, with its grid on M7, and r5e is release 1.1's layout: r5 with a
+metal-only change that joins every macro supply bar and the rails beside the
+count macros to the grid. r5e keeps every cell, place, port, pin and the clock
+tree of r5, so the figures marked r5 hold for it unless a later section gives
+an r5e figure. Run o6 is the whole sign-off of r5 from a clean checkout, with
+the idle run that follows it, and run o7e the whole recorded sign-off of r5e
+under its own configuration. Both gave SIGNOFF PASS, and the project's own
+checks in the same runs passed. The views of release 1.1 are written from
+r5e.
 
 ========
 1. Views
@@ -50,6 +52,30 @@ port_loads.tsv                   fan-out behind the ready inputs                
 signoff_figures.tsv              sign-off slack of the same layout, when its report    the notes script
                                  exists at the time of the build
 ================================ ===================================================== ================
+
+The views of release 1.1 (r5e) keep the file names, ports, pins, supply
+straps, outline and formats of release 1.0 (r5), so a parent that read 1.0's
+views reads 1.1's with its own scripts unchanged. The views that differ, and
+those that are the same to the byte, are listed below (``make handoff`` of
+both layouts).
+
+=============================== =========================================================
+View                            Release 1.1 against 1.0
+=============================== =========================================================
+gds/miastko_ilb.gds             differs: new M5 straps and V2 to V5 vias of the grid,
+                                and the wiring of the 141 rerouted nets
+lef/miastko_ilb.lef             obstructions on M2 to M7 differ where wiring moved;
+                                pins, supply straps and outline are the same
+spef/miastko_ilb_CORNER.spef    differs on the rerouted nets and their neighbours
+lib/miastko_ilb_MODE_CORNER.lib values differ by the rerouted nets' parasitics
+sdc/miastko_ilb_MODE_CORNER.sdc budgets differ by under 1 ps; core_clk's reference
+                                register is u_merge.line_data[2][102] (283.3 ps early,
+                                337.5 ps late at SS, against 282.4 and 338.3 ps)
+sdc/margins_MODE_CORNER.tsv     port slack differs by 2.4 ps at most (req_wdata[110],
+                                hold in shift at FF, +3.3 to +5.7 ps)
+netlist, scan, port_loads.tsv,  the same to the byte
+power/feed_points.toml
+=============================== =========================================================
 
 The kit has no layout for fakeregfile_64x64 and fakeregfile_128x64, so their
 cells in the GDS are empty. The parent's DRC and LVS must bring the memories'
@@ -370,13 +396,15 @@ counted from the feed points with the supplies ideal there. The bridge is one
 level, so the whole 2% is its own share. The drop in the compute die's grid,
 from its bumps down to the feed points, adds to it and belongs to the compute
 die's own budget, as the Specification, section 13.3, sets it. The figures
-of run o6 are below.
+of runs o6 (r5) and o7e (r5e) are below.
 
 =============================== ================================================ ===
 Figure                          Value                                            Run
 =============================== ================================================ ===
 Static IR drop, VSS             1.52% (10.6 mV, limit 2%) at link 3's even macro o6
 Static IR drop, VDD             1.47% (10.3 mV, limit 2%) at link 3's odd macro  o6
+Static IR drop, VSS             1.50% (10.5 mV, limit 2%) at link 3's even macro o7e
+Static IR drop, VDD             1.44% (10.1 mV, limit 2%) at link 3's even macro o7e
 Full load, whole block          65.11 mW                                         o6
 Full load, macros               47.07 mW                                         o6
 Full load, standard cells       18.04 mW                                         o6
@@ -385,10 +413,12 @@ Idle, standard cells            2.09 mW, 11.6% of full load (limit 15%)         
 
 Full load is the workload run's sustained window of one request and one
 response beat per core cycle, and idle the quiet window of the idle run
-(10 us), both at TT with activity from the testbench. The IR check puts each
-macro's current at one point, so it does not see the 11 supply bars of each
-response macro column, next to the abutment, that the macro grid leaves
-without a via (miastko_ilb Design Review, DR-21).
+(10 us), both at TT with activity from the testbench. The power of r5e is
+the same to 0.3 uW. The IR check puts each macro's current at one point, so
+it sees neither the 11 supply bars of each response macro column that r5
+leaves without a via, next to the abutment, nor their repair in r5e
+(miastko_ilb Design Review, DR-21). The feed-point currents above were taken
+from r5 and were not measured again on r5e.
 
 ============================
 8. Typical-only macro models

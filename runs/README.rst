@@ -36,6 +36,8 @@ c5     r5, slack and layout        sign-off    +59     0      +1.8    0         
 o5p    r5, power and ir alone      sign-off    \-      \-     \-      \-        \-     11,599   power_grid.rst
 o6     r5 from a clean checkout    sign-off    +59     0      +1.8    0         0      11,599   signoff.rst
 rel    r5, release run             sign-off    +59     0      +1.8    0         0      11,599   release.rst
+r5e    r5, supply-via change       ECO         +35     0      +9.3    0         0      11,599   supply_eco.rst
+o7e    r5e                         sign-off    +59     0      +3.4    0         0      11,599   supply_eco.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -47,3 +49,7 @@ hold repair, port buffers, unloaded tie cells removed), and o2 reads r3; o2
 was stopped after 16 checks, all passed, when the four-state reset check
 called for an RTL fix. Runs p4 and r4 carry that fix, and o3 reads r4.
 Slack in the sign-off rows is the worst of every mode and corner.
+
+Run r5e is release 1.1's metal-only change of r5's routed database, with no cell
+touched, and o7e its whole recorded sign-off under the change's own
+configuration.
