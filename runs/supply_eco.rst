@@ -164,9 +164,10 @@ coupling after the router made way. The IR check puts each macro's current
 at one point on its bars, so the 0.02% gained on each rail comes from the
 denser grid at the abutments and the rail stacks, not from the bars joined.
 
-Sign-off's DRC deck runs on 55 of the die's 273 windows of 10 um in each run.
-In run o7e those windows held one of the six changed areas, the rail stack
-beside the write-count macro, and none of the four column gaps. Every
-changed shape was held to the technology LEF's rules by the router, which
-ended with no violation over the whole layout, and by sign-off's routing
-check, which found none either.
+Sign-off's DRC deck runs on 55 of the die's 273 windows of 10 um in each run,
+and the run does not say which. A second draw, ``signoff run
+signoff/miastko_ilb_eco.toml --only drc --seed 1`` with its own --out, also
+passed. Whether the drawn windows held the six changed areas was not
+established. Every changed shape was held to the technology LEF's rules over
+the whole layout by the router, which ended with no violation, and by
+sign-off's routing check, which found none either.
