@@ -1154,8 +1154,9 @@ Static IR drop is at most 2% of the supply on each rail, 14 mV at 0.7 V,
 counted from the feed points. The bridge is one level, so the whole 2% is
 its share. The drop in the compute die's grid, from its bumps to the feed
 points, adds to it and belongs to the compute die's own budget. Run o6
-measured 1.52% on VSS and 1.47% on VDD, 10.6 and 10.3 mV at link 3's macro
-column, whose east side is beyond the last column of feed points.
+measured 1.52% on VSS and 1.47% on VDD on r5, 10.6 and 10.3 mV at link 3's
+macro column, whose east side is beyond the last column of feed points, and
+run o7e 1.50% and 1.44% on r5e.
 The figure is an estimate and pessimistic against the requirement, because
 the macros count at 4.7 mW each from their typical-only views, not at 3 mW.
 
