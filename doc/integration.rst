@@ -473,24 +473,23 @@ following.
   SS model does not time a path from a parent register through req_valid and
   from rsp_valid into a parent register.
 
-The read of r5 in the clean clone, run after o6, passed every check but
-one. The constraints check failed because the views had been built before
-o6's report existed and so held no sign-off slack of their layout. Running
-``make handoff`` again after sign-off adds that slack (signoff_figures.tsv)
-and changes no other view. A copy of the same views with o6's slack added
-passed every check in 249 s on 4 threads, and the worst slack of each session
-matched run o6 to the last digit that o6 reports, as below in ps.
+The read of r5e's views in the clean clone of release 1.1, written after
+its release run o8e, passed every check in 211 s on 4 threads. The worst
+slack of each session matched o8e within 1 fs, as below in ps.
 
 ===== ====== =========== =========== =========== ===========
-Mode  Corner Setup, read Setup, o6   Hold, read  Hold, o6
+Mode  Corner Setup, read Setup, o8e  Hold, read  Hold, o8e
 ===== ====== =========== =========== =========== ===========
 func  SS     +59.405     +59.405     +26.918     +26.918
-func  TT     +203.066    +203.066    +14.540     +14.540
-func  FF     +283.565    +283.565    +5.989      +5.989
-shift SS     +831.679    +831.679    +14.887     +14.887
-shift TT     +888.079    +888.079    +5.206      +5.206
-shift FF     +919.059    +919.059    +1.789      +1.789
+func  TT     +203.065    +203.066    +14.540     +14.540
+func  FF     +283.584    +283.585    +6.008      +6.008
+shift SS     +831.693    +831.693    +14.894     +14.894
+shift TT     +888.089    +888.089    +5.209      +5.209
+shift FF     +919.065    +919.065    +3.381      +3.380
 ===== ====== =========== =========== =========== ===========
+
+The read of release 1.0's views of r5, after run o6, had matched o6 to the
+last digit in the same way.
 
 Every port's slack in the six sessions lay within 1 ps of the margins in the
 views. In the parent session the register to req_valid path had +1000.9 ps

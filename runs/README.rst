@@ -38,6 +38,8 @@ o6     r5 from a clean checkout    sign-off    +59     0      +1.8    0         
 rel    r5, release run             sign-off    +59     0      +1.8    0         0      11,599   release.rst
 r5e    r5, supply-via change       ECO         +35     0      +9.3    0         0      11,599   supply_eco.rst
 o7e    r5e                         sign-off    +59     0      +3.4    0         0      11,599   supply_eco.rst
+o8     r5, release 1.1 run         sign-off    +59     0      +1.8    0         0      11,599   release.rst
+o8e    r5e, release 1.1 run        sign-off    +59     0      +3.4    0         0      11,599   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -52,4 +54,5 @@ Slack in the sign-off rows is the worst of every mode and corner.
 
 Run r5e is release 1.1's metal-only change of r5's routed database, with no cell
 touched, and o7e its whole recorded sign-off under the change's own
-configuration.
+configuration. Runs o8 and o8e are the two release runs of one ``make
+signoff RELEASE=1`` from a clean checkout of release 1.1.

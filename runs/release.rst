@@ -1,18 +1,24 @@
 ..
    ===========================================================================
-   release.rst    release 1.0: the release run and the hand-off read
+   release.rst    releases: the release runs and the hand-off read
    ===========================================================================
 
-###########
-Release 1.0
-###########
+########
+Releases
+########
+
+Each release is a commit whose clean clone, with the locked limits beside
+it, passed sign-off's release run and the hand-off views' integration read.
+
+1. Release 1.0
+==============
 
 Release 1.0 is commit 1046b69. It holds layout r5, signed off by run o6
 (the whole recorded sign-off of ``make signoff RECORD=1`` from a clean
 checkout) and by the release run below.
 
-1. Release run
-==============
+1.1 Release run
+---------------
 
 ``signoff run signoff/miastko_ilb.toml --release`` ran in the same clean
 clone at commit 1046b69, with the locked limits beside it, on the build of
@@ -34,8 +40,8 @@ figures with runs/signoff.csv.
    PASS  record       22 of 22 items passed
    SIGNOFF PASS miastko_ilb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2. Hand-off views and their integration read
-============================================
+1.2 Hand-off views and their integration read
+---------------------------------------------
 
 ``make handoff`` built the views from the routed database in the same clone,
 and ``make integration-read`` read them as the parent would.
@@ -63,8 +69,8 @@ count from the block's mean clock arrival, so the parent must balance its
 clock to the block's insertion (the miastko_ilb Integration Notes, clocks).
 The read compared slack with run o6, which had read the same DEF.
 
-3. What the release leaves open
-===============================
+1.3 What the release leaves open
+--------------------------------
 
 Nothing in signoff/pending. The weaknesses that the README lists stay: the
 macros' power and timing rest on typical-only views, the kit has no layout
@@ -72,3 +78,113 @@ for them, 11 macro supply bars of each response-macro column have no via,
 and hold in shift mode has 1.8 ps to spare at FF. The commits after 1046b69
 change documents, run records and the order of the CI steps, not the design,
 its constraints or its flow.
+
+2. Release 1.1
+==============
+
+Release 1.1 is commit b5645cb. It holds layout r5e, which is layout r5 with
+the metal-only supply-via change (the run record Supply-via change on layout
+r5, run o7e). Both layouts were signed off by ``make signoff RELEASE=1`` in a
+clean clone of that commit, with the locked limits beside it, so each of its
+two whole sign-offs was a release run: run o8 of r5 under
+signoff/miastko_ilb.toml and run o8e of r5e under
+signoff/miastko_ilb_eco.toml. The clean build gave DEFs of r5 and r5e equal
+to the byte to those of runs o6 and o7e.
+
+2.1 The make signoff run
+------------------------
+
+Every step of ``make signoff`` passed but the supply-via check of r5, which
+fails as the record of the change shows and is listed in signoff/pending, so
+the run ended with exit status 0. Its steps took 2 h 21 min in all.
+
+.. code-block:: text
+
+   === synth: pass in 24 s
+   === place: pass in 93 s
+   === final: pass in 624 s
+   === backend-reports: pass in 34 s
+   === supply-vias-r5: FAIL in 6 s, a listed miss: supply-vias-r5  layout r5, the routed ...
+   === scan-flush-final: pass in 170 s
+   === xcheck-final: pass in 4 s
+   === full-signoff: pass in 2683 s
+   === idle-power: pass in 913 s
+   === eco: pass in 377 s
+   === eco-reports: pass in 28 s
+   === supply-vias: pass in 3 s
+   === scan-flush-eco: pass in 134 s
+   === xcheck-eco: pass in 3 s
+   === full-signoff-eco: pass in 2324 s
+   === idle-power-eco: pass in 1030 s
+   15 passed, 1 failed
+
+Run o8, on r5:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed       setup +59.4 ps, hold +1.8 ps
+   PASS  ir           2 of 2 items passed         VSS 1.52%, VDD 1.47% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run o8e, on r5e:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       8 of 8 items passed         ports, netlist, clock_tree, placement,
+                                                  base_layers, pins, pin_order, outline
+   PASS  slack        36 of 36 items passed       setup +59.4 ps, hold +3.4 ps
+   PASS  ir           2 of 2 items passed         VSS 1.50%, VDD 1.44% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        8 of 8 items passed         no cell changed, 141 nets rerouted
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The benches caught 29 of 30 mutants and 20 of 20 in control logic in both
+runs. Every figure of o8 equals o6's and every figure of o8e equals o7e's,
+mutants aside, whose draw differs between runs.
+
+2.2 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote the views from r5e in 531 s in the same clone, after
+run o8e, so they hold o8e's slack. ``make integration-read`` read them as the
+parent would and passed, and ``make integration-read-fails`` showed the read
+failing on both bad inputs.
+
+.. code-block:: text
+
+   pass  outline and pins, abstract against layout: 126.198 x 200.61 um, 981 signal pins
+         (north M5 326, south M5 536, west M4 119), 46 supply straps
+   pass  ports and directions, models and netlists against the abstract: 981 signal ports
+         in 6 models and 2 netlists, supplies VDD, VSS
+   pass  scan chains, scan DEF against table and netlist: 8 chains, 18396 of 18396 scan flops
+         func  SS  setup    59.405 (sign-off    59.405)  hold   26.918 (sign-off   26.918)
+         func  FF  setup   283.584 (sign-off   283.585)  hold    6.008 (sign-off    6.008)
+         shift FF  setup   919.065 (sign-off   919.065)  hold    3.381 (sign-off    3.380)
+   pass  constraints in fresh timing sessions: 6 sessions read clean, worst slack and every
+         port within 1.0 ps
+   pass  parent session, block from its abstract and func SS model: launch to bridge max
+         +1000.9 ps, bridge to capture max +611.8 ps, launch to bridge min -147.2 ps,
+         bridge to capture min +477.4 ps
+   INTEGRATION READ PASS
+   tests/cases/integration_moved_pin.py: failed as expected (req_valid: abstract M5)
+   tests/cases/integration_unmatched_port.py: failed as expected (func SS: Warning)
+
+The views keep release 1.0's names, ports, pins and formats, and the parent
+session read them with the same scripts as 1.0's. The Integration Notes list
+the views that differ.
+
+2.3 What the release leaves open
+--------------------------------
+
+The supply-via check of r5 is the one listed miss, and it belongs to release
+1.0's layout. The weaknesses that the README lists stay: the macros' power
+and timing rest on typical-only views, the kit has no layout for them, and
+hold in shift mode has 3.4 ps to spare at FF. Sign-off's DRC windows are not
+reported, so whether they held the changed areas was not established.

@@ -34,52 +34,62 @@ are M7 straps. doc/layout.png shows the routed layout of r5.
 
 ## Targets and results
 
-The table gives every target of the specification with its measured figure.
-Unless the run column says otherwise, the figures come from run o6, the whole
-recorded sign-off (`make signoff RECORD=1`) of layout r5 from a clean
-checkout of commit 6149976 (the Run table in runs/). Timing is sign-off's, on the
-extracted layout, the worst of every corner in each mode. The project's own
-checks are the scripts named in the last column, run in the same `make
-signoff`.
+The table gives every target of the specification with its measured figure
+on release 1.1's layout r5e, which is layout r5 of release 1.0 with a
+metal-only change that joins every macro supply bar and the rails beside the
+count macros to the grid. The r5e figures come from run o7e, the whole
+recorded sign-off of r5e under its own configuration
+(`signoff/miastko_ilb_eco.toml`), and the r5 figures from run o6 (the Run
+table in runs/). The release runs o8 and o8e of commit b5645cb, from a clean
+checkout, repeated every figure of o6 and o7e, mutants aside. Timing is sign-off's, on the extracted layout,
+the worst of every corner in each mode. The project's own checks are the
+scripts named in the last column, run in the same `make signoff`.
 
-| Target | Limit | Measured | Run | Checked by |
+| Target | Limit | r5e (1.1) | r5 (1.0) | Checked by |
 |---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF | >= 0 | +59.4 ps (func, SS) | o6 | signoff slack |
-| Hold, func and shift, SS, TT and FF | >= 0 | +1.8 ps (shift, FF) | o6 | signoff slack |
-| Hold buffers, share of standard-cell area, by domain pair, macro and scan paths | <= 8% | 2.92% | o6 | flow/reports/hold_buffers.tcl |
-| Clock skew within a domain, macro pins included | <= 80 ps | 66.2 ps (core_clk, SS) | o6 | flow/reports/clock_tree.tcl |
-| Insertion delay per functional clock, SS | <= 350 ps | 320.3 ps (core_clk) | o6 | flow/reports/clock_tree.tcl |
-| Idle standard-cell power against full load | <= 15% | 11.6% (2.09 of 18.04 mW) | o6 | flow/reports/idle_power.tcl |
-| SLVT share of cells | <= 35% | 4.0% | o6 | flow/reports/vt_share.tcl |
-| Static IR drop per rail, from the feed points | <= 2% | 1.52% (VSS), 1.47% (VDD) | o6 | signoff ir |
-| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | o6 | signoff goals |
-| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | o6 | signoff goals |
-| Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | o6 | signoff goals |
-| Utilization at the floorplan | 54% | 53.9% | p2 | flow/floorplan.tcl |
-| Placed instances | about 50,000 | 58,753 cells, 4,368 taps, 10 macros | o6 | synthesis run record |
-| Scan chains flushed | 8 of 8 | 8 of 8, 18,396 flops, no bit wrong | o6 | tb/scan (make scan-flush-final) |
-| Control outputs known after reset | all | all, four-state | o6 | tb/xcheck (make xcheck-final) |
-| Routing layers | M1 to M7 | M1 to M7 | o6 | signoff routing |
+| Setup, func and shift, SS, TT and FF | >= 0 | +59.4 ps (func, SS) | +59.4 ps | signoff slack |
+| Hold, func and shift, SS, TT and FF | >= 0 | +3.4 ps (shift, FF) | +1.8 ps | signoff slack |
+| Macro supply bars and rails beside macros without a via up | 0 | 0 bars, 0 rail stretches | 44 bars, 2 stretches | flow/reports/supply_vias.tcl |
+| Cells added, removed, moved or resized by the change | 0 | 0, 141 nets rerouted | \- | signoff frozen and goals |
+| Hold buffers, share of standard-cell area, by domain pair, macro and scan paths | <= 8% | 2.92% | 2.92% | flow/reports/hold_buffers.tcl |
+| Clock skew within a domain, macro pins included | <= 80 ps | 66.2 ps (core_clk, SS) | 66.2 ps | flow/reports/clock_tree.tcl |
+| Insertion delay per functional clock, SS | <= 350 ps | 320.3 ps (core_clk) | 320.3 ps | flow/reports/clock_tree.tcl |
+| Idle standard-cell power against full load | <= 15% | 11.6% (2.09 of 18.04 mW) | 11.6% (2.09 of 18.04 mW) | flow/reports/idle_power.tcl |
+| SLVT share of cells | <= 35% | 4.0% | 4.0% | flow/reports/vt_share.tcl |
+| Static IR drop per rail, from the feed points | <= 2% | 1.50% (VSS), 1.44% (VDD) | 1.52%, 1.47% | signoff ir |
+| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | 1000 | signoff goals |
+| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | 1000 | signoff goals |
+| Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | 25,316.6 um2 | signoff goals |
+| Utilization at the floorplan | 54% | 53.9% (p2) | 53.9% (p2) | flow/floorplan.tcl |
+| Placed instances | about 50,000 | 58,753 cells, 4,368 taps, 10 macros | the same | synthesis run record |
+| Scan chains flushed | 8 of 8 | 8 of 8, 18,396 flops, no bit wrong | the same | tb/scan (make scan-flush-eco) |
+| Control outputs known after reset | all | all, four-state | all | tb/xcheck (make xcheck-eco) |
+| Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | signoff routing |
 
-Full load under the sustained workload is 65.11 mW, 47.07 mW of it in the
-ten macros, whose figure rests on their typical-only Liberty views and is an
-estimate (the miastko_ilb Specification, section 13.1).
+Full load under the sustained workload is 65.11 mW on either layout, 47.07
+mW of it in the ten macros, whose figure rests on their typical-only Liberty
+views and is an estimate (the miastko_ilb Specification, section 13.1).
 
 ## Status
 
-Run o6 gave `SIGNOFF PASS miastko_ilb: 27 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record`, and every project script in
-`make signoff` passed, so the design is signed off at every target. runs/signoff.csv
-holds its figures, and signoff/pending is empty. Later commits change the
-testbench, documents and CI only.
+The last `make signoff RELEASE=1`, in a clean clone of commit b5645cb with
+the locked limits beside it, gave both release runs:
+
+    SIGNOFF PASS miastko_ilb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS miastko_ilb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+the first on r5 (run o8), the second on r5e (run o8e), and every project
+script of `make signoff` passed on both layouts but the supply-via check of
+r5, the listed miss that release 1.1 mends. The design is signed off at every
+target on r5e. runs/signoff.csv holds the figures of both configurations.
 
 Closed:
 
 * RTL, testbench and reference model: twelve sign-off bench runs pass on the
-  RTL and on both netlists, and coverage is 100% of lines and branches. In
-  the release run the benches catch 29 of 30 mutants and 20 of 20 in control
-  logic. The survivor removes a term of the core gate enable that other terms
-  hold in every reachable cycle (the miastko_ilb Design Review, section 2).
+  RTL and on both netlists, and coverage is 100% of lines and branches. The
+  benches catch 29 of 30 mutants and 20 of 20 in control logic (run o7e).
+  The survivor removes a term of the core gate enable that other terms hold
+  in every reachable cycle (the miastko_ilb Design Review, section 2).
 * The counterexamples of the two Murphi models (make model) each replay as a
   bench test of their own, and the project's bench checks every order-queue
   index against the queue's 96 entries.
@@ -89,8 +99,13 @@ Closed:
 * Static IR drop, from 3.78% on r4 to 1.52% on r5, by straps on M7 as the
   supply pins, wider M6 straps and an M5 grid over each macro
   (the run record Static IR drop, runs o4p to o5p).
-* The hand-off views (`make handoff`) and their integration read
-  (`make integration-read`), with the miastko_ilb Integration Notes.
+* Every macro supply bar and every rail beside a macro is joined to the grid
+  in r5e, by a metal-only change of r5's routed database that keeps every
+  cell, pin and the clock tree (the run record Supply-via change on layout
+  r5, run o7e, and the Design Review, DR-21 and DR-23).
+* The hand-off views (`make handoff`), now written from r5e, and their
+  integration read (`make integration-read`), with the miastko_ilb
+  Integration Notes, which list the views that changed from release 1.0.
 * CI runs in two lanes, about 20 minutes on a loaded build machine
   (the run record CI run time).
 
@@ -102,30 +117,46 @@ Open, and weaknesses found:
   estimate at each depth.
 * Each macro draws 4.7 mW from its typical-only view, above the 3 mW at full
   rate that the requirements give for IR analysis, so the IR figure is
-  pessimistic against the requirement.
-* The macro grid leaves 11 supply bars of each response-macro column without
-  a via, where the two macros abut (the Design Review, DR-21). The IR
-  check puts each macro's current at one point and does not see them.
-* Hold in shift mode is +1.8 ps at FF on a request data input. A parent that
-  times the block flat should expect a few ps less.
+  pessimistic against the requirement. The IR check puts each macro's
+  current at one point on its bars, so it measures neither the gap that r5
+  leaves nor its repair; the supply-via check stands in for that.
+* Hold in shift mode is +3.4 ps at FF on a request data input to the ingress
+  skid register in r5e (+1.8 ps in r5). A metal-only release can add no hold
+  cell; the change's rerouting of neighbouring nets moved it by 1.6 ps. A
+  parent that times the block flat should expect a few ps less.
+* The change rerouted 141 nets, 98 of them moved by the router to make way,
+  and among them the wiring of one clock leaf net (a gated clock in link 1's
+  transmit FIFO); the tree's cells, places and sinks are unchanged.
+* Sign-off's DRC deck runs on 55 of the die's 273 windows in each run, and
+  does not say which, so whether the areas that the change touched were
+  among them was not established (run o7e and a second draw both passed).
+  The technology LEF's rules were checked over the whole layout by the
+  router and by sign-off's routing check, both with no violation.
+* The supply-via check fails on r5, whose gaps release 1.1 mends; that step
+  of `make signoff` is listed in signoff/pending.
+* The placed standard cells follow the planned regions only loosely (the
+  Specification, section 11.2, and the floorplan picture above).
 * The macro clock pins of the PHY write ports lead their registers by 15 to
   25 ps, not the planned 40. Hold at those pins is met.
 * The kit ships no layout for the register-file macros, so their cells in
   the GDS are empty.
-* The lock check was not applicable in run o6, whose clone had no locked
-  limits beside it; the release run compared them and passed.
-* Run o6 sampled DRC on 55 of the die's 273 windows, as sign-off does for a
-  die of this size.
 
 ## Release
 
-Release 1.0 is commit 1046b69. The release run, `signoff run
-signoff/miastko_ilb.toml --release`, in the clean clone of run o6 with the
-locked limits beside it, gave `SIGNOFF PASS miastko_ilb: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, the lock and record
-checks among the passes. `make handoff` and `make integration-read` passed
-in the same clone. The run record Release 1.0 gives both. The commits after 1046b69
-change documents, run records and the order of the CI steps only.
+Release 1.1 is commit b5645cb, and its layout is r5e. Against release 1.0
+(commit 1046b69, layout r5) it adds the metal-only supply-via change and its
+own sign-off configuration, the supply-via check, hand-off views written
+from r5e, a `make signoff` that rebuilds and signs off both layouts, the
+floorplan picture, and make targets named after their steps. The RTL,
+constraints and every script up to layout r5 are unchanged, and a clean
+checkout rebuilds r5 to the byte, so every cell, port, pin, the outline and
+the clock tree of 1.0 stand in 1.1. The views keep their names and formats;
+the Integration Notes list which of them differ.
+
+The release runs o8 and o8e are given under Status. `make handoff` and
+`make integration-read` passed in the same clone, the read matching o8e's
+slack within 1 ps at every corner. The run record Releases gives both
+releases. The commits after b5645cb change documents and run records only.
 
 ## Layout of the repository
 
@@ -147,7 +178,8 @@ change documents, run records and the order of the CI steps only.
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, Verilator, OpenROAD and KLayout, and the tools listed
 in the Tools document of tools/. Only `SIGNOFF PASS` from `signoff run
-signoff/miastko_ilb.toml` counts as signed off.
+signoff/miastko_ilb.toml` (layout r5) and `signoff run
+signoff/miastko_ilb_eco.toml` (layout r5e) counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -165,8 +197,11 @@ floorplan check with its bad inputs. Each step prints its wall time.
 
 Other targets: `make bench` and `make bench-four-state` (all bench runs in each
 simulator), `make synth`, `make place`, `make final` (clock trees, routing,
-GDS and the own reports), `make model`, `make signoff` (`RECORD=1` to record
-the figures), which rebuilds everything from a clean checkout to GDS and runs
-the whole sign-off and the project's own checks, `make handoff`, which writes
-the hand-off views into build/handoff, and `make integration-read`, which
-reads them as the parent would (the miastko_ilb Integration Notes).
+GDS and the own reports of r5), `make eco` (the supply-via change, r5e),
+`make eco-reports`, `make supply-vias` and `make supply-vias-r5`, `make
+model`, `make floorplan-picture`, `make signoff` (`RECORD=1` to record the
+figures, `RELEASE=1` for release runs), which rebuilds everything from a
+clean checkout to GDS, both layouts, and runs both whole sign-offs and the
+project's own checks on each, `make handoff`, which writes the hand-off views
+of r5e into build/handoff, and `make integration-read`, which reads them as
+the parent would (the miastko_ilb Integration Notes).
