@@ -41,9 +41,10 @@ count macros to the grid. The r5e figures come from run o7e, the whole
 recorded sign-off of r5e under its own configuration
 (`signoff/miastko_ilb_eco.toml`), and the r5 figures from run o6 (the Run
 table in runs/). The release runs o8 and o8e of commit b5645cb, from a clean
-checkout, repeated every figure of o6 and o7e, mutants aside. Timing is sign-off's, on the extracted layout,
-the worst of every corner in each mode. The project's own checks are the
-scripts named in the last column, run in the same `make signoff`.
+checkout, repeated every figure of o6 and o7e, mutants aside. Timing is
+sign-off's, on the extracted layout, the worst of every corner in each mode.
+The project's own checks are the scripts named in the last column, run in
+the same `make signoff`.
 
 | Target | Limit | r5e (1.1) | r5 (1.0) | Checked by |
 |---|---|---|---|---|
@@ -52,7 +53,7 @@ scripts named in the last column, run in the same `make signoff`.
 | Macro supply bars and rails beside macros without a via up | 0 | 0 bars, 0 rail stretches | 44 bars, 2 stretches | flow/reports/supply_vias.tcl |
 | Cells added, removed, moved or resized by the change | 0 | 0, 141 nets rerouted | \- | signoff frozen and goals |
 | Hold buffers, share of standard-cell area, by domain pair, macro and scan paths | <= 8% | 2.92% | 2.92% | flow/reports/hold_buffers.tcl |
-| Clock skew within a domain, macro pins included | <= 80 ps | 66.2 ps (core_clk, SS) | 66.2 ps | flow/reports/clock_tree.tcl |
+| Clock skew within a domain, macro pins included | <= 80 ps | 66.1 ps (core_clk, SS) | 66.2 ps | flow/reports/clock_tree.tcl |
 | Insertion delay per functional clock, SS | <= 350 ps | 320.3 ps (core_clk) | 320.3 ps | flow/reports/clock_tree.tcl |
 | Idle standard-cell power against full load | <= 15% | 11.6% (2.09 of 18.04 mW) | 11.6% (2.09 of 18.04 mW) | flow/reports/idle_power.tcl |
 | SLVT share of cells | <= 35% | 4.0% | 4.0% | flow/reports/vt_share.tcl |
