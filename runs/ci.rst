@@ -58,6 +58,25 @@ of its own (bench-named), 448 s on the same loaded machine, most of it the
 simulator's build of its own copy of the bench. With it, the function lane
 holds function, bench and bench-named (1,123 s by the times above) and the
 layout lane ends with bench-faults (1,166 s), so CI should take about 19.5
-minutes under that load; the whole set has not been timed in one run since.
+minutes under that load.
+
+The whole set of nine steps was then timed in one run of ``make ci`` in a
+fresh clone of commit 8e2f109, on the build machine with no other run
+beside it. Every step passed, and CI took 792 s (13.2 minutes).
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    242
+bench                       function    219
+bench-named                 function    219
+place                       layout      110
+equivalence-placed          layout      78
+early                       layout      356
+check-floorplan             layout      1
+check-floorplan-fails       layout      3
+bench-faults                layout      244
+==========================  ==========  ============================
+
 Each of the three bench steps builds the bench once for itself, about 4
 minutes each, which a shared build would save.

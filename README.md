@@ -107,8 +107,9 @@ Closed:
 * The hand-off views (`make handoff`), now written from r5e, and their
   integration read (`make integration-read`), with the miastko_ilb
   Integration Notes, which list the views that changed from release 1.0.
-* CI runs in two lanes, about 20 minutes on a loaded build machine
-  (the run record CI run time).
+* CI runs in two lanes: 13.2 minutes for all nine steps on an otherwise idle
+  build machine, and about 20 estimated under load (the run record CI run
+  time).
 
 Open, and weaknesses found:
 
