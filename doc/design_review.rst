@@ -15,8 +15,11 @@ the miastko_ilb Specification and the miastko_ilb Interface. Rows DR-10 to
 DR-14 were found after the first review, when the port-level rules were fixed,
 rows DR-15 to DR-17 in the RTL, synthesis and the first layout, rows
 DR-18 to DR-22 in a review of the power grid on M7, which changed the plan
-after run o4p, and row DR-23 in the grid step's own warnings, read for
-release 1.1. Each was held against the plan in the same way.
+after run o4p, row DR-23 in the grid step's own warnings, read for
+release 1.1, and rows DR-24 to DR-28 in a review of the protocol-error clear
+of release 1.2, made from the requirements, the Specification, the Interface
+and the ECO plan before the patch was written. Each was held against the plan
+in the same way.
 
 ===========
 1. Findings
@@ -292,6 +295,62 @@ row in the run table.
        metal-only change.
      - The supply-via check, which measures every rail beside a macro and
        finds the two stretches on r5 and none on r5e.
+   * - DR-24
+     - The ECO plan said that the flag input of the flag's AO32 moves to the
+       new AOI21. Wired so, the AOI21 takes the true flag on an inverting
+       input. After a PHY reset with no clear and no bad header, the AO32
+       sees B2 = 1 at the first edge and sets the flag, sees B2 = 0 at the
+       next and clears it, and so on, so STATUS[16 + N] reads at random.
+     - serious
+     - The plan lists every pin. The AOI21 takes the flag register's QN on
+       B, the synchronized level on A1 and clear_taken's QN on A2, and its
+       output drives B2. The attention XOR2 takes the QN of the second stage
+       and of clear_taken.
+     - Equivalence of the new layout with the synthesized patched RTL, and
+       the clear runs of the patched testbench.
+   * - DR-25
+     - The plan's goal for cells removed, 300, is below its own estimate of
+       about 4 fillers under each of up to 87 new cells, 348.
+     - minor
+     - The goals come from a trial of the edit on a copy of r5e's database:
+       50 cells and 96 fillers added, 95 fillers removed, 102 nets whose
+       wires were removed. They are 250 added, 200 removed and 300 nets
+       rerouted.
+     - The frozen goals of the change's sign-off.
+   * - DR-26
+     - The plan named no scan enable for the 16 new scan flops, and the
+       edit stops on any pin that it does not name. Forced through, each SE
+       floats, every new flop loads X, and chains 5 to 7 break in shift.
+     - serious
+     - Each new flop's SE joins the scan-enable net of the chain member that
+       it precedes, and its SI takes that member's former SI net.
+     - The scan flush of the new layout through every chain, and the
+       four-state check.
+   * - DR-27
+     - The receive unit's synchronizer and clear_taken have no reset, and
+       error_clear is unknown until the ring reset acts, 2 to 3 ring_clk
+       cycles after ring_rst_n falls. With all resets low at power-up and
+       phy0_rst_n and core_rst_n released after their minimum of 4.71 ns,
+       the phy0 root gate enable loads X once the PHY reset ends, and
+       lnkN_up of links 0 and 1 stays unknown in a four-state simulation.
+     - minor
+     - The Interface, section 7.1, requires the PHY and core resets at
+       power-up to end only after ring_rst_n has been low for 4 ring_clk
+       cycles. Silicon starts from a random value, which settles within
+       those cycles, and no rule after power-up changes.
+     - The four-state check of the new layout, whose resets follow that
+       order.
+   * - DR-28
+     - The plan puts an inverter between the two stages of each new
+       synchronizer, which shortens the time that the first stage has to
+       settle and may be refused by the crossing check.
+     - minor
+     - None. Synthesis maps every synchronizer of r5e in the same way, the
+       first stage's QN through an INVx1 to the second stage's D, so that
+       each register keeps its polarity, and the inverter is a few ps of a
+       1000 ps cycle. The new ones follow them.
+     - Sign-off's crossing check of the new layout, as of r5e in runs o7e
+       and o8e.
 
 ===============================
 2. Coverage shown by mutation

@@ -433,6 +433,13 @@ ignored.
      - [19:16]
      - protocol-error flag of link N in bit 16 + N
      - 0
+   * - 0x09
+     - ERROR_CLEAR
+     - WO
+     - [3:0]
+     - write 1 to bit N to clear the protocol-error flag of link N
+       (section 6.4), reads as zero
+     - 0
    * - 0x10 + N
      - LINK_REQUESTSN
      - RO
@@ -452,7 +459,8 @@ released. STATUS and LINK_REQUESTS are a snapshot from the core domain,
 refreshed continuously and at most 16 ring_clk cycles old. The snapshot has
 no reset, so both read as undefined values until the first refresh after the
 first core reset. A ring reset leaves them as they are. A protocol-error flag
-is cleared by its link's PHY reset and by core reset.
+is cleared by its link's PHY reset, by core reset and by a write of 1 to its
+bit of ERROR_CLEAR (section 6.4).
 
 6.3 Hash-mask update
 --------------------
@@ -485,6 +493,69 @@ outcomes result.
 * Two requests to one address therefore never use different links while
   either of them is outstanding.
 
+6.4 Protocol-error clear
+------------------------
+
+A write to ERROR_CLEAR clears the protocol-error flag of each link whose bit
+is 1 and leaves the others alone. The clear acts in the link's PHY domain, at
+a phyP_clk edge at most 5 phyP_clk cycles after the ring_clk edge at which
+the node takes the word, and reaches the core at most 3 core_clk cycles
+later. At the frequencies of section 1 that is 8.5 ns, less than one ring_clk
+cycle, so a STATUS read that the node takes 17 or more ring_clk cycles after
+the write shows the flag low, unless a protocol-error header on that link has
+set it again after the clear acted. A read taken earlier may show either
+value.
+
+The clear crosses to the PHY domain as a level that lasts one ring_clk
+cycle. It therefore relies on the clock relation of section 1: a ring_clk
+cycle must last at least two phyP_clk cycles, and 5 phyP_clk cycles plus
+3 core_clk cycles at most one ring_clk cycle.
+
+Where a clear meets another event, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Clear while the flag is low
+     - Nothing changes. A protocol-error header that arrives later sets the
+       flag as usual.
+   * - Protocol-error header while a clear is in flight
+     - The phyP_clk edge at which each acts decides. A header decoded at an
+       edge before the clear acts is cleared with the errors before it. A
+       header decoded at the edge at which the clear acts, or later, leaves
+       the flag set. Within the 5 phyP_clk cycles after the write the order
+       is free, so such a header may be cleared as though it had arrived
+       before the write. A STATUS read taken 17 or more ring_clk cycles after
+       the write shows every header that arrived after the clear acted.
+   * - Clears of one link in consecutive ring_clk cycles
+     - They act as one clear, at the time of the first. A header that
+       arrives after the first clear acted leaves the flag set, even if it
+       arrived before the second write. Writes with at least one ring_clk
+       cycle between them act as separate clears.
+   * - Ring reset
+     - A ring reset does not change the flags. A write that enters while the
+       ring reset acts or ends may pass or be dropped (section 7.3). A write
+       that passes, which ring_out_valid shows one cycle later, clears the
+       flag, and one that is dropped does not. A write in the first cycle
+       after the ring reset ends is dropped (section 7.4) and clears nothing.
+   * - Core reset
+     - The core reset clears every flag, and a clear in flight changes
+       nothing more. A clear written while the reset is asserted, or in the
+       first ring_clk cycle after it ends, acts on a low flag. The link
+       ignores received flits until lnkN_up has risen again (section 5.3), so
+       only a header that arrives after that and before the clear acts can
+       be cleared by it, as for a header while a clear is in flight. STATUS
+       shows the flags once the snapshot has been refreshed after the reset
+       (section 6.2).
+   * - PHY reset of the link
+     - The PHY reset clears the flags of its two links, and a clear in
+       flight changes nothing more. A clear written while the reset is
+       asserted, or in the first ring_clk cycle after it ends, acts as after
+       a core reset.
+
 =========
 7. Resets
 =========
@@ -509,6 +580,13 @@ phy0_rst_n core_clk      4.71 ns
 phy1_rst_n core_clk      4.71 ns
 ring_rst_n ring_clk      40 ns
 ========== ============= =================
+
+At power-up every reset must be asserted, and phy0_rst_n, phy1_rst_n and
+core_rst_n must stay asserted until ring_rst_n has been asserted for
+4 ring_clk cycles. The registers that carry a protocol-error clear into each
+PHY domain (section 6.4) have no reset of their own and take a known value
+from the ring reset, so a PHY domain that leaves reset earlier can open its
+root gate at random for a few cycles.
 
 While its reset is in effect, each control output has the value below.
 
@@ -677,6 +755,8 @@ as follows.
    * - Protocol-error header
      - The flit is dropped and the link's flag is set. No response is made
        for it.
+   * - Protocol-error header and a write to ERROR_CLEAR
+     - As in section 6.4.
    * - Order queue full
      - req_ready falls until an entry retires.
    * - Request that waits for room in its link (transmit FIFO, or for a read

@@ -77,6 +77,10 @@ delay of the faster period of the two clocks, and remove only its hold check.
    * - Configuration and status
      - ring to core, core to ring
      - four-phase request and acknowledge
+   * - Protocol-error clear
+     - ring to PHY
+     - a level one ring_clk cycle long, two flops, taken once on the gated
+       branch (section 7.4)
    * - Resets
      - pin to every domain
      - two plain flops per destination domain
@@ -392,13 +396,33 @@ which its error beat frees. S5 discards them, so they take no transmit FIFO
 entry. A header of an unknown kind sets the link's protocol-error flag and is
 dropped. It makes no error beat.
 
+A write to ERROR_CLEAR loads one register per link in the ring node,
+error_clear, with the word's bit for that link. The register is high for
+exactly the ring_clk cycle after the node takes the word, and the ring reset
+clears it. In each receive unit, an ilb_sync on the ungated branch of the PHY
+root brings the level across, and a register on the gated branch,
+clear_taken, follows the synchronized level at every edge. The flag is
+cleared at the edge at which the synchronized level is high and clear_taken
+is low, unless a header of an unknown kind is decoded at that edge, which
+sets it. Because the two differ only while a clear or its end is not yet
+taken, their difference is a term of the receive unit's attention, and the
+root gate opens for the edge that takes it. The level is caught if it lasts
+two phyP_clk cycles. It is synchronized at the second or third phyP_clk edge
+after the ring_clk edge, the enable register opens the gate one edge later,
+and the flag is cleared at the edge after that, so at most 5 phyP_clk cycles
+after the ring edge. The flag reaches the core through the existing
+synchronizer, and the status snapshot through its handshake, as the
+Interface, section 6.4, sets out. The crossing is bounded like the others, by
+the faster period of the two clocks in setup, with its hold check removed.
+
 =====================
 8. Configuration ring
 =====================
 
 The ring node takes a word whose hop count is zero and passes the others with
 the count decreased, so one layout serves all eight dies. It holds the mask
-registers, HASH_UPDATE and the status snapshot of the Interface, section 6.2.
+registers, HASH_UPDATE, ERROR_CLEAR and the status snapshot of the Interface,
+section 6.2.
 
 The core copies of the masks change through a four-phase request and
 acknowledge handshake. The ring node captures the four mask registers when
@@ -571,7 +595,8 @@ listed below. The ring root has no gate (section 12.1).
      - PHY reset or core reset in that domain, lnkN_rx_valid at the port, a
        flit in the input register, decode busy, transmit FIFO not empty,
        lnkN_tx_valid, packer within a request, a pending change of lnkN_up or
-       of the ready and idle registers
+       of the ready and idle registers, a protocol-error clear or its end not
+       yet taken
    * - ring
      - the whole ring node, which must see every ring word
      - no gate
