@@ -34,7 +34,8 @@ BACKEND_MAKE      = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -
 
 BACKEND_RUN       = $(BACKEND_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
 
-.PHONY: cts route final eco clock-report backend-reports eco-reports supply-vias supply-vias-r5 backend-checks-fail \
+.PHONY: cts route final eco clear clock-report backend-reports eco-reports clear-reports supply-vias supply-vias-r5 \
+        supply-vias-clear backend-checks-fail \
         backend-clean layout-picture
 
 # ------------------------------------------------------------------------------
@@ -139,6 +140,40 @@ $(BACKEND_DIR)/miastko_ilb_eco.gds: $(ECO_RESULTS)/6_final.gds
 eco: $(BACKEND_DIR)/miastko_ilb_eco.def $(BACKEND_DIR)/miastko_ilb_eco.gds
 
 # ------------------------------------------------------------------------------
+# Protocol-error clear on the routed database of release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.2 adds the cells of the protocol-error clear to layout r5e, in a
+# flow variant of its own. Its constraints add the new crossing to r5e's.
+CLEAR_RESULTS     = $(BACKEND_DIR)/results/asap7/miastko_ilb/clear
+CLEAR_MAKE        = $(BACKEND_MAKE) FLOW_VARIANT=clear
+
+$(CLEAR_RESULTS)/6_clear_start.odb: $(ECO_RESULTS)/6_final.def constraints/error_clear.sdc
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.odb $@
+	cat $(ECO_RESULTS)/6_final.sdc constraints/error_clear.sdc > $(@:.odb=.sdc)
+
+$(CLEAR_RESULTS)/6_1_fill.odb: $(CLEAR_RESULTS)/6_clear_start.odb flow/error_clear_eco.tcl $(FINAL_CHAINS) constraints/shift.sdc
+	$(BACKEND_RUN) FLOW_VARIANT=clear RUN_SCRIPT=$(abspath flow/error_clear_eco.tcl) RUN_LOG_NAME_STEM=6_clear \
+	    ECO_START=6_clear_start ECO_CHAINS=$(abspath $(FINAL_CHAINS)) ECO_SHIFT_SDC=$(abspath constraints/shift.sdc)
+	cp $(CLEAR_RESULTS)/6_clear_start.sdc $(CLEAR_RESULTS)/6_1_fill.sdc
+	cp $(CLEAR_RESULTS)/6_clear_start.sdc $(CLEAR_RESULTS)/5_route.sdc
+
+$(CLEAR_RESULTS)/6_final.def: $(CLEAR_RESULTS)/6_1_fill.odb flow/final_report.tcl flow/reports/slack.tcl
+	$(CLEAR_MAKE) do-6_final.sdc do-6_report
+
+$(CLEAR_RESULTS)/6_final.gds: $(CLEAR_RESULTS)/6_final.def
+	$(CLEAR_MAKE) do-gds
+
+$(BACKEND_DIR)/miastko_ilb_clear.def: $(CLEAR_RESULTS)/6_final.def
+	cp $< $@
+
+$(BACKEND_DIR)/miastko_ilb_clear.gds: $(CLEAR_RESULTS)/6_final.gds
+	cp $< $@
+
+clear: $(BACKEND_DIR)/miastko_ilb_clear.def $(BACKEND_DIR)/miastko_ilb_clear.gds
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
@@ -174,6 +209,9 @@ backend-reports: $(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
 eco-reports: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
 	$(call final_reports,$(BACKEND_DIR)/reports/asap7/miastko_ilb/eco,eco)
 
+clear-reports: $(CLEAR_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+	$(call final_reports,$(BACKEND_DIR)/reports/asap7/miastko_ilb/clear,clear)
+
 # The supply-via check of the change and of layout r5, which it mends
 supply_vias       = rm -f $(BACKEND_DIR)/reports/asap7/miastko_ilb/$(1)/supply_vias_6_final.rpt; \
                     $(call backend_report,supply_vias,6_final,$(2)) > /dev/null 2>&1; status=$$?; \
@@ -184,6 +222,9 @@ supply-vias: $(ECO_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/report
 
 supply-vias-r5: $(BACKEND_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
 	@$(call supply_vias,base)
+
+supply-vias-clear: $(CLEAR_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
+	@$(call supply_vias,clear,clear)
 
 # Each case edits the database in memory and must fail the check named on
 # its second line, with the text on its first.

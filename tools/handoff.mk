@@ -2,12 +2,12 @@
 # handoff.mk    hand-off views written by laypnr
 # ==============================================================================
 
-# The routed layout that the views come from, and their folder. Release 1.1
-# hands off the metal-only change of layout r5, its flow variant eco.
+# The routed layout that the views come from, and their folder. Release 1.2
+# hands off the protocol-error clear on layout r5e, its flow variant clear.
 HANDOFF_SOURCE   ?= build/backend
-HANDOFF_VARIANT  ?= eco
+HANDOFF_VARIANT  ?= clear
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb_eco/report.json
+HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb_clear/report.json
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 
 # The layout is taken as it stands. Absolute paths keep make from rebuilding

@@ -7,6 +7,7 @@
 SCAN_SIM_DB         ?= $(LAYOUT_RESULTS)/3_place.odb
 SCAN_SIM_CHAINS     ?= $(dir $(SCAN_SIM_DB))scan_chains.txt
 SCAN_SIM_DIR        ?= build/scansim
+XCHECK_TB           ?= tb/xcheck/reset_xcheck_tb.sv
 
 SCAN_SIM_THREADS    := 4
 SCAN_SIM_TIMEOUT    := 900
@@ -128,13 +129,13 @@ scan-flush-poppy: $(SCAN_SIM_DIR)/base/netlist.v $(SCAN_SIM_DIR)/base/scan_chain
 # $(1): variant
 define XCHECK_RUN
 timeout $(SCAN_SIM_TIMEOUT) $(SCAN_SIM_POPPY) sim $(SCAN_SIM_KIT_MODELS) $(SCAN_SIM_MACROS) \
-    $(SCAN_SIM_DIR)/$(1)/netlist.v tb/xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb -nospecify \
+    $(SCAN_SIM_DIR)/$(1)/netlist.v $(XCHECK_TB) --top reset_xcheck_tb -nospecify \
     --timescale 1ns/1ps --seed 1 --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) \
     --cache $(SCAN_SIM_DIR)/$(1)/poppy > $(SCAN_SIM_DIR)/$(1)/xcheck.log 2>&1 < /dev/null \
     && grep -q '^XCHECK PASS' $(SCAN_SIM_DIR)/$(1)/xcheck.log
 endef
 
-xcheck: $(SCAN_SIM_DIR)/base/netlist.v tb/xcheck/reset_xcheck_tb.sv
+xcheck: $(SCAN_SIM_DIR)/base/netlist.v $(XCHECK_TB)
 	@start=$$(date +%s); \
 	if $(call XCHECK_RUN,base); then \
 	    grep -e '^req_ready' -e '^XCHECK PASS' $(SCAN_SIM_DIR)/base/xcheck.log; \
