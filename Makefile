@@ -4,11 +4,18 @@
 
 BUILD      ?= build
 SIGNOFF    ?= signoff
-CONFIG     := signoff/miastko_ilb.toml
-ECO_CONFIG := signoff/miastko_ilb_eco.toml
+CONFIG       := signoff/miastko_ilb.toml
+ECO_CONFIG   := signoff/miastko_ilb_eco.toml
+CLEAR_CONFIG := signoff/miastko_ilb_clear.toml
 
-.PHONY: all model function early ci check-tools signoff full-signoff full-signoff-eco scan-flush-final xcheck-final \
-        scan-flush-eco xcheck-eco idle-power idle-power-eco idle-power-fails clean
+# Release 1.2's RTL and testbench: a copy of rtl/, tb/ and design.json with
+# the patches of eco/ applied
+CLEAR_SRC     ?= build/clear/src
+CLEAR_PATCHES  = $(sort $(wildcard eco/*.patch))
+
+.PHONY: all model function function-clear early ci check-tools signoff full-signoff full-signoff-eco full-signoff-clear \
+        scan-flush-final xcheck-final scan-flush-eco xcheck-eco scan-flush-clear xcheck-clear whole-signoffs \
+        idle-power idle-power-eco idle-power-clear idle-powers idle-power-fails clean
 
 all: place
 
@@ -31,6 +38,10 @@ model:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The same checks of release 1.2's patched RTL and testbench
+function-clear: $(CLEAR_SRC)/design.json
+	$(SIGNOFF) run $(CLEAR_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_clear
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out $(BUILD)/signoff/early
@@ -68,7 +79,7 @@ endef
 # order-queue index bounds, each protocol-model counterexample as a run of its
 # own, and the planted faults that each must fail, which end the layout lane
 # to even out the two lanes' times.
-CI_FUNCTION_STEPS = function bench bench-named
+CI_FUNCTION_STEPS = function function-clear bench bench-named
 CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails bench-faults
 CI_LOGS           = $(BUILD)/ci
 
@@ -101,10 +112,13 @@ ci:
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
 # project's own checks of the targets that sign-off does not measure, on
-# layout r5 and then on release 1.1's metal-only change of it. The supply-via
-# check fails on r5, whose gaps the change mends, and that miss is listed.
-SIGNOFF_STEPS = synth place final backend-reports supply-vias-r5 scan-flush-final xcheck-final full-signoff \
-                idle-power eco eco-reports supply-vias scan-flush-eco xcheck-eco full-signoff-eco idle-power-eco
+# layout r5, release 1.1's metal-only change of it (r5e) and release 1.2's
+# protocol-error clear on r5e. The supply-via check fails on r5, whose gaps
+# the change mends, and that miss is listed. The three whole sign-offs run
+# side by side, and then the three idle runs.
+SIGNOFF_STEPS = synth place final eco clear synth-clear backend-reports eco-reports clear-reports \
+                supply-vias-r5 supply-vias supply-vias-clear scan-flush-final scan-flush-eco scan-flush-clear \
+                xcheck-final xcheck-eco xcheck-clear whole-signoffs idle-powers
 
 # The scan flush and the four-state check on each routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
@@ -119,10 +133,22 @@ scan-flush-eco xcheck-eco: %-eco:
 	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(ECO_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
 	    SCAN_SIM_DIR=build/scansim_eco
 
+# Release 1.2's layout has chains of its own, and its four-state check takes
+# the patched testbench, whose resets follow the power-up order of the change.
+CLEAR_DB     = build/backend/results/asap7/miastko_ilb/clear/6_final.odb
+CLEAR_CHAINS = build/backend/results/asap7/miastko_ilb/clear/scan_chains.txt
+
+scan-flush-clear xcheck-clear: %-clear: $(CLEAR_SRC)/design.json
+	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(CLEAR_DB) SCAN_SIM_CHAINS=$(CLEAR_CHAINS) \
+	    SCAN_SIM_DIR=build/scansim_clear XCHECK_TB=$(CLEAR_SRC)/tb/xcheck/reset_xcheck_tb.sv
+
 # RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
 # makes each whole run a release run, which needs the locked limits beside
-# the checkout.
-SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# the checkout. Each run takes a fixed number of cores, so that three fit
+# side by side.
+SIGNOFF_JOBS  = 4
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_LOGS  = $(BUILD)/signoff/logs
 
 full-signoff:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -130,11 +156,59 @@ full-signoff:
 full-signoff-eco:
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+full-signoff-clear: $(CLEAR_SRC)/design.json
+	$(SIGNOFF) run $(CLEAR_CONFIG) $(SIGNOFF_FLAGS)
+
+# $(call side_by_side,TARGETS): each target in the background with a log of
+# its own, then every log and each target's result
+define side_by_side
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for target in $(1); do \
+	    rm -f $(SIGNOFF_LOGS)/$$target.status; \
+	    ( $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$target.status ) & \
+	done; wait; \
+	failed=0; \
+	for target in $(1); do \
+	    echo "--- $$target"; cat $(SIGNOFF_LOGS)/$$target.log; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$target.status 2>/dev/null)" = 0 ]; then \
+	        echo "--- $$target: pass"; \
+	    else \
+	        echo "--- $$target: FAIL"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+endef
+
+whole-signoffs:
+	$(call side_by_side,full-signoff full-signoff-eco full-signoff-clear)
+
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------------------
+# Protocol-error clear of release 1.2
+# ------------------------------------------------------------------------------
+
+# The change is a patch to a copy of the RTL and testbench, so that rtl/ and
+# tb/ still build release 1.1. Paths in the copy's design.json and file list
+# point into the copy.
+CLEAR_INPUTS  = design.json $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v tb/xcheck/*.sv tb/scan/*) $(CLEAR_PATCHES)
+
+.PHONY: clear-sources
+
+$(CLEAR_SRC)/design.json: $(CLEAR_INPUTS)
+	rm -rf $(CLEAR_SRC)
+	mkdir -p $(CLEAR_SRC)
+	cp -r rtl tb design.json $(CLEAR_SRC)/
+	@for patch in $(CLEAR_PATCHES); do echo "patch $$patch"; patch -s -p1 -d $(CLEAR_SRC) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(CLEAR_SRC)/rtl/|' -e 's|"tb/|"$(CLEAR_SRC)/tb/|' $(CLEAR_SRC)/design.json
+	sed -i -e 's|^tb/|$(CLEAR_SRC)/tb/|' $(CLEAR_SRC)/tb/miastko_ilb_tb.f
+
+clear-sources: $(CLEAR_SRC)/design.json
 
 # ------------------------------------------------------------------------------
 # Idle power against full load
@@ -144,7 +218,7 @@ clean:
 # gives the idle run's quiet window.
 # $(call idle_power,CONFIG,NAME): the idle run of one configuration
 define idle_power
-	$(SIGNOFF) run $(1) --only power -D workload=test=idle -D power_from=idle_start_ns \
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle -D power_from=idle_start_ns \
 	    -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2)
 	tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json $(BUILD)/signoff/idle_$(2)/report.json
 endef
@@ -154,6 +228,12 @@ idle-power:
 
 idle-power-eco:
 	$(call idle_power,$(ECO_CONFIG),miastko_ilb_eco)
+
+idle-power-clear: $(CLEAR_SRC)/design.json
+	$(call idle_power,$(CLEAR_CONFIG),miastko_ilb_clear)
+
+idle-powers:
+	$(call side_by_side,idle-power idle-power-eco idle-power-clear)
 
 # An idle window busier than 15% of full load must fail, and by its figure
 idle-power-fails:

@@ -2,7 +2,6 @@
 # miastko_ilb.common.toml    sign-off settings shared by every layout
 # ==============================================================================
 
-design   = "design.json"
 patience = 3
 
 # The power check runs the workload by default; the idle figure comes from
@@ -11,18 +10,6 @@ patience = 3
 workload   = "test=workload,requests=4096"
 power_from = "load_start_ns"
 power_to   = "load_end_ns"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Ports beyond the specification's budgets

@@ -2,7 +2,8 @@
 # miastko_ilb.toml    sign-off configuration of the interleave bridge
 # ==============================================================================
 
-include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml"]
+include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
+           "signoff/miastko_ilb.release.toml"]
 
 # Layout r5, the routed database of release 1.0
 [vars]

@@ -2,7 +2,8 @@
 # miastko_ilb_eco.toml    sign-off of the supply-via change on layout r5
 # ==============================================================================
 
-include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml"]
+include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
+           "signoff/miastko_ilb.release.toml"]
 
 # Layout r5 with the metal-only change of release 1.1
 [vars]
