@@ -341,7 +341,7 @@ integration-read-fails:
 # Pictures
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan-picture
+.PHONY: floorplan-picture unit-placement
 
 # doc/floorplan.png is generated here and committed for the README. The DEF is
 # not a prerequisite, because a newer script upstream would rerun the whole
@@ -351,3 +351,9 @@ FLOORPLAN_DEF = $(BACKEND_RESULTS)/6_final.def
 floorplan-picture: flow/reports/floorplan_image.py
 	@test -f $(FLOORPLAN_DEF) || { echo "no routed layout at $(FLOORPLAN_DEF), run make final"; exit 1; }
 	$(PYTHON_EXE) flow/reports/floorplan_image.py $(FLOORPLAN_DEF) doc/floorplan.png $(HANDOFF_LEFS)
+
+# Where the placer put each unit, and the nets that pulled it there, as the
+# Specification's floorplan section gives them
+unit-placement: flow/reports/unit_placement.py flow/reports/floorplan_image.py
+	@test -f $(FLOORPLAN_DEF) || { echo "no routed layout at $(FLOORPLAN_DEF), run make final"; exit 1; }
+	$(PYTHON_EXE) flow/reports/unit_placement.py $(FLOORPLAN_DEF) $(HANDOFF_LEFS)

@@ -890,15 +890,48 @@ South band     0 to 20       link port registers, packers and receive units
 West side      full height   ring node, ring and scan pins
 ============== ============= ===============================================================
 
-The table is the plan. The macros and pins stand where it puts them, but the
-placer keeps the standard cells to its regions only loosely, as the floorplan
-picture of layout r5 (doc/floorplan.png) shows. The transmit logic of links 0
-and 1 lies in two rows across slices 0 and 1, link 0's to the south, and that
-of links 3 and 2 likewise across slices 2 and 3. Each link's receive logic
-lies at its own pins. The ingress forms a band 120 to 136 um high on the west
-side rather than under the request pins, the tracker fills the north-west,
-the order queue covers the east half from 85 to 198 um, and the merge lies in
-the centre. Timing, routing and the drop were met with these places.
+The table is the plan. The macros and pins stand where it puts them, but no
+region binds the standard cells, so the placer sets each unit where its nets
+are shortest, and the plan's regions were sized from the planning estimates
+rather than the synthesized netlist. The table below gives where the placer
+put each unit on layout r5, which releases 1.1 and 1.2 keep, as ``make
+unit-placement`` measures it on the routed DEF. The spans hold 80% of a
+unit's cells (10th to 90th percentile), in um from the core's south-west
+corner, and the area is that of its standard cells and macros.
+
+============== ======= ========== ============= ============= ====================
+Unit           Cells   Area (um2) x span        y span        Planned height (um)
+============== ======= ========== ============= ============= ====================
+Ingress        1,786   255        9 to 41       118 to 133    157 to 198, west
+Tracker        16,295  3,896      11 to 69      108 to 186    124 to 157, centre
+Order queue    13,272  2,398      87 to 118     103 to 186    88 to 124
+S4 and S5      786     173        11 to 49      83 to 98      88 to 124
+Merge          4,667   870        48 to 98      45 to 110     157 to 198, east
+Ring node      2,434   393        1 to 19       98 to 130     full height, west
+============== ======= ========== ============= ============= ====================
+
+The ingress lies about a third of the core's height below the request pins
+that it captures because it has more pins at the tracker's side than at the
+pins' side. Its 186 port pins are at 199 um, but its nets reach 218 tracker
+pins (S1, which takes the head and its hashed link) at a mean height of
+118 um and 85 ring node pins (the hash masks) at 121 um, so its cells settle
+at 126 um.
+The tracker holds the count tables and the completed counts of every ID, 16,295
+cells, where the plan's 24 um channel between the count macros holds about
+800 um2. It therefore fills the north-west above and around the count
+macros, and the order queue, the second largest unit, takes the east half
+from the order queue's planned band up to the response pins. The merge lies
+between its 991 tracker pins and 692 order queue pins and the links, not
+under the response pins, which it reaches through 139 nets. The transmit
+logic of links 0 and 1 lies in two rows across slices 0 and 1, link 0's to
+the south, and that of links 3 and 2 likewise across slices 2 and 3. Each
+link's receive logic lies at its own pins.
+
+Timing, routing and the drop were met with these places, so the frozen
+releases keep them. A layout that is not an ECO should take the places above
+as its plan. Binding the ingress under the request pins with a region would
+shorten its 186 port nets but lengthen its 303 nets to S1 and the hash
+masks.
 
 11.3 Link slice
 ---------------

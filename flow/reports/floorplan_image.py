@@ -375,18 +375,23 @@ def draw(path, die, cells, units, ports, regions, sizes, pin_sides):
 # Main
 # ------------------------------------------------------------------------------
 
-if len(sys.argv) < 4:
-    sys.exit(__doc__)
-def_path, output, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(__doc__)
+    def_path, output, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
 
-sizes, pin_sides = read_lefs(lef_paths)
-die, cells, ports, nets = read_def(def_path)
-cells = [cell for cell in cells if not PHYSICAL.match(cell[0])]
-missing = sorted({cell[1] for cell in cells} - set(sizes))
-if missing:
-    sys.exit(f"{def_path}: {len(missing)} masters are in none of the LEFs, such as {missing[0]}")
-if all(named_unit(cell[0]) in (None, CLOCK) for cell in cells):
-    sys.exit(f"{def_path}: no instance name gives a unit")
-units = assign_units(cells, nets)
-regions = unit_regions(die, cells, units, sizes, pin_sides)
-draw(output, die, cells, units, ports, regions, sizes, pin_sides)
+    sizes, pin_sides = read_lefs(lef_paths)
+    die, cells, ports, nets = read_def(def_path)
+    cells = [cell for cell in cells if not PHYSICAL.match(cell[0])]
+    missing = sorted({cell[1] for cell in cells} - set(sizes))
+    if missing:
+        sys.exit(f"{def_path}: {len(missing)} masters are in none of the LEFs, such as {missing[0]}")
+    if all(named_unit(cell[0]) in (None, CLOCK) for cell in cells):
+        sys.exit(f"{def_path}: no instance name gives a unit")
+    units = assign_units(cells, nets)
+    regions = unit_regions(die, cells, units, sizes, pin_sides)
+    draw(output, die, cells, units, ports, regions, sizes, pin_sides)
+
+
+if __name__ == "__main__":
+    main()
