@@ -15,7 +15,7 @@ CLEAR_PATCHES  = $(sort $(wildcard eco/*.patch))
 
 .PHONY: all model function function-clear early ci check-tools signoff full-signoff full-signoff-eco full-signoff-clear \
         scan-flush-final xcheck-final scan-flush-eco xcheck-eco scan-flush-clear xcheck-clear whole-signoffs \
-        idle-power idle-power-eco idle-power-clear idle-powers idle-power-fails clean
+        signoff-lane-1 signoff-lane-2 idle-power idle-power-eco idle-power-clear idle-power-fails clean
 
 all: place
 
@@ -114,11 +114,11 @@ ci:
 # project's own checks of the targets that sign-off does not measure, on
 # layout r5, release 1.1's metal-only change of it (r5e) and release 1.2's
 # protocol-error clear on r5e. The supply-via check fails on r5, whose gaps
-# the change mends, and that miss is listed. The three whole sign-offs run
-# side by side, and then the three idle runs.
+# the change mends, and that miss is listed. The three whole sign-offs and
+# their idle runs go in two lanes side by side.
 SIGNOFF_STEPS = synth place final eco clear synth-clear backend-reports eco-reports clear-reports \
                 supply-vias-r5 supply-vias supply-vias-clear scan-flush-final scan-flush-eco scan-flush-clear \
-                xcheck-final xcheck-eco xcheck-clear whole-signoffs idle-powers
+                xcheck-final xcheck-eco xcheck-clear whole-signoffs
 
 # The scan flush and the four-state check on each routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
@@ -144,9 +144,9 @@ scan-flush-clear xcheck-clear: %-clear: $(CLEAR_SRC)/design.json
 
 # RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
 # makes each whole run a release run, which needs the locked limits beside
-# the checkout. Each run takes a fixed number of cores, so that three fit
+# the checkout. Each run takes a fixed number of cores, so that two fit
 # side by side.
-SIGNOFF_JOBS  = 4
+SIGNOFF_JOBS  = 7
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 SIGNOFF_LOGS  = $(BUILD)/signoff/logs
 
@@ -180,8 +180,30 @@ define side_by_side
 	exit $$failed
 endef
 
+# A whole sign-off holds about 16 GB, so two run side by side: r5 and then
+# the idle runs of r5 and r5e in one lane, r5e and then release 1.2's layout
+# and its idle run in the other. Each idle run needs its layout's whole run,
+# so the first lane waits for r5e's. A lane runs every step and fails if any
+# failed.
+signoff-lane-1:
+	@status=0; \
+	$(MAKE) --no-print-directory full-signoff || status=1; \
+	$(MAKE) --no-print-directory idle-power || status=1; \
+	while [ ! -f $(SIGNOFF_LOGS)/full-signoff-eco.done ]; do sleep 20; done; \
+	$(MAKE) --no-print-directory idle-power-eco || status=1; \
+	exit $$status
+
+signoff-lane-2:
+	@status=0; \
+	$(MAKE) --no-print-directory full-signoff-eco || status=1; \
+	touch $(SIGNOFF_LOGS)/full-signoff-eco.done; \
+	$(MAKE) --no-print-directory full-signoff-clear || status=1; \
+	$(MAKE) --no-print-directory idle-power-clear || status=1; \
+	exit $$status
+
 whole-signoffs:
-	$(call side_by_side,full-signoff full-signoff-eco full-signoff-clear)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/full-signoff-eco.done
+	$(call side_by_side,signoff-lane-1 signoff-lane-2)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -232,8 +254,6 @@ idle-power-eco:
 idle-power-clear: $(CLEAR_SRC)/design.json
 	$(call idle_power,$(CLEAR_CONFIG),miastko_ilb_clear)
 
-idle-powers:
-	$(call side_by_side,idle-power idle-power-eco idle-power-clear)
 
 # An idle window busier than 15% of full load must fail, and by its figure
 idle-power-fails:
@@ -278,7 +298,11 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_LAYOUT) $(call handoff_libs,SS) flow/handoff/extra
 	    || { tail -n 20 $(HANDOFF_WORK)/extract.log; exit 1; }
 
 # Stand-alone constraints, one session a mode and corner, in the timer of
-# sign-off, which chooses the reference registers of the port budgets
+# sign-off, which chooses the reference registers of the port budgets.
+# Release 1.2's layout adds the bound of its new crossing to func.
+HANDOFF_EXTRA_SDC_func  = $(if $(filter clear,$(HANDOFF_VARIANT)),constraints/error_clear.sdc)
+HANDOFF_EXTRA_SDC_shift =
+
 define handoff_sdc_rule
 $(HANDOFF_DIR)/sdc/miastko_ilb_$(1)_$(2).sdc $(HANDOFF_DIR)/sdc/margins_$(1)_$(2).tsv $(HANDOFF_WORK)/$(1)_$(2)_model.sdc &: \
         $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef $(call handoff_libs,$(2)) $(wildcard constraints/*.sdc) \
@@ -287,7 +311,7 @@ $(HANDOFF_DIR)/sdc/miastko_ilb_$(1)_$(2).sdc $(HANDOFF_DIR)/sdc/margins_$(1)_$(2
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_LEFS='$(HANDOFF_LEFS)' \
 	    HANDOFF_DEF=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_SDC=$(HANDOFF_DIR)/sdc/miastko_ilb_$(1)_$(2).sdc HANDOFF_MARGINS=$(HANDOFF_DIR)/sdc/margins_$(1)_$(2).tsv \
-	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)_model.sdc \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)_model.sdc HANDOFF_EXTRA_SDC='$(HANDOFF_EXTRA_SDC_$(1))' \
 	    $(HANDOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/handoff/resolve_sdc.tcl \
 	    > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
 endef
