@@ -16,10 +16,11 @@ DR-14 were found after the first review, when the port-level rules were fixed,
 rows DR-15 to DR-17 in the RTL, synthesis and the first layout, rows
 DR-18 to DR-22 in a review of the power grid on M7, which changed the plan
 after run o4p, row DR-23 in the grid step's own warnings, read for
-release 1.1, and rows DR-24 to DR-28 in a review of the protocol-error clear
+release 1.1, rows DR-24 to DR-28 in a review of the protocol-error clear
 of release 1.2, made from the requirements, the Specification, the Interface
-and the ECO plan before the patch was written. Each was held against the plan
-in the same way.
+and the ECO plan before the patch was written, and rows DR-29 and DR-30 in a
+review of release 1.1's layout. Each was held against the plan in the same
+way.
 
 ===========
 1. Findings
@@ -339,7 +340,11 @@ row in the run table.
        cycles. Silicon starts from a random value, which settles within
        those cycles, and no rule after power-up changes.
      - The four-state check of the new layout, whose resets follow that
-       order.
+       order. The same check with release 1.1's order, the PHY and core
+       resets released at 4.71 ns, also passed on r5c (the run record
+       Protocol-error clear on layout r5e, run o9c), so the unknown value
+       was not seen to reach a control output in simulation, and the rule
+       stands as the order that gives every register a known value.
    * - DR-28
      - The plan puts an inverter between the two stages of each new
        synchronizer, which shortens the time that the first stage has to
@@ -351,6 +356,29 @@ row in the run table.
        1000 ps cycle. The new ones follow them.
      - Sign-off's crossing check of the new layout, as of r5e in runs o7e
        and o8e.
+   * - DR-29
+     - The floorplan picture of r5 shows the ingress about a third of the
+       die's height below the request pins that it captures, and the tracker
+       across most of the north half, where the plan puts the ingress in the
+       north band and the tracker between the count macros. A next layout
+       planned from the regions table would start from places that the
+       placer does not keep.
+     - minor
+     - The Specification, section 11.2, gives where the placer put each unit
+       and the nets that pulled it there: the ingress has 303 nets to S1 and
+       the hash masks against 186 to its pins, and the tracker's 16,295
+       cells are several times what the planned channel holds. Timing met
+       with these places, so the frozen releases keep them.
+     - make unit-placement on the routed layout of r5.
+   * - DR-30
+     - Hold in shift mode at FF is +3.4 ps on r5e, on req_wdata[113] into
+       the ingress skid register. A change that moves the clock arrival of
+       the scan domain can take it below zero.
+     - minor
+     - None in a frozen release, which adds no cell on that path. The
+       figure stays listed in the README, and each later layout reports
+       it again.
+     - Sign-off's slack check of each layout, in shift at FF.
 
 ===============================
 2. Coverage shown by mutation

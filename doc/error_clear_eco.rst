@@ -98,7 +98,7 @@ the bad header keeps priority over the clear. The edit stops on any pin or
 net that differs from what it expects, such as a flag whose next state is
 not that AO32.
 
-================
+=========================
 3. Placement and clocking
 =========================
 
@@ -129,9 +129,9 @@ member's SI. No new register ends a chain. The chains grow from 373 to 377
 and from 511 to 517 flops, and the chain table is written again from the
 database.
 
-====================
+=====================
 5. Timing and routing
-====================
+=====================
 
 The new crossing from ring_clk to phyP_clk is bounded in setup by the PHY
 period, 1000 ps, with its hold check removed, like every other crossing.
@@ -148,8 +148,9 @@ detailed routing then repairs the rest.
 The ECO has its own sign-off configuration, with the block's locked limits,
 the patched copy as design and as the reference netlist, crossing entries for
 the new synchronizers and a frozen table that starts at r5e's DEF and keeps
-ports, pins, pin order, outline and placement. Fillers removed under the new
-cells are listed as the one exception to placement. The goals below are set
+ports, pins, pin order, outline and placement. The frozen check passed on
+the trial's layout, fillers removed under the new cells included, with no
+exception, so the configuration names none. The goals below are set
 from a trial of the edit on a copy of r5e's database, with room for the
 buffers that the plan allows.
 
