@@ -180,29 +180,33 @@ define side_by_side
 	exit $$failed
 endef
 
-# A whole sign-off holds about 16 GB, so two run side by side: r5 and then
-# the idle runs of r5 and r5e in one lane, r5e and then release 1.2's layout
-# and its idle run in the other. Each idle run needs its layout's whole run,
-# so the first lane waits for r5e's. A lane runs every step and fails if any
-# failed.
+# A whole sign-off holds about 16 GB, so two run side by side. One lane runs
+# r5's whole sign-off and then the three idle runs, the other release 1.2's
+# layout and then r5e. Each idle figure needs its layout's whole run, so the
+# first lane compares r5e's and r5c's only once the second lane has ended. A
+# lane runs every step and fails if any failed.
 signoff-lane-1:
 	@status=0; \
 	$(MAKE) --no-print-directory full-signoff || status=1; \
-	$(MAKE) --no-print-directory idle-power || status=1; \
-	while [ ! -f $(SIGNOFF_LOGS)/full-signoff-eco.done ]; do sleep 20; done; \
-	$(MAKE) --no-print-directory idle-power-eco || status=1; \
+	for target in idle-power idle-power-eco idle-power-clear; do \
+	    $(MAKE) --no-print-directory $$target IDLE_STEP=run || status=1; \
+	done; \
+	$(MAKE) --no-print-directory idle-power IDLE_STEP=compare || status=1; \
+	while [ ! -f $(SIGNOFF_LOGS)/signoff-lane-2.done ]; do sleep 20; done; \
+	for target in idle-power-eco idle-power-clear; do \
+	    $(MAKE) --no-print-directory $$target IDLE_STEP=compare || status=1; \
+	done; \
 	exit $$status
 
 signoff-lane-2:
 	@status=0; \
-	$(MAKE) --no-print-directory full-signoff-eco || status=1; \
-	touch $(SIGNOFF_LOGS)/full-signoff-eco.done; \
 	$(MAKE) --no-print-directory full-signoff-clear || status=1; \
-	$(MAKE) --no-print-directory idle-power-clear || status=1; \
+	$(MAKE) --no-print-directory full-signoff-eco || status=1; \
+	touch $(SIGNOFF_LOGS)/signoff-lane-2.done; \
 	exit $$status
 
 whole-signoffs:
-	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/full-signoff-eco.done
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff-lane-2.done
 	$(call side_by_side,signoff-lane-1 signoff-lane-2)
 
 signoff:
@@ -237,12 +241,14 @@ clear-sources: $(CLEAR_SRC)/design.json
 # ------------------------------------------------------------------------------
 
 # The whole sign-off gives full load from the workload; a power run of its own
-# gives the idle run's quiet window.
+# gives the idle run's quiet window. IDLE_STEP=run makes the power run alone,
+# and IDLE_STEP=compare compares the two runs alone.
 # $(call idle_power,CONFIG,NAME): the idle run of one configuration
 define idle_power
-	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle -D power_from=idle_start_ns \
-	    -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2)
-	tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json $(BUILD)/signoff/idle_$(2)/report.json
+	$(if $(filter compare,$(IDLE_STEP)),,$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle \
+	    -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2))
+	$(if $(filter run,$(IDLE_STEP)),,tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json \
+	    $(BUILD)/signoff/idle_$(2)/report.json)
 endef
 
 idle-power:

@@ -80,3 +80,26 @@ bench-faults                layout      244
 
 Each of the three bench steps builds the bench once for itself, about 4
 minutes each, which a shared build would save.
+
+Release 1.2 adds a tenth step to the function lane, function-clear, which
+runs the same sign-off checks on the patched copy of the RTL and testbench.
+One ``.ci/run`` in a fresh clone of commit 0e414ed, with an empty HOME and
+the whole sign-off of run o9c on 7 cores beside it, passed every step in
+1,068 s (17.8 minutes).
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    269
+function-clear              function    267
+bench                       function    255
+bench-named                 function    276
+place                       layout      131
+equivalence-placed          layout      91
+early                       layout      526
+check-floorplan             layout      1
+check-floorplan-fails       layout      3
+bench-faults                layout      277
+==========================  ==========  ============================
+
+The function lane, at 1,067 s, is now the longer one.

@@ -19,6 +19,26 @@ miastko_ilb,setup_slack_ns,0.059405
 miastko_ilb,synth_cells,48363
 miastko_ilb,timed_endpoints,82418
 miastko_ilb,wire_length_um,553455
+miastko_ilb_clear,bench_beat_per_kcycle,1000
+miastko_ilb_clear,bench_cycles,8810
+miastko_ilb_clear,bench_idle_end_ns,10921
+miastko_ilb_clear,bench_idle_start_ns,921
+miastko_ilb_clear,bench_load_end_ns,10071
+miastko_ilb_clear,bench_load_start_ns,354
+miastko_ilb_clear,bench_req_per_kcycle,1000
+miastko_ilb_clear,cell_area_um2,11607.7
+miastko_ilb_clear,core_area_um2,24615.3
+miastko_ilb_clear,die_area_um2,25316.6
+miastko_ilb_clear,excepted_endpoints,1322
+miastko_ilb_clear,exceptions,18
+miastko_ilb_clear,hold_slack_ns,0.002233
+miastko_ilb_clear,max_delays_ns,2.17647
+miastko_ilb_clear,period_ns,1.17647
+miastko_ilb_clear,power_mw,65.1281
+miastko_ilb_clear,setup_slack_ns,0.059249
+miastko_ilb_clear,synth_cells,48837
+miastko_ilb_clear,timed_endpoints,82482
+miastko_ilb_clear,wire_length_um,554169
 miastko_ilb_eco,bench_beat_per_kcycle,1000
 miastko_ilb_eco,bench_cycles,8810
 miastko_ilb_eco,bench_idle_end_ns,10921
