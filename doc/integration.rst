@@ -17,14 +17,18 @@ Ports, protocols and register behaviour are in the miastko_ilb Interface.
 Every figure names the run that made it. r5 is the routed layout of release
 1.0, with its grid on M7, and r5e is release 1.1's layout: r5 with a
 metal-only change that joins every macro supply bar and the rails beside the
-count macros to the grid. r5e keeps every cell, place, port, pin and the clock
-tree of r5, so the figures marked r5 hold for it, to 0.1 ps on clock
-insertion and 2.4 ps on port slack, unless a later section gives an r5e
-figure. Run o6 is the whole sign-off of r5 from a clean checkout, with
-the idle run that follows it, and run o7e the whole recorded sign-off of r5e
-under its own configuration. Both gave SIGNOFF PASS, and the project's own
-checks in the same runs passed. The views of release 1.1 are written from
-r5e.
+count macros to the grid. r5c is release 1.2's layout: r5e with the 50 cells
+of the protocol-error clear added in filler sites and their nets routed, by
+a functional ECO that moves no cell of r5e. r5e and r5c keep every port
+and pin of r5 and the place of each of its logic cells, so the figures
+marked r5 hold for them, to 0.1 ps
+on clock insertion and 2.4 ps on port slack for r5e, unless a later section
+gives a figure of its own; where r5c moves a figure further, section 1 says
+so. Run o6 is the whole sign-off of r5 from a clean checkout, with the idle
+run that follows it, run o7e the whole recorded sign-off of r5e, and run o9c
+that of r5c, each under its own configuration. Each gave SIGNOFF PASS, and
+the project's own checks in the same runs passed. The views of release 1.2
+are written from r5c.
 
 ========
 1. Views
@@ -54,27 +58,39 @@ signoff_figures.tsv              sign-off slack of the same layout, when its rep
                                  exists at the time of the build
 ================================ ===================================================== ================
 
-The views of release 1.1 (r5e) keep the file names, ports, pins, supply
-straps, outline and formats of release 1.0 (r5), so a parent that read 1.0's
-views reads 1.1's with its own scripts unchanged. The views that differ, and
-those that are the same to the byte, are listed below (``make handoff`` of
-both layouts).
+The views of releases 1.1 (r5e) and 1.2 (r5c) keep the file names, ports,
+pins, supply straps, outline and formats of release 1.0 (r5), so a parent
+that read 1.0's views reads 1.2's with its own scripts unchanged. The views
+of 1.2 that differ from those of 1.1, and those that are the same to the
+byte, are listed below (``make handoff`` of both layouts).
 
 =============================== =========================================================
-View                            Release 1.1 against 1.0
+View                            Release 1.2 against 1.1
 =============================== =========================================================
-gds/miastko_ilb.gds             differs: new M5 straps and V2 to V5 vias of the grid,
-                                and the wiring of the 141 rerouted nets
-lef/miastko_ilb.lef             obstructions on M2 to M7 differ where wiring moved;
-                                pins, supply straps and outline are the same
-spef/miastko_ilb_CORNER.spef    differs on the rerouted nets and their neighbours
-lib/miastko_ilb_MODE_CORNER.lib values differ by the rerouted nets' parasitics
-sdc/miastko_ilb_MODE_CORNER.sdc budgets differ by under 1 ps; core_clk's reference
-                                register is u_merge.line_data[2][102] (283.3 ps early,
-                                337.5 ps late at SS, against 282.4 and 338.3 ps)
-sdc/margins_MODE_CORNER.tsv     port slack differs by 2.4 ps at most (req_wdata[110],
-                                hold in shift at FF, +3.3 to +5.7 ps)
-netlist, scan, port_loads.tsv,  the same to the byte
+gds/miastko_ilb.gds             differs: the 50 new cells, 96 fill and decap cells in
+                                place of 95, and the wiring of the rerouted nets
+lef/miastko_ilb.lef             obstructions on M1 to M7 differ where cells and wiring
+                                were added; pins, supply straps and outline are the same
+netlist/miastko_ilb.v,          differ by the 50 cells of the clear and their nets; the
+netlist/miastko_ilb_physical.v  physical netlist also by the fill and decap cells
+scan/miastko_ilb.scandef,       chains 5, 6 and 7 hold the 16 new scan flops (517, 517
+scan/scan_chains.txt            and 377 flops, against 511, 511 and 373)
+spef/miastko_ilb_CORNER.spef    differs on the new and rerouted nets and their neighbours
+lib/miastko_ilb_MODE_CORNER.lib values differ, most on lnkN_rx_valid, whose setup grows
+                                by up to 44 ps at SS through the new OR3 of each PHY's
+                                root gate enable
+sdc/miastko_ilb_func_CORNER.sdc adds the new crossing's bound from ring_clk to phy0_clk
+                                and phy1_clk (1000 ps, no hold check); budgets differ
+                                by 0.5 ps at most
+sdc/miastko_ilb_shift_CORNER    budgets differ by up to 5.4 ps (scan_in at SS), because
+.sdc                            the new sinks move scan_clk's reference register from
+                                u_tracker.completed_writes[112][2] to
+                                u_order_queue.g_link[3].list_head_pred[4]
+sdc/margins_MODE_CORNER.tsv     port slack moves by 44.2 ps at most (lnk2_rx_valid,
+                                setup at SS, +280.1 to +235.9 ps), other ports by 8 ps
+                                at most; the least shift hold at FF, on req_wdata[113],
+                                falls from +3.4 to +2.2 ps
+port_loads.tsv,                 the same to the byte
 power/feed_points.toml
 =============================== =========================================================
 
@@ -302,6 +318,13 @@ phy1_rst_n phy1, core                      core_clk      4.71 ns
 ring_rst_n ring, core                      ring_clk      40 ns
 ========== =============================== ============= ================
 
+At power-up all four resets must be asserted, and phy0_rst_n, phy1_rst_n
+and core_rst_n must stay asserted until ring_rst_n has been asserted for
+4 ring_clk cycles (40 ns), as the Interface, section 7.1, requires from
+release 1.2 on. The registers that carry the protocol-error clear into each
+PHY domain take a known value only from the ring reset. After power-up the
+resets are independent again.
+
 The clocks must run while a reset is asserted. Any reset may be asserted alone
 in traffic, with the outcome that the Interface, section 7.2, gives. scan_mode
 may change only while all four resets are asserted.
@@ -325,20 +348,22 @@ scan_clk at up to 100 MHz. Each scan_in is sampled at the rising edge of
 scan_clk. Every scan flop is an SDFH, whose QN alone is used, so each flop
 inverts and a chain inverts once per flop. The first bit shifted in ends in
 the chain's last flop. The chains below were traced through the routed
-netlist (r5), and the full order is in the scan views. The scan flush of
-the routed netlist in run o6 shifted every chain with no bit wrong.
+netlist of release 1.2 (r5c), and the full order is in the scan views.
+Release 1.2 adds its 16 registers to chains 5, 6 and 7, so those three are
+longer than in 1.1 (511, 511 and 373 flops). The scan flush of the routed
+netlist of r5c shifted every chain with no bit wrong.
 
 ======= ========== ========= ======= ======================
 Chain   Ports      Domain    Length  Inversions in to out
 ======= ========== ========= ======= ======================
 0 to 3  scan_in[n] core_clk  3400    3400
 4       scan_in[4] core_clk  3401    3401
-5       scan_in[5] phy0_clk  511     511
-6       scan_in[6] phy1_clk  511     511
-7       scan_in[7] ring_clk  373     373
+5       scan_in[5] phy0_clk  517     517
+6       scan_in[6] phy1_clk  517     517
+7       scan_in[7] ring_clk  377     377
 ======= ========== ========= ======= ======================
 
-Each chain n runs from scan_in[n] to scan_out[n]. 18,396 flops are on the
+Each chain n runs from scan_in[n] to scan_out[n]. 18,412 flops are on the
 chains. The 18 flops of the nine reset synchronizers have no scan. No chain
 crosses a domain, so the chains need no lockup latches.
 
@@ -498,3 +523,29 @@ of setup slack at SS and the rsp_valid to register path +611.8 ps.
 
 ``make integration-read-fails`` shows the read failing on a pin moved in the
 abstract and on constraints that name a missing port (tests/cases).
+
+===================================
+11. Changes of release 1.2 for use
+===================================
+
+Release 1.2 adds one register, ERROR_CLEAR at ring address 0x09, which the
+parent's software may use and need not. The Interface, sections 6.2 and 6.4,
+defines it. The register map is otherwise that of release 1.1.
+
+=========== ======= ====== ======================================================
+Register    Address Access Use
+=========== ======= ====== ======================================================
+STATUS      0x08    RO     bits 19:16, link N's protocol-error flag, unchanged
+ERROR_CLEAR 0x09    WO     write 1 to bit N to clear link N's flag, bits 31:4
+                           ignored, reads as zero
+=========== ======= ====== ======================================================
+
+Software that has read a set flag in STATUS writes its bit to ERROR_CLEAR
+and may read STATUS again 17 ring_clk cycles or more after the write, which
+then shows only the errors that arrived after the clear acted. Before
+release 1.2 a flag fell only with its link's PHY reset or the core reset,
+which stay as they were. Software written for release 1.1 runs unchanged,
+because it never writes 0x09.
+
+The parent's reset controller must follow the power-up order of section 5.
+No port, pin, clock, mode or constraint of the parent changes.

@@ -12,7 +12,8 @@ phy1_clk 1 GHz, ring_clk and scan_clk 100 MHz) and two modes (func, shift).
 <img src="doc/floorplan.png" alt="Floorplan of miastko_ilb" width="600">
 
 The floorplan of layout r5, whose cells and places release 1.1's layout r5e
-keeps exactly, drawn by `make floorplan-picture` with routing left out. Each
+keeps exactly and release 1.2's layout r5c keeps with 50 cells added in
+filler sites, drawn by `make floorplan-picture` with routing left out. Each
 unit's cells have a colour of their own, and a cell that synthesis or repair
 named takes the unit of most of the cells that it connects to. The request
 and response ports are on the north edge, the two count macros of the tracker
@@ -136,8 +137,11 @@ Open, and weaknesses found:
   router and by sign-off's routing check, both with no violation.
 * The supply-via check fails on r5, whose gaps release 1.1 mends; that step
   of `make signoff` is listed in signoff/pending.
-* The placed standard cells follow the planned regions only loosely (the
-  Specification, section 11.2, and the floorplan picture above).
+* The placed standard cells follow the planned regions only loosely. The
+  ingress lies about a third of the die's height below its request pins,
+  pulled by its 303 nets to S1 and the hash masks, and the tracker's 16,295
+  cells spread across the north-west (the Specification, section 11.2, from
+  `make unit-placement`). Timing met there, so the frozen releases keep it.
 * The macro clock pins of the PHY write ports lead their registers by 15 to
   25 ps, not the planned 40. Hold at those pins is met.
 * The kit ships no layout for the register-file macros, so their cells in
