@@ -499,19 +499,20 @@ following.
   SS model does not time a path from a parent register through req_valid and
   from rsp_valid into a parent register.
 
-The read of r5e's views in the clean clone of release 1.1, written after
-its release run o8e, passed every check in 211 s on 4 threads. The worst
-slack of each session matched o8e within 1 fs, as below in ps.
+The read of r5c's views, written after run o9c, passed every check in
+244 s on 4 threads. The worst slack of each session matched o9c within
+1 fs, as below in ps, and the read of r5e's views in the clean clone of
+release 1.1 had matched its release run o8e in the same way.
 
 ===== ====== =========== =========== =========== ===========
-Mode  Corner Setup, read Setup, o8e  Hold, read  Hold, o8e
+Mode  Corner Setup, read Setup, o9c  Hold, read  Hold, o9c
 ===== ====== =========== =========== =========== ===========
-func  SS     +59.405     +59.405     +26.918     +26.918
-func  TT     +203.065    +203.066    +14.540     +14.540
-func  FF     +283.584    +283.585    +6.008      +6.008
-shift SS     +831.693    +831.693    +14.894     +14.894
-shift TT     +888.089    +888.089    +5.209      +5.209
-shift FF     +919.065    +919.065    +3.381      +3.380
+func  SS     +59.249     +59.249     +26.918     +26.918
+func  TT     +203.067    +203.067    +14.546     +14.546
+func  FF     +283.586    +283.586    +6.011      +6.011
+shift SS     +831.671    +831.671    +16.616     +16.615
+shift TT     +888.073    +888.073    +5.263      +5.263
+shift FF     +919.056    +919.056    +2.233      +2.233
 ===== ====== =========== =========== =========== ===========
 
 The read of release 1.0's views of r5, after run o6, had matched o6 to the

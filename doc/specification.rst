@@ -1240,6 +1240,12 @@ scan_in[6]   phy1_clk   511
 scan_in[7]   ring_clk   373
 ============ ========== ==========================
 
+Release 1.2's ECO adds its 16 registers as scan flops to the chains of
+their domains, each after the member nearest to it, so on layout r5c chains
+5 and 6 hold 517 flops and chain 7 holds 377, and 18,412 flops are on the
+chains. The new synchronizer stages are scan flops like the other PHY
+synchronizers.
+
 The longest chain takes 34 us to load at scan_clk. A chain never ends on
 the first stage of a synchronizer, and the reset synchronizers are not in any
 chain. scan_en and scan_mode are buffered as trees. Synthesis uses RVT first,

@@ -40,6 +40,8 @@ r5e    r5, supply-via change       ECO         +35     0      +9.3    0         
 o7e    r5e                         sign-off    +59     0      +3.4    0         0      11,599   supply_eco.rst
 o8     r5, release 1.1 run         sign-off    +59     0      +1.8    0         0      11,599   release.rst
 o8e    r5e, release 1.1 run        sign-off    +59     0      +3.4    0         0      11,599   release.rst
+r5c    r5e, protocol-error clear   ECO         +35     0      +9.3    0         0      11,608   error_clear_eco.rst
+o9c    r5c                         sign-off    +59     0      +2.2    0         0      11,608   error_clear_eco.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -56,3 +58,8 @@ Run r5e is release 1.1's metal-only change of r5's routed database, with no cell
 touched, and o7e its whole recorded sign-off under the change's own
 configuration. Runs o8 and o8e are the two release runs of one ``make
 signoff RELEASE=1`` from a clean checkout of release 1.1.
+
+Run r5c is release 1.2's functional ECO on r5e's routed database, which
+adds the 50 cells of the protocol-error clear in filler sites and moves no
+cell of r5e, and o9c its whole recorded sign-off under the change's own
+configuration, against the patched RTL.
