@@ -157,7 +157,9 @@ configuration, which writes its figures into runs/signoff.csv.
 The project's own checks of r5c, run on the same database, all passed:
 clock skew and insertion by domain with the new sinks (66.1 ps skew in
 core_clk, 320.3 ps insertion), hold buffers at 2.91% of standard-cell area,
-SLVT at 4.0% of cells, the supply-via check with no gap, the scan flush
+SLVT at 4.0% of cells, idle standard-cell power at 11.6% of full load
+(2.10 of 18.06 mW, the idle run after o9c), the supply-via check with no
+gap, the scan flush
 through the eight chains as the stage wrote them (18,412 flops, no bit
 wrong) and the four-state check with the patched testbench. The four-state
 check with release 1.1's testbench, whose PHY and core resets end at 4.71 ns
