@@ -119,7 +119,8 @@ The wiring of the 102 nets on new or changed pins was removed, and an
 incremental global route and detailed routing routed them again. Detailed
 routing ended with no violation after four passes (29, 6, 1 and 0 violations), in 2.8 s on 8
 threads. Run again from the same start on 8 threads, the stage wrote the
-same database and chain table to the byte.
+same database and chain table to the byte, and the finishing steps the same
+DEF.
 
 4. Run o9c
 ==========
