@@ -14,8 +14,8 @@ CLEAR_SRC     ?= build/clear/src
 CLEAR_PATCHES  = $(sort $(wildcard eco/*.patch))
 
 .PHONY: all model function function-clear early ci check-tools signoff full-signoff full-signoff-eco full-signoff-clear \
-        scan-flush-final xcheck-final scan-flush-eco xcheck-eco scan-flush-clear xcheck-clear whole-signoffs \
-        signoff-lane-1 signoff-lane-2 idle-power idle-power-eco idle-power-clear idle-power-fails clean
+        scan-flush-final xcheck-final scan-flush-eco xcheck-eco scan-flush-clear xcheck-clear \
+        idle-power idle-power-eco idle-power-clear idle-power-fails clean
 
 all: place
 
@@ -114,11 +114,14 @@ ci:
 # project's own checks of the targets that sign-off does not measure, on
 # layout r5, release 1.1's metal-only change of it (r5e) and release 1.2's
 # protocol-error clear on r5e. The supply-via check fails on r5, whose gaps
-# the change mends, and that miss is listed. The three whole sign-offs and
-# their idle runs go in two lanes side by side.
+# the change mends, and that miss is listed. A whole sign-off holds about
+# 15.5 GB in its own process and up to 2 GB in each timing job, so two side
+# by side ran out of the machine's 48 GB and the kernel stopped one; the
+# whole sign-offs and their idle runs therefore run one after another.
 SIGNOFF_STEPS = synth place final eco clear synth-clear backend-reports eco-reports clear-reports \
                 supply-vias-r5 supply-vias supply-vias-clear scan-flush-final scan-flush-eco scan-flush-clear \
-                xcheck-final xcheck-eco xcheck-clear whole-signoffs
+                xcheck-final xcheck-eco xcheck-clear full-signoff full-signoff-eco full-signoff-clear \
+                idle-power idle-power-eco idle-power-clear
 
 # The scan flush and the four-state check on each routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
@@ -144,11 +147,9 @@ scan-flush-clear xcheck-clear: %-clear: $(CLEAR_SRC)/design.json
 
 # RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
 # makes each whole run a release run, which needs the locked limits beside
-# the checkout. Each run takes a fixed number of cores, so that two fit
-# side by side.
-SIGNOFF_JOBS  = 7
+# the checkout. Each run takes a fixed number of cores.
+SIGNOFF_JOBS  = 14
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
-SIGNOFF_LOGS  = $(BUILD)/signoff/logs
 
 full-signoff:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -158,56 +159,6 @@ full-signoff-eco:
 
 full-signoff-clear: $(CLEAR_SRC)/design.json
 	$(SIGNOFF) run $(CLEAR_CONFIG) $(SIGNOFF_FLAGS)
-
-# $(call side_by_side,TARGETS): each target in the background with a log of
-# its own, then every log and each target's result
-define side_by_side
-	@mkdir -p $(SIGNOFF_LOGS)
-	@for target in $(1); do \
-	    rm -f $(SIGNOFF_LOGS)/$$target.status; \
-	    ( $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/$$target.status ) & \
-	done; wait; \
-	failed=0; \
-	for target in $(1); do \
-	    echo "--- $$target"; cat $(SIGNOFF_LOGS)/$$target.log; \
-	    if [ "$$(cat $(SIGNOFF_LOGS)/$$target.status 2>/dev/null)" = 0 ]; then \
-	        echo "--- $$target: pass"; \
-	    else \
-	        echo "--- $$target: FAIL"; failed=1; \
-	    fi; \
-	done; \
-	exit $$failed
-endef
-
-# A whole sign-off holds about 16 GB, so two run side by side. One lane runs
-# r5's whole sign-off and then the three idle runs, the other release 1.2's
-# layout and then r5e. Each idle figure needs its layout's whole run, so the
-# first lane compares r5e's and r5c's only once the second lane has ended. A
-# lane runs every step and fails if any failed.
-signoff-lane-1:
-	@status=0; \
-	$(MAKE) --no-print-directory full-signoff || status=1; \
-	for target in idle-power idle-power-eco idle-power-clear; do \
-	    $(MAKE) --no-print-directory $$target IDLE_STEP=run || status=1; \
-	done; \
-	$(MAKE) --no-print-directory idle-power IDLE_STEP=compare || status=1; \
-	while [ ! -f $(SIGNOFF_LOGS)/signoff-lane-2.done ]; do sleep 20; done; \
-	for target in idle-power-eco idle-power-clear; do \
-	    $(MAKE) --no-print-directory $$target IDLE_STEP=compare || status=1; \
-	done; \
-	exit $$status
-
-signoff-lane-2:
-	@status=0; \
-	$(MAKE) --no-print-directory full-signoff-clear || status=1; \
-	$(MAKE) --no-print-directory full-signoff-eco || status=1; \
-	touch $(SIGNOFF_LOGS)/signoff-lane-2.done; \
-	exit $$status
-
-whole-signoffs:
-	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff-lane-2.done
-	$(call side_by_side,signoff-lane-1 signoff-lane-2)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -241,14 +192,12 @@ clear-sources: $(CLEAR_SRC)/design.json
 # ------------------------------------------------------------------------------
 
 # The whole sign-off gives full load from the workload; a power run of its own
-# gives the idle run's quiet window. IDLE_STEP=run makes the power run alone,
-# and IDLE_STEP=compare compares the two runs alone.
+# gives the idle run's quiet window.
 # $(call idle_power,CONFIG,NAME): the idle run of one configuration
 define idle_power
-	$(if $(filter compare,$(IDLE_STEP)),,$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle \
-	    -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2))
-	$(if $(filter run,$(IDLE_STEP)),,tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json \
-	    $(BUILD)/signoff/idle_$(2)/report.json)
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle -D power_from=idle_start_ns \
+	    -D power_to=idle_end_ns --out $(BUILD)/signoff/idle_$(2)
+	tclsh flow/reports/idle_power.tcl $(BUILD)/signoff/$(2)/report.json $(BUILD)/signoff/idle_$(2)/report.json
 endef
 
 idle-power:

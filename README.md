@@ -260,7 +260,7 @@ and `make clear-reports`, `make supply-vias`, `make supply-vias-r5` and
 floorplan-picture`, `make unit-placement`, `make signoff` (`RECORD=1` to
 record the figures, `RELEASE=1` for release runs), which rebuilds everything
 from a clean checkout to GDS, all three layouts, and runs the three whole
-sign-offs in two lanes side by side with the project's own checks on each,
+sign-offs one after another with the project's own checks on each,
 `make handoff`, which writes the hand-off views of r5c into build/handoff,
 and `make integration-read`, which reads them as the parent would (the
 miastko_ilb Integration Notes).
