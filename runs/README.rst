@@ -42,6 +42,7 @@ o8     r5, release 1.1 run         sign-off    +59     0      +1.8    0         
 o8e    r5e, release 1.1 run        sign-off    +59     0      +3.4    0         0      11,599   release.rst
 r5c    r5e, protocol-error clear   ECO         +35     0      +9.3    0         0      11,608   error_clear_eco.rst
 o9c    r5c                         sign-off    +59     0      +2.2    0         0      11,608   error_clear_eco.rst
+o10c   r5c, release run alone      sign-off    +59     0      +2.2    0         0      11,608   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -62,4 +63,6 @@ signoff RELEASE=1`` from a clean checkout of release 1.1.
 Run r5c is release 1.2's functional ECO on r5e's routed database, which
 adds the 50 cells of the protocol-error clear in filler sites and moves no
 cell of r5e, and o9c its whole recorded sign-off under the change's own
-configuration, against the patched RTL.
+configuration, against the patched RTL. Run o10c is r5c's release run, made
+alone in a clean clone of the release 1.2 candidate after that clone's
+make signoff ran out of memory with two whole sign-offs side by side.

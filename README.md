@@ -84,9 +84,18 @@ sign-off under `signoff/miastko_ilb_clear.toml`:
 
 and every project script passed on the same build (clock tree, hold
 buffers, SLVT share, idle power, supply vias, scan flush through the eight
-chains as the ECO wrote them, and the four-state check). The release run of release 1.2, one `make signoff RELEASE=1`
-from a clean clone with the locked limits beside it, has not yet ended, so
-release 1.1 stays the release until it passes.
+chains as the ECO wrote them, and the four-state check). In a clean clone of the release 1.2 candidate (commit ec4249f) with the
+locked limits beside it, `make signoff RELEASE=1` passed every build step
+and own check on all three layouts (the supply-via check of r5 aside, the
+listed miss), but its two whole sign-offs side by side ran the machine out
+of memory and the kernel stopped r5c's. The release run of r5c then passed
+alone in the same clone (run o10c, the run record Releases, section 3):
+
+    SIGNOFF PASS miastko_ilb_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The Makefile now runs the whole sign-offs one after another. Until one
+`make signoff RELEASE=1` from a clean checkout passes with every
+configuration, release 1.1 stays the release.
 
 The last completed `make signoff RELEASE=1`, in a clean clone of commit
 b5645cb with the locked limits beside it, gave the release runs of r5 (o8)
@@ -134,8 +143,8 @@ Closed:
   Integration Notes, which list the views that changed from release 1.1
   and the register change for the parent's software.
 * CI runs in two lanes: 13.2 minutes for all nine steps on an otherwise idle
-  build machine, and about 20 estimated under load (the run record CI run
-  time).
+  build machine, and 17.8 minutes for the ten steps of release 1.2 with a
+  whole sign-off beside it (the run record CI run time).
 
 Open, and weaknesses found:
 
@@ -189,7 +198,9 @@ Open, and weaknesses found:
 
 ## Release
 
-Release 1.2 is prepared and not yet released. Against release 1.1 it adds
+Release 1.2 is prepared and not yet released: its candidate's release run
+of r5c passed (run o10c), and the release runs of r5 and r5e in one clean
+`make signoff RELEASE=1` are still to be made. Against release 1.1 it adds
 the protocol-error clear, ERROR_CLEAR at ring address 0x09, as a patch to a
 copy of the RTL and testbench and a functional ECO on r5e's routed database
 (layout r5c), with its own sign-off configuration, run o9c, hand-off views
