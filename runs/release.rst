@@ -188,3 +188,112 @@ The supply-via check of r5 is the one listed miss, and it belongs to release
 and timing rest on typical-only views, the kit has no layout for them, and
 hold in shift mode has 3.4 ps to spare at FF. Sign-off's DRC windows are not
 reported, so whether they held the changed areas was not established.
+
+3. Release 1.2 candidate
+========================
+
+Commit ec4249f was taken as the candidate for release 1.2, with layout r5c
+(the run record Protocol-error clear on layout r5e, run o9c). Its release
+runs did not all run, so release 1.1 stays the release.
+
+3.1 The make signoff run
+------------------------
+
+``make signoff RELEASE=1`` ran in a clean clone of ec4249f with the locked
+limits beside it. Every build step and own check passed, but the supply-via
+check of r5, the listed miss. The three routed DEFs were the same to the
+byte as those of the development build that run o9c signed off.
+
+.. code-block:: text
+
+   === synth: pass in 23 s
+   === place: pass in 91 s
+   === final: pass in 484 s
+   === eco: pass in 429 s
+   === clear: pass in 60 s
+   === synth-clear: pass in 24 s
+   === backend-reports: pass in 29 s
+   === eco-reports: pass in 26 s
+   === clear-reports: pass in 24 s
+   === supply-vias-r5: FAIL in 4 s, a listed miss: supply-vias-r5  layout r5, the routed ...
+   === supply-vias: pass in 3 s
+   === supply-vias-clear: pass in 3 s
+   === scan-flush-final: pass in 155 s
+   === scan-flush-eco: pass in 158 s
+   === scan-flush-clear: pass in 165 s
+   === xcheck-final: pass in 4 s
+   === xcheck-eco: pass in 4 s
+   === xcheck-clear: pass in 4 s
+   === whole-signoffs
+
+That commit ran the whole sign-offs in two lanes side by side, each on
+7 cores. With the release runs of r5 and r5c both in their timing checks,
+the machine ran out of its 48 GB, and the kernel stopped the sign-off
+process of r5c, which held 15.5 GB, 1,344 s into the run, after its macro
+check. Every check of r5c up to then had passed. The make signoff run was
+then stopped, with the release runs of r5 and r5e unfinished, and the
+Makefile now runs the whole sign-offs one after another on 14 cores.
+
+3.2 Release run of r5c
+----------------------
+
+``signoff run signoff/miastko_ilb_clear.toml --release -j 14`` then ran
+alone in the same clone, on its build, as run o10c. It compared the locked
+limits and the run's figures with o9c's in runs/signoff.csv, and passed in
+50 minutes. Its largest process held 20.5 GB.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       5 of 5 items passed         ports, pins, pin_order, outline, placement
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      4 of 4 items passed         30 of 30 caught, 20 of 20 in control logic
+   PASS  slack        36 of 36 items passed       setup +59.2 ps, hold +2.2 ps
+   PASS  ir           2 of 2 items passed         VSS 1.50%, VDD 1.44% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        8 of 8 items passed         cells_added 50, cells_moved 0, cells_resized 0,
+                                                  nets_rerouted 115
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of o10c equals o9c's but the simulator's wall time.
+
+3.3 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote the views from r5c in 679 s in the same clone, after
+run o10c, so they hold o10c's slack. ``make integration-read`` read them as
+the parent would and passed in 268 s.
+
+.. code-block:: text
+
+   pass  outline and pins, abstract against layout: 126.198 x 200.61 um, 981 signal pins
+         (north M5 326, south M5 536, west M4 119), 46 supply straps
+   pass  ports and directions, models and netlists against the abstract: 981 signal ports
+         in 6 models and 2 netlists, supplies VDD, VSS
+   pass  scan chains, scan DEF against table and netlist: 8 chains, 18412 of 18412 scan flops
+         func  SS  setup    59.249 (sign-off    59.249)  hold   26.918 (sign-off   26.918)
+         shift SS  setup   831.671 (sign-off   831.671)  hold   16.616 (sign-off   16.615)
+         shift FF  setup   919.056 (sign-off   919.056)  hold    2.233 (sign-off    2.233)
+   pass  constraints in fresh timing sessions: 6 sessions read clean, worst slack and every
+         port within 1.0 ps
+   pass  parent session, block from its abstract and func SS model: launch to bridge max
+         +1000.9 ps, bridge to capture max +611.8 ps, launch to bridge min -147.2 ps,
+         bridge to capture min +477.4 ps
+   INTEGRATION READ PASS
+
+In the clone, ``make integration-read-fails`` showed the read failing on
+the moved pin and was then stopped by a 300 s limit set on the command,
+before its second case ended. In the development build, on views of the
+same DEF, both cases failed as expected.
+
+3.4 What stays open
+-------------------
+
+One ``make signoff RELEASE=1`` from a clean checkout, with the release runs
+of all three configurations and the idle runs, has not yet passed, so 1.2
+is not released. The weaknesses that the README lists for r5c stay.
