@@ -28,7 +28,8 @@ so. Run o6 is the whole sign-off of r5 from a clean checkout, with the idle
 run that follows it, run o7e the whole recorded sign-off of r5e, and run o9c
 that of r5c, each under its own configuration. Each gave SIGNOFF PASS, and
 the project's own checks in the same runs passed. The views of release 1.2
-are written from r5c.
+are written from r5c. The release runs o11, o11e and o11c of release 1.2,
+from one clean checkout, repeated the figures of o6, o7e and o9c.
 
 ========
 1. Views
@@ -501,8 +502,10 @@ following.
 
 The read of r5c's views, written after run o9c, passed every check in
 244 s on 4 threads. The worst slack of each session matched o9c within
-1 fs, as below in ps, and the read of r5e's views in the clean clone of
-release 1.1 had matched its release run o8e in the same way.
+1 fs, as below in ps. The read of r5c's views in the clean clone of
+release 1.2, written after its release run o11c, gave the same figures, and
+the read of r5e's views in the clean clone of release 1.1 had matched its
+release run o8e in the same way.
 
 ===== ====== =========== =========== =========== ===========
 Mode  Corner Setup, read Setup, o9c  Hold, read  Hold, o9c

@@ -43,6 +43,9 @@ o8e    r5e, release 1.1 run        sign-off    +59     0      +3.4    0         
 r5c    r5e, protocol-error clear   ECO         +35     0      +9.3    0         0      11,608   error_clear_eco.rst
 o9c    r5c                         sign-off    +59     0      +2.2    0         0      11,608   error_clear_eco.rst
 o10c   r5c, release run alone      sign-off    +59     0      +2.2    0         0      11,608   release.rst
+o11    r5, release 1.2 run         sign-off    +59     0      +1.8    0         0      11,599   release.rst
+o11e   r5e, release 1.2 run        sign-off    +59     0      +3.4    0         0      11,599   release.rst
+o11c   r5c, release 1.2 run        sign-off    +59     0      +2.2    0         0      11,608   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -66,3 +69,5 @@ cell of r5e, and o9c its whole recorded sign-off under the change's own
 configuration, against the patched RTL. Run o10c is r5c's release run, made
 alone in a clean clone of the release 1.2 candidate after that clone's
 make signoff ran out of memory with two whole sign-offs side by side.
+Runs o11, o11e and o11c are the three release runs of one ``make signoff
+RELEASE=1`` from a clean checkout of release 1.2, one after another.

@@ -189,20 +189,152 @@ and timing rest on typical-only views, the kit has no layout for them, and
 hold in shift mode has 3.4 ps to spare at FF. Sign-off's DRC windows are not
 reported, so whether they held the changed areas was not established.
 
-3. Release 1.2 candidate
-========================
+3. Release 1.2
+==============
 
-Commit ec4249f was taken as the candidate for release 1.2, with layout r5c
-(the run record Protocol-error clear on layout r5e, run o9c). Its release
-runs did not all run, so release 1.1 stays the release.
+Release 1.2 is commit 928b5dc. It holds layout r5c, which is layout r5e
+with the 50 cells of the protocol-error clear added by a functional ECO that
+moves no cell (the run record Protocol-error clear on layout r5e, run o9c).
+All three layouts were signed off by one ``make signoff RELEASE=1`` in a
+clean clone of that commit, with the locked limits beside it, so each of its
+three whole sign-offs was a release run: run o11 of r5 under
+signoff/miastko_ilb.toml, run o11e of r5e under signoff/miastko_ilb_eco.toml
+and run o11c of r5c under signoff/miastko_ilb_clear.toml. The clean build
+gave DEFs of r5, r5e and r5c equal to the byte to those of the development
+build that runs o6, o7e and o9c signed off.
 
 3.1 The make signoff run
 ------------------------
 
-``make signoff RELEASE=1`` ran in a clean clone of ec4249f with the locked
-limits beside it. Every build step and own check passed, but the supply-via
-check of r5, the listed miss. The three routed DEFs were the same to the
-byte as those of the development build that run o9c signed off.
+Every step of ``make signoff`` passed but the supply-via check of r5, which
+fails as the record of release 1.1's change shows and is listed in
+signoff/pending, so the run ended with exit status 0. The three whole
+sign-offs ran one after another on 14 cores, and the steps took 3 h 41 min
+in all (13,239 s), 2 h 20 min of it in the whole sign-offs and 56 min in the
+three idle runs.
+
+.. code-block:: text
+
+   === synth: pass in 24 s
+   === place: pass in 95 s
+   === final: pass in 416 s
+   === eco: pass in 332 s
+   === clear: pass in 58 s
+   === synth-clear: pass in 23 s
+   === backend-reports: pass in 27 s
+   === eco-reports: pass in 25 s
+   === clear-reports: pass in 24 s
+   === supply-vias-r5: FAIL in 3 s, a listed miss: supply-vias-r5  layout r5, the routed ...
+   === supply-vias: pass in 3 s
+   === supply-vias-clear: pass in 3 s
+   === scan-flush-final: pass in 137 s
+   === scan-flush-eco: pass in 135 s
+   === scan-flush-clear: pass in 149 s
+   === xcheck-final: pass in 4 s
+   === xcheck-eco: pass in 4 s
+   === xcheck-clear: pass in 4 s
+   === full-signoff: pass in 2484 s
+   === full-signoff-eco: pass in 2827 s
+   === full-signoff-clear: pass in 3090 s
+   === idle-power: pass in 1073 s
+   === idle-power-eco: pass in 1124 s
+   === idle-power-clear: pass in 1175 s
+   23 passed, 1 failed
+
+Run o11, on r5:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed       setup +59.4 ps, hold +1.8 ps
+   PASS  ir           2 of 2 items passed         VSS 1.52%, VDD 1.47% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run o11e, on r5e:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        36 of 36 items passed       setup +59.4 ps, hold +3.4 ps
+   PASS  ir           2 of 2 items passed         VSS 1.50%, VDD 1.44% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run o11c, on r5c:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       5 of 5 items passed         ports, pins, pin_order, outline, placement
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        36 of 36 items passed       setup +59.2 ps, hold +2.2 ps
+   PASS  ir           2 of 2 items passed         VSS 1.50%, VDD 1.44% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        8 of 8 items passed         cells_added 50, cells_moved 0, cells_resized 0,
+                                                  nets_rerouted 115
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of o11 equals o6's, every figure of o11e equals o7e's and every
+figure of o11c equals o9c's, mutants aside, whose draw differs between runs.
+All three runs drew the same survivor, in link 0's transmit unit and outside
+the protocol-error clear, the one that the miastko_ilb Design Review,
+section 2, works through; run o9c's draw had caught all 30. The idle runs
+gave 2.088 mW of 18.035 mW on r5 and r5e and 2.102 mW of 18.055 mW on r5c,
+11.6% of full load on each (at most 15%).
+
+3.2 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote the views from r5c in 736 s in the same clone, after
+run o11c, so they hold o11c's slack. ``make integration-read`` read them as
+the parent would and passed in 265 s, with the same figures as the read of
+the candidate's views below; ``make integration-read-fails`` showed the read
+failing on both bad inputs, in 558 s.
+
+.. code-block:: text
+
+   pass  outline and pins, abstract against layout: 126.198 x 200.61 um, 981 signal pins
+         (north M5 326, south M5 536, west M4 119), 46 supply straps
+   pass  ports and directions, models and netlists against the abstract: 981 signal ports
+         in 6 models and 2 netlists, supplies VDD, VSS
+   pass  scan chains, scan DEF against table and netlist: 8 chains, 18412 of 18412 scan flops
+         func  SS  setup    59.249 (sign-off    59.249)  hold   26.918 (sign-off   26.918)
+         func  FF  setup   283.586 (sign-off   283.586)  hold    6.011 (sign-off    6.011)
+         shift FF  setup   919.056 (sign-off   919.056)  hold    2.233 (sign-off    2.233)
+   pass  constraints in fresh timing sessions: 6 sessions read clean, worst slack and every
+         port within 1.0 ps
+   pass  parent session, block from its abstract and func SS model: launch to bridge max
+         +1000.9 ps, bridge to capture max +611.8 ps, launch to bridge min -147.2 ps,
+         bridge to capture min +477.4 ps
+   INTEGRATION READ PASS
+   tests/cases/integration_moved_pin.py: failed as expected (req_valid: abstract M5)
+   tests/cases/integration_unmatched_port.py: failed as expected (func SS: Warning)
+
+The views equal those that the candidate's clone wrote (section 3.5) but
+for their time stamps (the SPEF headers' dates and the GDS library and cell
+dates; the two layouts' GDS compare equal shape by shape) and the order of
+two timing derates of the same macro in the shift TT constraints.
+
+3.3 The candidate's first make signoff
+--------------------------------------
+
+Commit ec4249f was taken first as the candidate for release 1.2. Its
+``make signoff RELEASE=1`` ran in a clean clone with the locked limits
+beside it. Every build step and own check passed, but the supply-via
+check of r5, the listed miss, and the three routed DEFs were the same to the
+byte as those of the development build.
 
 .. code-block:: text
 
@@ -234,8 +366,8 @@ check. Every check of r5c up to then had passed. The make signoff run was
 then stopped, with the release runs of r5 and r5e unfinished, and the
 Makefile now runs the whole sign-offs one after another on 14 cores.
 
-3.2 Release run of r5c
-----------------------
+3.4 Release run of r5c in the candidate's clone
+-----------------------------------------------
 
 ``signoff run signoff/miastko_ilb_clear.toml --release -j 14`` then ran
 alone in the same clone, on its build, as run o10c. It compared the locked
@@ -262,8 +394,8 @@ limits and the run's figures with o9c's in runs/signoff.csv, and passed in
 
 Every figure of o10c equals o9c's but the simulator's wall time.
 
-3.3 Hand-off views and their integration read
----------------------------------------------
+3.5 The candidate's hand-off views and their integration read
+-------------------------------------------------------------
 
 ``make handoff`` wrote the views from r5c in 679 s in the same clone, after
 run o10c, so they hold o10c's slack. ``make integration-read`` read them as
@@ -291,9 +423,13 @@ the moved pin and was then stopped by a 300 s limit set on the command,
 before its second case ended. In the development build, on views of the
 same DEF, both cases failed as expected.
 
-3.4 What stays open
--------------------
+3.6 What the release leaves open
+--------------------------------
 
-One ``make signoff RELEASE=1`` from a clean checkout, with the release runs
-of all three configurations and the idle runs, has not yet passed, so 1.2
-is not released. The weaknesses that the README lists for r5c stay.
+The supply-via check of r5 is the one listed miss, and it belongs to release
+1.0's layout. The weaknesses that the README lists for r5c stay: the macros'
+power and timing rest on typical-only views, the kit has no layout for
+them, and hold in shift mode has 2.2 ps to spare at FF. The whole
+sign-offs run one after another, not side by side, because two of them do
+not fit in the machine's memory, so one ``make signoff`` takes 3 h 41 min of
+a landing window.

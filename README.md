@@ -44,11 +44,11 @@ the rails beside the count macros to the grid. The r5c figures come from run
 o9c, the whole recorded sign-off of r5c under its own configuration
 (`signoff/miastko_ilb_clear.toml`), with the own checks run on the same
 build, the r5e figures from run o7e and the r5 figures from run o6 (the Run
-table in runs/). The release runs o8 and o8e of commit b5645cb, from a clean
-checkout, repeated every figure of o6 and o7e, mutants aside. Timing is
-sign-off's, on the extracted layout, the worst of every corner in each mode.
-The project's own checks are the scripts named in the last column, run in
-`make signoff`.
+table in runs/). The release runs o8 and o8e of commit b5645cb and o11, o11e
+and o11c of commit 928b5dc, from clean checkouts, repeated every figure of
+o6, o7e and o9c, mutants aside. Timing is sign-off's, on the extracted
+layout, the worst of every corner in each mode. The project's own checks are
+the scripts named in the last column, run in `make signoff`.
 
 | Target | Limit | r5c (1.2) | r5e (1.1) | r5 (1.0) | Checked by |
 |---|---|---|---|---|---|
@@ -77,36 +77,29 @@ views and is an estimate (the miastko_ilb Specification, section 13.1).
 
 ## Status
 
-Release 1.2's layout r5c is signed off by run o9c, its whole recorded
-sign-off under `signoff/miastko_ilb_clear.toml`:
-
-    SIGNOFF PASS miastko_ilb_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-and every project script passed on the same build (clock tree, hold
-buffers, SLVT share, idle power, supply vias, scan flush through the eight
-chains as the ECO wrote them, and the four-state check). In a clean clone of the release 1.2 candidate (commit ec4249f) with the
-locked limits beside it, `make signoff RELEASE=1` passed every build step
-and own check on all three layouts (the supply-via check of r5 aside, the
-listed miss), but its two whole sign-offs side by side ran the machine out
-of memory and the kernel stopped r5c's. The release run of r5c then passed
-alone in the same clone (run o10c, the run record Releases, section 3):
-
-    SIGNOFF PASS miastko_ilb_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The Makefile now runs the whole sign-offs one after another. Until one
-`make signoff RELEASE=1` from a clean checkout passes with every
-configuration, release 1.1 stays the release.
-
-The last completed `make signoff RELEASE=1`, in a clean clone of commit
-b5645cb with the locked limits beside it, gave the release runs of r5 (o8)
-and r5e (o8e):
+Release 1.2 is commit 928b5dc. One `make signoff RELEASE=1` in a clean clone
+of it, with the locked limits beside it, rebuilt all three layouts (DEFs
+equal to the byte to those of the development build) and gave SIGNOFF PASS
+in the release run of each configuration (runs o11, o11e and o11c, the run
+record Releases, section 3):
 
     SIGNOFF PASS miastko_ilb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS miastko_ilb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS miastko_ilb_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and every project script of that `make signoff` passed on both layouts but
-the supply-via check of r5, the listed miss that release 1.1 mends.
-runs/signoff.csv holds the figures of all three configurations.
+Every project script of that `make signoff` passed on all three layouts
+(clock tree, hold buffers, SLVT share, idle power, supply vias, scan flush
+through the eight chains as each layout wrote them, and the four-state
+check) but the supply-via check of r5, the listed miss that release 1.1
+mends. `make handoff`, `make integration-read` and `make
+integration-read-fails` passed in the same clone. Release 1.2's layout r5c
+was first signed off by run o9c, its whole recorded sign-off under
+`signoff/miastko_ilb_clear.toml`, whose figures the release run o11c
+repeated; runs/signoff.csv holds the figures of all three configurations.
+
+`signoff run signoff/miastko_ilb.toml` (layout r5), `signoff run
+signoff/miastko_ilb_eco.toml` (layout r5e) and `signoff run
+signoff/miastko_ilb_clear.toml` (layout r5c) counts as signed off.
 
 Closed:
 
@@ -115,8 +108,9 @@ Closed:
   benches catch 29 of 30 mutants and 20 of 20 in control logic (run o7e).
   The survivor removes a term of the core gate enable that other terms hold
   in every reachable cycle (the miastko_ilb Design Review, section 2). On
-  the patched copy of release 1.2 they catch 30 of 30 and 20 of 20 (run
-  o9c), and the new run error_clear fails on release 1.1's RTL.
+  the patched copy of release 1.2 they catch 30 of 30 and 20 of 20 in run
+  o9c and 29 of 30 in the release run o11c, whose draw took the same
+  survivor, and the new run error_clear fails on release 1.1's RTL.
 * The counterexamples of the two Murphi models (make model) each replay as a
   bench test of their own, and the project's bench checks every order-queue
   index against the queue's 96 entries.
@@ -184,6 +178,11 @@ Open, and weaknesses found:
   among them was not established (run o7e and a second draw both passed).
   The technology LEF's rules were checked over the whole layout by the
   router and by sign-off's routing check, both with no violation.
+* `make signoff` runs the three whole sign-offs one after another, not side
+  by side: each holds 15.5 to 20.5 GB, and two at once ran the 48 GB machine
+  out of memory. One `make signoff` therefore takes 3 h 41 min (the run record
+  Releases, section 3.1),
+  inside a 6-hour landing window but not well inside it.
 * The supply-via check fails on r5, whose gaps release 1.1 mends; that step
   of `make signoff` is listed in signoff/pending.
 * The placed standard cells follow the planned regions only loosely. The
@@ -198,18 +197,26 @@ Open, and weaknesses found:
 
 ## Release
 
-Release 1.2 is prepared and not yet released: its candidate's release run
-of r5c passed (run o10c), and the release runs of r5 and r5e in one clean
-`make signoff RELEASE=1` are still to be made. Against release 1.1 it adds
-the protocol-error clear, ERROR_CLEAR at ring address 0x09, as a patch to a
-copy of the RTL and testbench and a functional ECO on r5e's routed database
-(layout r5c), with its own sign-off configuration, run o9c, hand-off views
-written from r5c and a `make signoff` that rebuilds and signs off all three
-layouts. rtl/, tb/, the constraints of r5 and r5e and every script up to r5e
-are unchanged, so a clean checkout still rebuilds r5 and r5e. Ports, pins,
-the outline and the place of every start cell of 1.1 stand in 1.2, and the
-Integration Notes list the views that differ, the new register and the
-power-up order of the resets.
+Release 1.2 is commit 928b5dc, and its layout is r5c. Against release 1.1 it
+adds the protocol-error clear, ERROR_CLEAR at ring address 0x09, as a patch
+to a copy of the RTL and testbench and a functional ECO on r5e's routed
+database (layout r5c), with its own sign-off configuration, run o9c,
+hand-off views written from r5c and a `make signoff` that rebuilds and signs
+off all three layouts one after another. rtl/, tb/, the constraints of r5
+and r5e and every script up to r5e are unchanged, so a clean checkout still
+rebuilds r5 and r5e to the byte. Ports, pins, the outline and the place of
+every start cell of 1.1 stand in 1.2; the register map, netlists, scan DEF
+and table, Liberty, SPEF, GDS and LEF obstructions differ, and the
+Integration Notes list them, the new register and the power-up order of the
+resets. Its whole release run o11c gave setup +59.2 ps and hold +2.2 ps, IR
+drop 1.50% (VSS) and 1.44% (VDD), 65.13 mW at full load (the idle run after
+it read 11.6% of the standard cells' full-load power), 50 cells added, none
+moved or resized, 115 nets rerouted, 29 of 30 mutants caught (the survivor
+is the known one in link 0's transmit unit; o9c's draw caught 30 of 30) and
+100% line and branch coverage on the patched RTL. Its `make signoff
+RELEASE=1` took 3 h 41 min. A first candidate, commit ec4249f, ran its whole
+sign-offs side by side and ran out of memory; its release run of r5c alone
+(o10c) passed with the same figures.
 
 Release 1.1 is commit b5645cb, and its layout is r5e. Against release 1.0
 (commit 1046b69, layout r5) it adds the metal-only supply-via change and its
