@@ -103,3 +103,25 @@ bench-faults                layout      277
 ==========================  ==========  ============================
 
 The function lane, at 1,067 s, is now the longer one.
+
+One ``.ci/run`` in a fresh clone of commit ba57543, which records release
+1.2, with an empty HOME and no other run on the machine, passed every step
+in 1,221 s (20.4 minutes).
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    267
+function-clear              function    223
+bench                       function    351
+bench-named                 function    380
+place                       layout      149
+equivalence-placed          layout      85
+early                       layout      497
+check-floorplan             layout      2
+check-floorplan-fails       layout      4
+bench-faults                layout      373
+==========================  ==========  ============================
+
+The two bench steps took about 100 s longer each than in the run of
+0e414ed; the reason was not looked into.

@@ -137,8 +137,9 @@ Closed:
   Integration Notes, which list the views that changed from release 1.1
   and the register change for the parent's software.
 * CI runs in two lanes: 13.2 minutes for all nine steps on an otherwise idle
-  build machine, and 17.8 minutes for the ten steps of release 1.2 with a
-  whole sign-off beside it (the run record CI run time).
+  build machine, 17.8 minutes for the ten steps of release 1.2 with a whole
+  sign-off beside it, and 20.4 minutes for them alone in a fresh clone of the
+  commit that records release 1.2 (the run record CI run time).
 
 Open, and weaknesses found:
 
