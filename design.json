@@ -89,7 +89,7 @@
       "+test=core_reset +seed=5",
       "+test=phy_reset +seed=6",
       "+test=resets +seed=7",
-      "+test=resets +seed=8",
+      "+test=error_clear +seed=8",
       "+test=workload +requests=4096",
       "+test=idle",
       "+test=directed +seed=9",

@@ -8,6 +8,7 @@ module ilb_link_rx (
     input  wire        reset_n,
     input  wire        core_reset_n,
     input  wire        link_up,
+    input  wire        error_clear,
 
     // Receive port
     input  wire        rx_valid,
@@ -67,6 +68,27 @@ module ilb_link_rx (
     wire       last_data = data_flit & (data_index == 3'd7);
     wire [7:0] received_next = received_count + {7'd0, response_done};
 
+    // --------------------------------------------------------------------------
+    // Protocol-error clear
+    // --------------------------------------------------------------------------
+
+    // The level from the ring is synchronized on the ungated branch, and
+    // clear_taken follows it on the gated one, so each level clears once.
+    wire clear_synced;
+    reg  clear_taken;
+
+    ilb_sync u_clear_sync (
+        .clk (free_clk),
+        .d   (error_clear),
+        .q   (clear_synced)
+    );
+
+    always @(posedge clk) begin
+        clear_taken <= clear_synced;
+    end
+
+    wire clear = clear_synced & ~clear_taken;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             expecting_data <= 1'b0;
@@ -91,6 +113,8 @@ module ilb_link_rx (
             end
             if (bad_header) begin
                 protocol_error <= 1'b1;
+            end else if (clear) begin
+                protocol_error <= 1'b0;
             end
         end
     end
@@ -118,6 +142,7 @@ module ilb_link_rx (
         end
     end
 
-    assign attention = rx_valid | rx_valid_q | expecting_data | even_write_enable | odd_write_enable | response_done;
+    assign attention = rx_valid | rx_valid_q | expecting_data | even_write_enable | odd_write_enable | response_done |
+                       (clear_synced ^ clear_taken);
 
 endmodule

@@ -22,7 +22,8 @@ module ilb_ring_node (
     input  [7:0]   status_occupancy,
     input  [3:0]   status_link_up,
     input  [3:0]   status_protocol_error,
-    input  [127:0] status_link_requests
+    input  [127:0] status_link_requests,
+    output [3:0]   error_clear
 );
 
     localparam [1:0]  OPERATION_WRITE        = 2'd0;
@@ -34,6 +35,7 @@ module ilb_ring_node (
     localparam [7:0]  ADDRESS_MASK1_HIGH     = 8'h03;
     localparam [7:0]  ADDRESS_UPDATE         = 8'h04;
     localparam [7:0]  ADDRESS_STATUS         = 8'h08;
+    localparam [7:0]  ADDRESS_ERROR_CLEAR    = 8'h09;
     localparam [7:0]  ADDRESS_LINK_REQUESTS0 = 8'h10;
     localparam [7:0]  ADDRESS_LINK_REQUESTS1 = 8'h11;
     localparam [7:0]  ADDRESS_LINK_REQUESTS2 = 8'h12;
@@ -62,6 +64,7 @@ module ilb_ring_node (
     wire write_mask1_low  = local_write & (word_address == ADDRESS_MASK1_LOW);
     wire write_mask1_high = local_write & (word_address == ADDRESS_MASK1_HIGH);
     wire write_update     = local_write & (word_address == ADDRESS_UPDATE) & word_data[0];
+    wire write_clear      = local_write & (word_address == ADDRESS_ERROR_CLEAR);
 
     // --------------------------------------------------------------------------
     // Mask registers
@@ -87,6 +90,26 @@ module ilb_ring_node (
             mask1 <= mask1_next;
         end
     end
+
+    // --------------------------------------------------------------------------
+    // Protocol-error clear
+    // --------------------------------------------------------------------------
+
+    // High for exactly the ring cycle after the write, which each receive unit
+    // synchronizes and takes once.
+    reg  [3:0]  error_clear_q;
+
+    always @(posedge ring_clk) begin
+        if (!ring_reset_n) begin
+            error_clear_q <= 4'd0;
+        end else if (write_clear) begin
+            error_clear_q <= word_data[3:0];
+        end else begin
+            error_clear_q <= 4'd0;
+        end
+    end
+
+    assign error_clear = error_clear_q;
 
     // --------------------------------------------------------------------------
     // Update handshake, ring side

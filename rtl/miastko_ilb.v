@@ -262,6 +262,7 @@ module miastko_ilb #(
     wire [7:0]   queue_occupancy;
     wire [3:0]   link_up;
     wire [3:0]   link_protocol_error;
+    wire [3:0]   ring_error_clear;
     wire [127:0] link_requests;
 
     ilb_ring_node u_ring_node (
@@ -282,7 +283,8 @@ module miastko_ilb #(
         .status_occupancy      (queue_occupancy),
         .status_link_up        (link_up),
         .status_protocol_error (link_protocol_error),
-        .status_link_requests  (link_requests)
+        .status_link_requests  (link_requests),
+        .error_clear           (ring_error_clear)
     );
 
     // --------------------------------------------------------------------------
@@ -532,6 +534,7 @@ module miastko_ilb #(
                 .reset_n           (link_phy_reset_n[link] & link_phy_core_reset_n[link]),
                 .core_reset_n      (link_phy_core_reset_n[link]),
                 .link_up           (link_phy_up[link]),
+                .error_clear       (ring_error_clear[link]),
                 .rx_valid          (link_rx_valid[link]),
                 .rx_flit           (link_rx_flit[link*64 +: 64]),
                 .even_write_enable (even_write_enable),

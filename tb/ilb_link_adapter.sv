@@ -44,6 +44,8 @@ module ilb_link_adapter #(
   int           core_reset_cycles   = 0;
   int           down_cycles         = 0;
   bit           armed               = 0;
+  realtime      edge_ns             = 0;
+  bit           bad_header_sent     = 0;
 
   bit           assembling          = 0;
   int           data_flits          = 0;
@@ -203,10 +205,11 @@ module ilb_link_adapter #(
       start_response();
 
     if (!sending) begin
-      if (link_knobs[LINK].inject_bad_header && in_flight.size() == 0 && sampled_up) begin
+      if (link_knobs[LINK].inject_bad_header && sampled_up &&
+          (in_flight.size() == 0 || link_knobs[LINK].inject_when_busy)) begin
         rx_valid = 1;
         rx_flit  = {chance(50) ? 2'b00 : 2'b11, 6'($urandom()), 56'h0};
-        link_knobs[LINK].inject_bad_header = 0;
+        bad_header_sent = 1;
       end
       return;
     end
@@ -245,6 +248,9 @@ module ilb_link_adapter #(
   // Cycle, on the falling edge so that nothing races the bridge's flops
   // ---------------------------------------------------------------------------
 
+  always @(posedge clk)
+    edge_ns = $realtime;
+
   // Outputs are judged only once a reset has acted, since the flops start unknown
   always @(negedge clk) begin
     cycle++;
@@ -270,6 +276,13 @@ module ilb_link_adapter #(
     sampled_valid = tx_valid;
     sampled_flit  = tx_flit;
     sampled_up    = up;
+
+    // the knob drops once the header has been taken and reported
+    if (bad_header_sent) begin
+      scoreboard.protocol_error_header(LINK, edge_ns, previous_up === 1'b1 && sampled_up === 1'b1);
+      bad_header_sent = 0;
+      link_knobs[LINK].inject_bad_header = 0;
+    end
 
     // reset and protocol checks
     if ($isunknown(up) || $isunknown(tx_valid))

@@ -23,6 +23,11 @@ package ilb_ref_model_pkg;
   // Port register and two-entry skid buffer ahead of S1
   localparam int          INGRESS_DEPTH = 3;
 
+  // A protocol-error clear acts within 5 phyP_clk cycles of the ring edge
+  // that takes the write, and a STATUS read 17 ring_clk cycles later shows it
+  localparam realtime     CLEAR_ACT_NS  = 5.0;
+  localparam int          STATUS_CYCLES = 17;
+
   // ---------------------------------------------------------------------------
   // Failure reporting
   // ---------------------------------------------------------------------------
@@ -103,6 +108,7 @@ package ilb_ref_model_pkg;
     int pause_after_flits;
     bit release_pause;
     bit inject_bad_header;
+    bit inject_when_busy;
     bit random_idle_payload;
     bit scramble_id;
   } link_knobs_t;
@@ -131,6 +137,7 @@ package ilb_ref_model_pkg;
     link_knobs[link].pause_after_flits     = -1;
     link_knobs[link].release_pause         = 0;
     link_knobs[link].inject_bad_header     = 0;
+    link_knobs[link].inject_when_busy      = 0;
     link_knobs[link].random_idle_payload   = 1;
     link_knobs[link].scramble_id           = 0;
   endfunction
@@ -177,6 +184,14 @@ package ilb_ref_model_pkg;
     ilb_write_record writes[$];
   endclass
 
+  typedef enum {FLAG_HEADER, FLAG_EDGE_HEADER, FLAG_CLEAR, FLAG_CLEAR_HELD, FLAG_RESET,
+                FLAG_RESET_END} flag_event_kind_t;
+
+  class ilb_flag_event;
+    realtime          time_ns;
+    flag_event_kind_t kind;
+  endclass
+
   class ilb_down_interval;
     realtime assert_time;
     realtime release_time = FOREVER_NS;
@@ -204,6 +219,9 @@ package ilb_ref_model_pkg;
     ilb_request       dropped[$];
     ilb_word          words[logic [43:0]];
     ilb_down_interval intervals[LINKS][$];
+    ilb_flag_event    flag_events[LINKS][$];
+    realtime          last_header_ns[LINKS];
+    realtime          last_clear_ns[LINKS];
 
     int               accepted_total   = 0;
     int               responses_total  = 0;
@@ -365,19 +383,27 @@ package ilb_ref_model_pkg;
         ilb_down_interval interval = new();
         interval.assert_time = $realtime;
         intervals[link].push_back(interval);
+        flag_event(link, $realtime, FLAG_RESET);
       end
     endfunction
 
     function void phy_reset_released(int phy);
-      for (int link = 2 * phy; link < 2 * phy + 2; link++)
+      for (int link = 2 * phy; link < 2 * phy + 2; link++) begin
         if (intervals[link].size() > 0 && intervals[link][$].release_time == FOREVER_NS)
           intervals[link][$].release_time = $realtime;
+        flag_event(link, $realtime, FLAG_RESET_END);
+      end
     endfunction
 
     function void link_up_rose(int link);
       if (intervals[link].size() > 0 && intervals[link][$].up_time == FOREVER_NS &&
           intervals[link][$].release_time != FOREVER_NS)
         intervals[link][$].up_time = $realtime;
+    endfunction
+
+    function void core_reset_asserted();
+      for (int link = 0; link < LINKS; link++)
+        flag_event(link, $realtime, FLAG_RESET);
     endfunction
 
     // Core reset has acted: every outstanding request is gone without a response
@@ -401,6 +427,78 @@ package ilb_ref_model_pkg;
       core_mask1     = register_mask1;
       update_pending = 0;
       dropped.delete();
+      for (int link = 0; link < LINKS; link++)
+        flag_event(link, $realtime, FLAG_RESET_END);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Protocol-error flags
+    // -------------------------------------------------------------------------
+
+    // Hooks report an event up to a ring cycle after it, so the list is
+    // kept in time order
+    function void flag_event(int link, realtime time_ns, flag_event_kind_t kind);
+      ilb_flag_event entry = new();
+      int            place = flag_events[link].size();
+      entry.time_ns = time_ns;
+      entry.kind    = kind;
+      while (place > 0 && flag_events[link][place - 1].time_ns > time_ns)
+        place--;
+      flag_events[link].insert(place, entry);
+    endfunction
+
+    // Bad header taken at a rising edge, on an up link unless lnk_up moved at that edge
+    function void protocol_error_header(int link, realtime edge_ns, bit link_steady);
+      last_header_ns[link] = edge_ns;
+      flag_event(link, edge_ns, link_steady ? FLAG_HEADER : FLAG_EDGE_HEADER);
+      if (trace)
+        note($sformatf("protocol-error header on link %0d", link));
+    endfunction
+
+    // ERROR_CLEAR write that the node passed; a link whose bit was also set
+    // in the ring cycle before keeps its first clear
+    function void error_clear_written(bit [LINKS-1:0] links, bit [LINKS-1:0] held, realtime edge_ns);
+      for (int link = 0; link < LINKS; link++)
+        if (links[link]) begin
+          if (!held[link])
+            last_clear_ns[link] = edge_ns;
+          flag_event(link, edge_ns, held[link] ? FLAG_CLEAR_HELD : FLAG_CLEAR);
+        end
+      if (trace)
+        note($sformatf("ERROR_CLEAR %b passed, %b held from the cycle before", links, held));
+    endfunction
+
+    // Flag that a STATUS read taken at read_ns must show, or -1 where the
+    // snapshot may hold either value. The snapshot may date from any time in
+    // the settle_ns before the read.
+    function int flag_expected(int link, realtime read_ns, realtime settle_ns);
+      int      value    = -1;
+      int      shown    = -1;
+      bit      moved    = 0;
+      realtime clear_ns = -FOREVER_NS;
+      realtime oldest   = read_ns - settle_ns + 0.001;
+
+      for (int i = 0; i < flag_events[link].size(); i++) begin
+        ilb_flag_event entry = flag_events[link][i];
+        if (entry.time_ns > read_ns)
+          break;
+        case (entry.kind)
+          FLAG_HEADER:      value = (entry.time_ns <= clear_ns + CLEAR_ACT_NS) ? -1 : 1;
+          FLAG_EDGE_HEADER: value = (value == 1) ? 1 : -1;
+          FLAG_CLEAR: begin
+            value    = 0;
+            clear_ns = entry.time_ns;
+          end
+          FLAG_RESET:       value = -1;
+          FLAG_RESET_END:   value = 0;
+          default: ;
+        endcase
+        if (entry.time_ns <= oldest)
+          shown = value;
+        else if (value != shown)
+          moved = 1;
+      end
+      return moved ? -1 : shown;
     endfunction
 
     // -------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module ilb_ring_master (
   localparam logic [7:0] HASH_MASK1_HI = 8'h03;
   localparam logic [7:0] HASH_UPDATE   = 8'h04;
   localparam logic [7:0] STATUS        = 8'h08;
+  localparam logic [7:0] ERROR_CLEAR   = 8'h09;
 
   // ---------------------------------------------------------------------------
   // State
@@ -39,9 +40,12 @@ module ilb_ring_master (
   int           cycle            = 0;
   int           reset_cycles     = 0;
   int           since_reset      = 0;
+  realtime      edge_ns          = 0;
+  realtime      period_ns        = 0;
 
   // word on ring_in and the output it should produce
   bit           word_entered     = 0;
+  bit           word_of_access   = 0;
   logic [47:0]  word_in;
   logic [47:0]  expect_word;
   logic [31:0]  expect_mask      = 32'hFFFF_FFFF;
@@ -54,7 +58,12 @@ module ilb_ring_master (
   logic [31:0]  access_data;
   bit           access_replied   = 0;
 
+  // writes sent in consecutive cycles, and the cycle of each link's last clear
+  logic [47:0]  burst_words[$];
+  int           clear_cycle [LINKS] = '{default: -2};
+
   int           words_checked    = 0;
+  int           flags_checked    = 0;
 
   initial begin
     ring_in_valid = 0;
@@ -72,6 +81,7 @@ module ilb_ring_master (
       HASH_MASK1_LO: return scoreboard.register_mask1[31:0];
       HASH_MASK1_HI: return {22'h0, scoreboard.register_mask1[41:32]};
       HASH_UPDATE:   return {31'h0, pending_state == 1};
+      ERROR_CLEAR:   return 0;
       default:       return 0;
     endcase
   endfunction
@@ -135,9 +145,41 @@ module ilb_ring_master (
     end
   endfunction
 
+  // Protocol-error flags against the reference model, once the snapshot
+  // refreshes again after a ring reset
+  function automatic void check_flags(logic [31:0] status);
+    if (since_reset < STATUS_CYCLES)
+      return;
+    for (int link = 0; link < LINKS; link++) begin
+      int expected = scoreboard.flag_expected(link, edge_ns, STATUS_CYCLES * period_ns);
+      if (expected < 0)
+        continue;
+      flags_checked++;
+      if (status[16 + link] !== expected[0])
+        fail($sformatf("STATUS protocol-error flag of link %0d reads %b, the model expects %0d",
+                       link, status[16 + link], expected));
+    end
+  endfunction
+
+  // A link whose bit was also written in the cycle before keeps its first clear
+  function automatic void clear_passed(logic [3:0] links);
+    logic [3:0] held = 0;
+    for (int link = 0; link < LINKS; link++)
+      if (links[link]) begin
+        held[link]        = clear_cycle[link] == cycle - 1;
+        clear_cycle[link] = cycle;
+      end
+    scoreboard.error_clear_written(links, held, edge_ns);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Cycle, on the falling edge
   // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    period_ns = $realtime - edge_ns;
+    edge_ns   = $realtime;
+  end
 
   always @(negedge clk) begin
     bit near_reset;
@@ -162,30 +204,41 @@ module ilb_ring_master (
         if (expect_access) begin
           if (trace)
             note($sformatf("ring access %h replied %h", word_in, ring_out_data));
-          access_data    = ring_out_data[31:0];
-          access_replied = 1;
           if (word_in[39:32] == HASH_UPDATE && pending_state == 2 && !ring_out_data[0])
             pending_state = 0;
+          if (word_in[39:32] == STATUS)
+            check_flags(ring_out_data[31:0]);
+          if (word_in[44:43] == OP_WRITE && word_in[39:32] == ERROR_CLEAR)
+            clear_passed(word_in[3:0]);
+        end
+        if (word_of_access) begin
+          access_data    = ring_out_data[31:0];
+          access_replied = 1;
         end
         words_checked++;
       end else if (!near_reset) begin
         fail($sformatf("ring word %h entered but no word left a cycle later", word_in));
       end
-      if (expect_access)
+      if (word_of_access)
         access_done = 1;
     end else if (ring_out_valid === 1'b1 && !near_reset) begin
       fail($sformatf("ring_out_valid high with no word entered: %h", ring_out_data));
     end
 
     // next word
-    word_entered  = 0;
-    ring_in_valid = 0;
+    word_entered   = 0;
+    word_of_access = 0;
+    ring_in_valid  = 0;
     if (random_idle_data)
       ring_in_data = {$urandom(), 16'($urandom())};
     if (access_wanted) begin
-      access_wanted = 0;
-      word_in       = access_word;
-      word_entered  = 1;
+      access_wanted  = 0;
+      word_in        = access_word;
+      word_entered   = 1;
+      word_of_access = 1;
+    end else if (burst_words.size() != 0) begin
+      word_in      = burst_words.pop_front();
+      word_entered = 1;
     end else if ($urandom_range(99) < noise_percent) begin
       logic [1:0] op;
       op      = 2'($urandom());
@@ -217,7 +270,12 @@ module ilb_ring_master (
 
   task automatic access(logic [1:0] op, logic [7:0] address, logic [31:0] data,
                         output logic [31:0] reply, output bit replied);
-    access_word    = {3'd0, op, 3'd0, address, data};
+    send_word({3'd0, op, 3'd0, address, data}, reply, replied);
+  endtask
+
+  // Any word, such as one with a hop count for a later node
+  task automatic send_word(logic [47:0] word, output logic [31:0] reply, output bit replied);
+    access_word    = word;
     access_done    = 0;
     access_replied = 0;
     access_wanted  = 1;
@@ -246,6 +304,14 @@ module ilb_ring_master (
     logic [31:0] reply;
     bit          replied;
     access(OP_READ, address, 0, reply, replied);
+  endtask
+
+  // Two writes to one register in consecutive ring cycles
+  task automatic write_consecutive(logic [7:0] address, logic [31:0] first, logic [31:0] second);
+    burst_words.push_back({3'd0, OP_WRITE, 3'd0, address, first});
+    burst_words.push_back({3'd0, OP_WRITE, 3'd0, address, second});
+    wait (burst_words.size() == 0);
+    @(negedge clk);
   endtask
 
   task automatic write_masks(logic [41:0] mask0, logic [41:0] mask1);
