@@ -13,6 +13,8 @@ BACKEND_THREADS  := 8
 BACKEND_RESULTS   = $(BACKEND_DIR)/results/asap7/miastko_ilb/base
 BACKEND_REPORTS   = $(BACKEND_DIR)/reports/asap7/miastko_ilb/base
 BACKEND_LOGS      = $(BACKEND_DIR)/logs/asap7/miastko_ilb/base
+ECO_RESULTS       = $(BACKEND_DIR)/results/asap7/miastko_ilb/eco
+ECO_REPORTS       = $(BACKEND_DIR)/reports/asap7/miastko_ilb/eco
 BACKEND_SETTINGS  = $(BACKEND_CONFIG) flow/backend.mk tools/parasitics.tcl
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it, and
@@ -34,9 +36,7 @@ BACKEND_MAKE      = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -
 
 BACKEND_RUN       = $(BACKEND_MAKE) SHELL=/bin/bash '.SHELLFLAGS=-o pipefail -c' run
 
-.PHONY: cts route final eco clear clock-report backend-reports eco-reports clear-reports supply-vias supply-vias-r5 \
-        supply-vias-clear backend-checks-fail \
-        backend-clean layout-picture
+.PHONY: cts route final clock-report backend-reports supply-vias backend-checks-fail backend-clean layout-picture
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -84,34 +84,28 @@ $(BACKEND_RESULTS)/6_final.def: $(BACKEND_RESULTS)/5_route.odb flow/final_report
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_MAKE) do-gds
 
-$(BACKEND_DIR)/miastko_ilb.def: $(BACKEND_RESULTS)/6_final.def
-	cp $< $@
-
-$(BACKEND_DIR)/miastko_ilb.gds: $(BACKEND_RESULTS)/6_final.gds
-	cp $< $@
 
 # laypnr draws no picture, so openroad draws it from the final DEF, at
 # 0.08 um a pixel for the build and 0.4 um for the README's small picture.
-$(BACKEND_DIR)/routed.png: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
-	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) OPENROAD_EXE=$(BACKEND_PICTURE) \
+$(BACKEND_DIR)/routed.png: $(ECO_RESULTS)/6_final.def flow/reports/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) FLOW_VARIANT=eco OPENROAD_EXE=$(BACKEND_PICTURE) \
 	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_image \
 	    IMAGE_RESOLUTION=0.08 IMAGE_FILE=$(abspath $@)
 
-layout-picture: $(BACKEND_RESULTS)/6_final.def flow/reports/routed_image.tcl
-	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) OPENROAD_EXE=$(BACKEND_PICTURE) \
+layout-picture: $(ECO_RESULTS)/6_final.def flow/reports/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) FLOW_VARIANT=eco OPENROAD_EXE=$(BACKEND_PICTURE) \
 	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_small_image \
 	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(abspath doc/layout.png)
 
 final: $(BACKEND_DIR)/miastko_ilb.def $(BACKEND_DIR)/miastko_ilb.gds $(BACKEND_DIR)/routed.png backend-reports
 
 # ------------------------------------------------------------------------------
-# Supply-via change on the routed database
+# Last timing repair on the routed database
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is a metal-only change of layout r5, in a flow variant of its
-# own beside the base results. The flow's finishing steps take the SDC of the
-# routed stage under the names that they expect.
-ECO_RESULTS       = $(BACKEND_DIR)/results/asap7/miastko_ilb/eco
+# The repair runs on the routed and extracted database of the base flow, in a
+# flow variant of its own, and its result is layout r6. The flow's finishing
+# steps take the SDC of the routed stage under the names that they expect.
 ECO_MAKE          = $(BACKEND_MAKE) FLOW_VARIANT=eco
 
 $(ECO_RESULTS)/6_eco_start.odb: $(BACKEND_RESULTS)/6_final.def
@@ -119,9 +113,10 @@ $(ECO_RESULTS)/6_eco_start.odb: $(BACKEND_RESULTS)/6_final.def
 	cp $(BACKEND_RESULTS)/6_final.odb $@
 	cp $(BACKEND_RESULTS)/6_final.sdc $(@:.odb=.sdc)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_start.odb flow/supply_eco.tcl
-	$(BACKEND_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/supply_eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	    ECO_START=6_eco_start
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_start.odb flow/timing_eco.tcl flow/reports/slack.tcl constraints/shift.sdc \
+                             $(BACKEND_SETTINGS)
+	$(BACKEND_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	    ECO_START=6_eco_start ECO_SHIFT_SDC=$(abspath constraints/shift.sdc)
 	cp $(ECO_RESULTS)/6_eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_eco_start.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -131,47 +126,11 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_report.tcl fl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_MAKE) do-gds
 
-$(BACKEND_DIR)/miastko_ilb_eco.def: $(ECO_RESULTS)/6_final.def
+$(BACKEND_DIR)/miastko_ilb.def: $(ECO_RESULTS)/6_final.def
 	cp $< $@
 
-$(BACKEND_DIR)/miastko_ilb_eco.gds: $(ECO_RESULTS)/6_final.gds
+$(BACKEND_DIR)/miastko_ilb.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
-
-eco: $(BACKEND_DIR)/miastko_ilb_eco.def $(BACKEND_DIR)/miastko_ilb_eco.gds
-
-# ------------------------------------------------------------------------------
-# Protocol-error clear on the routed database of release 1.1
-# ------------------------------------------------------------------------------
-
-# Release 1.2 adds the cells of the protocol-error clear to layout r5e, in a
-# flow variant of its own. Its constraints add the new crossing to r5e's.
-CLEAR_RESULTS     = $(BACKEND_DIR)/results/asap7/miastko_ilb/clear
-CLEAR_MAKE        = $(BACKEND_MAKE) FLOW_VARIANT=clear
-
-$(CLEAR_RESULTS)/6_clear_start.odb: $(ECO_RESULTS)/6_final.def constraints/error_clear.sdc
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.odb $@
-	cat $(ECO_RESULTS)/6_final.sdc constraints/error_clear.sdc > $(@:.odb=.sdc)
-
-$(CLEAR_RESULTS)/6_1_fill.odb: $(CLEAR_RESULTS)/6_clear_start.odb flow/error_clear_eco.tcl $(FINAL_CHAINS) constraints/shift.sdc
-	$(BACKEND_RUN) FLOW_VARIANT=clear RUN_SCRIPT=$(abspath flow/error_clear_eco.tcl) RUN_LOG_NAME_STEM=6_clear \
-	    ECO_START=6_clear_start ECO_CHAINS=$(abspath $(FINAL_CHAINS)) ECO_SHIFT_SDC=$(abspath constraints/shift.sdc)
-	cp $(CLEAR_RESULTS)/6_clear_start.sdc $(CLEAR_RESULTS)/6_1_fill.sdc
-	cp $(CLEAR_RESULTS)/6_clear_start.sdc $(CLEAR_RESULTS)/5_route.sdc
-
-$(CLEAR_RESULTS)/6_final.def: $(CLEAR_RESULTS)/6_1_fill.odb flow/final_report.tcl flow/reports/slack.tcl
-	$(CLEAR_MAKE) do-6_final.sdc do-6_report
-
-$(CLEAR_RESULTS)/6_final.gds: $(CLEAR_RESULTS)/6_final.def
-	$(CLEAR_MAKE) do-gds
-
-$(BACKEND_DIR)/miastko_ilb_clear.def: $(CLEAR_RESULTS)/6_final.def
-	cp $< $@
-
-$(BACKEND_DIR)/miastko_ilb_clear.gds: $(CLEAR_RESULTS)/6_final.gds
-	cp $< $@
-
-clear: $(BACKEND_DIR)/miastko_ilb_clear.def $(BACKEND_DIR)/miastko_ilb_clear.gds
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -203,28 +162,14 @@ define final_reports
 	exit $$failed
 endef
 
-backend-reports: $(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
-	$(call final_reports,$(BACKEND_REPORTS))
+backend-reports: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
+	$(call final_reports,$(ECO_REPORTS),eco)
 
-eco-reports: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
-	$(call final_reports,$(BACKEND_DIR)/reports/asap7/miastko_ilb/eco,eco)
-
-clear-reports: $(CLEAR_RESULTS)/6_final.def $(BACKEND_SCRIPTS)
-	$(call final_reports,$(BACKEND_DIR)/reports/asap7/miastko_ilb/clear,clear)
-
-# The supply-via check of the change and of layout r5, which it mends
-supply_vias       = rm -f $(BACKEND_DIR)/reports/asap7/miastko_ilb/$(1)/supply_vias_6_final.rpt; \
-                    $(call backend_report,supply_vias,6_final,$(2)) > /dev/null 2>&1; status=$$?; \
-                    cat $(BACKEND_DIR)/reports/asap7/miastko_ilb/$(1)/supply_vias_6_final.rpt && exit $$status
-
+# The supply-via check of layout r6
 supply-vias: $(ECO_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
-	@$(call supply_vias,eco,eco)
-
-supply-vias-r5: $(BACKEND_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
-	@$(call supply_vias,base)
-
-supply-vias-clear: $(CLEAR_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/reports/common.tcl
-	@$(call supply_vias,clear,clear)
+	@rm -f $(ECO_REPORTS)/supply_vias_6_final.rpt
+	@$(call backend_report,supply_vias,6_final,eco) > /dev/null 2>&1; status=$$?; \
+	    cat $(ECO_REPORTS)/supply_vias_6_final.rpt && exit $$status
 
 # Each case edits the database in memory and must fail the check named on
 # its second line, with the text on its first.

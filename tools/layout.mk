@@ -39,7 +39,14 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+# The constraints read the core period from the environment, so a change of
+# period counts as a change of the constraints.
+.PHONY: layout-period
+$(LAYOUT_DIR)/period.txt: layout-period
+	@mkdir -p $(@D)
+	@echo "$(CORE_PERIOD_PS)" | cmp -s - $@ || echo "$(CORE_PERIOD_PS)" > $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(LAYOUT_DIR)/period.txt
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $< $@
 

@@ -74,3 +74,55 @@ bench-four-state:
 	$(call BENCH_LOOP,poppy,$(POPPY) sim $(BENCH_SOURCES) --top $(BENCH_TOP) --seed 1 \
 	    --timescale 1ns/1ps --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
 	    --cache $(BENCH_DIR)/poppy/cache)
+
+# ------------------------------------------------------------------------------
+# Writes and reads over two links
+# ------------------------------------------------------------------------------
+
+# The workload run spreads its lines over all four links. This bench puts the
+# locked testbench's model, adapters and ring master around the design and
+# streams writes and then reads over the links that +links names, at the
+# design file's core period.
+TWO_LINK_TOP      := two_link_reads
+TWO_LINK_DIR       = $(BENCH_DIR)/two_links
+TWO_LINK_BINARY    = $(TWO_LINK_DIR)/verilator/V$(TWO_LINK_TOP)
+TWO_LINK_SOURCES   = $(BENCH_CELLS) $(BENCH_RTL) tb/models/fakeregfile_64x64.v \
+                     tb/models/fakeregfile_128x64.v tb/ilb_ref_model.sv tb/ilb_link_adapter.sv \
+                     tb/ilb_ring_master.sv tests/bench/two_link_reads.sv
+TWO_LINK_ARGS     ?= +links=3
+TWO_LINK_CASES     = $(wildcard tests/cases/two_link_*.txt)
+
+.PHONY: bench-two-links bench-two-links-fails
+
+$(TWO_LINK_BINARY): $(TWO_LINK_SOURCES)
+	@mkdir -p $(TWO_LINK_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module $(TWO_LINK_TOP) -Mdir $(TWO_LINK_DIR)/verilator \
+	    $(TWO_LINK_SOURCES) > $(TWO_LINK_DIR)/verilator.log 2>&1 \
+	    || { tail -n 20 $(TWO_LINK_DIR)/verilator.log; exit 1; }
+
+# Passes as the bench runs do, on a last line of BENCH PASS and no BENCH FAIL
+bench-two-links: $(TWO_LINK_BINARY)
+	@log=$(TWO_LINK_DIR)/run.log; \
+	$(TWO_LINK_BINARY) $(TWO_LINK_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	grep -e '^FIGURE' -e 'BENCH FAIL' $$log; \
+	last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+	test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log
+
+# Each case gives its plusargs on its first line that is not a comment, and
+# must fail with the text of its first line
+bench-two-links-fails: $(TWO_LINK_BINARY)
+	@test -n "$(TWO_LINK_CASES)" || { echo "no two_link case in tests/cases"; exit 1; }
+	@failed=0; \
+	for case in $(TWO_LINK_CASES); do \
+	    expected=$$(head -n 1 $$case | sed -n 's/^# expect: //p'); \
+	    args=$$(grep -v -e '^#' -e '^$$' $$case | head -n 1); \
+	    log=$(TWO_LINK_DIR)/$$(basename $$case .txt).log; \
+	    $(TWO_LINK_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	    if [ -n "$$expected" ] && grep -q 'BENCH FAIL' $$log && grep -qF "$$expected" $$log; then \
+	        echo "$$case fails as expected"; \
+	    else \
+	        failed=$$((failed + 1)); echo "$$case MISSED: $$expected"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
