@@ -74,8 +74,8 @@ from   = ["g_link[*].u_tx.write_pointer_gray", "g_link[*].u_tx.read_pointer_gray
           "g_link[*].u_rx.line_pointer", "g_link[*].u_rx.protocol_error", "g_link[*].u_tx.up",
           "g_link[*].u_tx.raise_enable", "g_link[*].u_tx.idle_down", "g_link[*].u_tx.ready_down",
           "u_ring_node.update_request", "u_ring_node.update_acknowledge_core", "u_ring_node.config_loaded_core",
-          "u_ring_node.status_request", "u_ring_node.status_acknowledge_ring"]
-reason = "Gray-coded FIFO pointers and received count, a line pointer that is read only while its link is down and idle, level flags of link state, and the request and acknowledge of the mask and status handshakes, each bit through two flops"
+          "u_ring_node.status_request", "u_ring_node.status_acknowledge_ring", "u_ring_node.error_clear_q"]
+reason = "Gray-coded FIFO pointers and received count, a line pointer that is read only while its link is down and idle, level flags of link state, the request and acknowledge of the mask and status handshakes, and the protocol-error clear, a level that lasts one ring cycle, each bit through two flops"
 
 [[crossing]]
 scheme = "qualified"

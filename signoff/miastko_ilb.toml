@@ -1,15 +1,22 @@
 # ==============================================================================
-# miastko_ilb.toml    sign-off configuration of the interleave bridge
+# miastko_ilb.toml    sign-off of layout r6 at 850 MHz
 # ==============================================================================
 
 include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
-           "signoff/miastko_ilb.release.toml"]
+           "signoff/miastko_ilb.layout.toml"]
 
-# Layout r5, the routed database of release 1.0
-[vars]
-backend = "build/backend"
+design = "design.json"
 
-[files]
-synth = "build/synth/miastko_ilb.v"
-def   = "$backend/miastko_ilb.def"
-gds   = "$backend/miastko_ilb.gds"
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176.47" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176.47" }

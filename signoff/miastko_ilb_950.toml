@@ -1,8 +1,11 @@
 # ==============================================================================
-# miastko_ilb.release.toml    design and modes of releases 1.0 and 1.1
+# miastko_ilb_950.toml    sign-off of layout r6 at 950 MHz
 # ==============================================================================
 
-design = "design.json"
+include = ["signoff/miastko_ilb_950.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
+           "signoff/miastko_ilb.layout.toml"]
+
+design = "designs/miastko_ilb_950.json"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -11,7 +14,9 @@ design = "design.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1052.63" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1052.63" }
