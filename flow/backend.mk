@@ -22,6 +22,10 @@ export CTS_CLUSTER_DIAMETER    = 20
 export MACRO_CLOCK_LEAD        = 40
 export MACRO_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# Tree nets tried for each macro clock buffer. Three left the PHY write ports
+# of r5 leading their registers by 15 to 25 ps.
+export MACRO_CLOCK_TRIES       = 8
+
 # ------------------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------------------
@@ -30,6 +34,8 @@ export MACRO_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASA
 # margin also covers TT.
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
+
+export SHIFT_HOLD_MARGIN       = 10
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -50,6 +56,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 export PRE_DETAIL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/post_detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# Last repair on the routed layout
+# ------------------------------------------------------------------------------
+
+# Hold on the extracted wires, in ps. Shift hold is repaired first on the
+# tree's placement estimate, which lost up to 8 ps to extraction on r5c
+# (+10 ps repaired, +2.2 ps signed off at FF on a request data input). A
+# margin of 25 ps there instead took 10,152 buffers on scan paths and put
+# utilization over its limit.
+export ECO_HOLD_MARGIN         = 10
+export ECO_SHIFT_HOLD_MARGIN   = 15
 
 # ------------------------------------------------------------------------------
 # Finishing

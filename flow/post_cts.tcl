@@ -126,7 +126,7 @@ proc tune_macro_buffer {buffer_inst macro_pin root clock target corner} {
     set correction 0.0
     set best  {}
     set tried {}
-    for {set try 0} {$try < 3} {incr try} {
+    for {set try 0} {$try < $::env(MACRO_CLOCK_TRIES)} {incr try} {
         set ranked {}
         foreach tap $timed {
             lassign $tap net latency distance

@@ -26,7 +26,7 @@ puts "Shift hold before repair"
 report_worst_slack -min
 report_tns -min
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
