@@ -2,12 +2,11 @@
 # handoff.mk    hand-off views written by laypnr
 # ==============================================================================
 
-# The routed layout that the views come from, and their folder. Release 1.2
-# hands off the protocol-error clear on layout r5e, its flow variant clear.
+# The routed layout that the views come from, and their folder. The variant
+# is set for each release to the final variant of its layout.
 HANDOFF_SOURCE   ?= build/backend
-HANDOFF_VARIANT  ?= clear
+HANDOFF_VARIANT  ?= base
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_SIGNOFF  ?= build/signoff/miastko_ilb_clear/report.json
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 
 # The layout is taken as it stands. Absolute paths keep make from rebuilding
@@ -16,6 +15,14 @@ HANDOFF_RESULTS   = $(abspath $(HANDOFF_SOURCE))/results/asap7/miastko_ilb/$(HAN
 HANDOFF_DB        = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_LAYOUT    = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS       = $(HANDOFF_RESULTS)/6_final.gds
+
+# Speed grades of the one layout: the core period in ps and the sign-off
+# report of each. Timing models and constraints are written per grade.
+HANDOFF_GRADES        = 850 950
+HANDOFF_PERIOD_850    = 1176.47
+HANDOFF_PERIOD_950    = 1052.63
+HANDOFF_SIGNOFF_850  ?= build/signoff/miastko_ilb/report.json
+HANDOFF_SIGNOFF_950  ?= build/signoff/miastko_ilb_950/report.json
 
 HANDOFF_ROUTER   ?= laypnr
 HANDOFF_JOBS     := 4
@@ -53,20 +60,23 @@ $(HANDOFF_DIR)/netlist/miastko_ilb.v: $(HANDOFF_DB) flow/handoff/netlist.tcl
 	    $(call handoff_router,netlist,netlist)
 
 # ------------------------------------------------------------------------------
-# Timing models, one session a mode and corner
+# Timing models, one session a grade, mode and corner
 # ------------------------------------------------------------------------------
 
+# $(1): grade, $(2): mode, $(3): corner
 define handoff_model_rule
-$(HANDOFF_DIR)/lib/miastko_ilb_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef \
-        $(HANDOFF_WORK)/$(1)_$(2)_model.sdc $(call handoff_libs,$(2)) flow/handoff/timing_model.tcl flow/handoff/common.tcl
-	@mkdir -p $$(@D)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS='$(call handoff_libs,$(2))' \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)_model.sdc \
-	    HANDOFF_LIBERTY=$$@ HANDOFF_MACRO_ARCS=$(HANDOFF_WORK)/macro_arcs_$(1)_$(2).tsv \
-	    $$(call handoff_router,timing_model,model_$(1)_$(2))
+$(HANDOFF_DIR)/grade_$(1)/lib/miastko_ilb_$(2)_$(3).lib: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_$(3).spef \
+        $(HANDOFF_WORK)/grade_$(1)/$(2)_$(3)_model.sdc $(call handoff_libs,$(3)) \
+        flow/handoff/timing_model.tcl flow/handoff/common.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/grade_$(1)
+	HANDOFF_GRADE=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=$(HANDOFF_DB) \
+	    HANDOFF_LIBS='$(call handoff_libs,$(3))' HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_$(3).spef \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/grade_$(1)/$(2)_$(3)_model.sdc HANDOFF_LIBERTY=$$@ \
+	    HANDOFF_MACRO_ARCS=$(HANDOFF_WORK)/grade_$(1)/macro_arcs_$(2)_$(3).tsv \
+	    $$(call handoff_router,timing_model,grade_$(1)/model_$(2)_$(3))
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_model_rule,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_model_rule,$(grade),$(mode),$(corner))))))
 
 # ------------------------------------------------------------------------------
 # Scan chains, ready loads and feed points
@@ -77,13 +87,17 @@ $(HANDOFF_DIR)/scan/miastko_ilb.scandef: $(HANDOFF_DB) flow/handoff/scan_chains.
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SCANDEF=$@ HANDOFF_SCAN_TABLE=$(@D)/scan_chains.txt \
 	    $(call handoff_router,scan_chains,scan_chains)
 
-$(HANDOFF_DIR)/port_loads.tsv: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_SS.spef $(HANDOFF_WORK)/func_SS_model.sdc \
+# The loads follow the netlist alone, so any grade's constraints serve.
+HANDOFF_LOADS_SDC = $(HANDOFF_WORK)/grade_$(firstword $(HANDOFF_GRADES))/func_SS_model.sdc
+
+$(HANDOFF_DIR)/port_loads.tsv: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/miastko_ilb_SS.spef $(HANDOFF_LOADS_SDC) \
                                 $(call handoff_libs,SS) flow/handoff/port_loads.tcl flow/handoff/common.tcl
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_SS.spef \
-	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_SS_model.sdc HANDOFF_PORT_LOADS=$@ \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_LOADS_SDC) HANDOFF_PORT_LOADS=$@ \
 	    $(call handoff_router,port_loads,port_loads)
 
-# The same points as the sign-off configuration's, taken from the routed grid
-$(HANDOFF_DIR)/power/feed_points.toml: $(HANDOFF_DB) flow/handoff/feed_points.tcl flow/power_sources.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)
+# The points taken from the routed grid, which views.mk holds to the sign-off
+# configuration's list before they become a view
+$(HANDOFF_WORK)/power/feed_points.toml: $(HANDOFF_DB) flow/handoff/feed_points.tcl flow/power_sources.tcl
+	@mkdir -p $(@D)
 	HANDOFF_DB=$(HANDOFF_DB) FEED_PITCH_UM=$(FEED_PITCH_UM) FEED_OUTPUT=$@ $(call handoff_router,feed_points,feed_points)
