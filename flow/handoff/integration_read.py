@@ -17,6 +17,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 TOLERANCE_PS = 1.0
+PERIOD_TOLERANCE_PS = 0.01
 GRID_UM = 0.001
 SESSION_SECONDS = 1800
 
@@ -149,7 +150,7 @@ def outline_and_pins(read, lef, gds):
 # Ports and directions: models, netlists and abstract
 # ------------------------------------------------------------------------------
 
-def ports(read, handoff, lef):
+def ports(read, handoff, lef, grades):
     faults = []
     reference = {name: pin["direction"] for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = {name: pin["direction"] for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
@@ -163,20 +164,26 @@ def ports(read, handoff, lef):
             if found[name] != expected[name]:
                 faults.append(f"{label}: {name} is {found[name]}, the abstract says {expected[name]}")
 
-    for mode in MODES:
-        for corner in CORNERS:
-            path = os.path.join(handoff, f"lib/miastko_ilb_{mode}_{corner}.lib")
-            model = views.read_liberty(path)
-            if model["cells"] != ["miastko_ilb"]:
-                faults.append(f"{os.path.basename(path)}: cells {model['cells']}")
-            compare(os.path.basename(path), model["ports"], reference)
+    models = {}
+    for grade in grades:
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"grade_{grade}/lib/miastko_ilb_{mode}_{corner}.lib"
+                model = views.read_liberty(os.path.join(handoff, name))
+                if model["cells"] != ["miastko_ilb"]:
+                    faults.append(f"{name}: cells {model['cells']}")
+                if model["library"] in models:
+                    faults.append(f"{name}: library {model['library']}, as in {models[model['library']]}")
+                models[model["library"]] = name
+                compare(name, model["ports"], reference)
     compare("miastko_ilb.v", views.read_verilog_ports(os.path.join(handoff, "netlist/miastko_ilb.v"), "miastko_ilb"),
             reference)
     compare("miastko_ilb_physical.v",
             views.read_verilog_ports(os.path.join(handoff, "netlist/miastko_ilb_physical.v"), "miastko_ilb"),
             {**reference, **supplies})
     read.check("ports and directions, models and netlists against the abstract", faults,
-               f"{len(reference)} signal ports in 6 models and 2 netlists, supplies {', '.join(sorted(supplies))}")
+               f"{len(reference)} signal ports in {len(models)} models and 2 netlists, "
+               f"supplies {', '.join(sorted(supplies))}")
 
 
 # ------------------------------------------------------------------------------
@@ -247,80 +254,106 @@ def slack(value):
     return None if abs(number) > 1e20 else number
 
 
-def session(handoff, platform, work, mode, corner):
-    stem = os.path.join(work, f"timing_{mode}_{corner}")
+def session(handoff, platform, work, grade, mode, corner):
+    stem = os.path.join(work, f"grade_{grade}", f"timing_{mode}_{corner}")
+    os.makedirs(os.path.dirname(stem), exist_ok=True)
+    folder = os.path.join(handoff, f"grade_{grade}")
     environment = {
         "READ_LIBS": " ".join(libraries(platform, corner, os.path.join(work, "lib"))),
         "READ_NETLIST": os.path.join(handoff, "netlist/miastko_ilb.v"),
         "READ_SPEF": os.path.join(handoff, f"spef/miastko_ilb_{corner}.spef"),
-        "READ_SDC": os.path.join(handoff, f"sdc/miastko_ilb_{mode}_{corner}.sdc"),
+        "READ_SDC": os.path.join(folder, f"sdc/miastko_ilb_{mode}_{corner}.sdc"),
         "READ_MARGINS": stem + ".tsv",
     }
     status = run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "read_timing.tcl")],
                  environment, stem + ".log")
-    return mode, corner, status, stem
+    return grade, mode, corner, status, stem
 
 
 def judge_session(handoff, signoff, result):
-    mode, corner, status, stem = result
-    faults = []
+    """Faults of one session, and its worst slack, or None where it gave none."""
+    grade, mode, corner, status, stem = result
+    label = f"{grade} {mode} {corner}"
     if status != 0:
-        return [f"{mode} {corner}: the session ended with status {status}, see {stem}.log"], None
+        return [f"{label}: the session ended with status {status}, see {stem}.log"], None
     log = views.read_text(stem + ".log")
     between = re.search(r"^views: begin$(.*?)^views: end$", log, re.M | re.S)
     if not between:
-        return [f"{mode} {corner}: the session did not reach the end of reading, see {stem}.log"], None
-    for line in between.group(1).strip().splitlines():
-        faults.append(f"{mode} {corner}: {line.strip()}")
+        return [f"{label}: the session did not reach the end of reading, see {stem}.log"], None
+    faults = [f"{label}: {line.strip()}" for line in between.group(1).strip().splitlines()]
     worst = {}
     for side in ("max", "min"):
         found = re.search(rf"^worst slack {side} (\S+)", log, re.M)
         worst[side] = float(found.group(1)) if found else None
-    expected = signoff.get((mode, corner))
-    for index, side, label in ((0, "max", "setup"), (1, "min", "hold")):
+    expected = signoff.get((mode, corner)) if signoff else None
+    for index, side, name in ((0, "max", "setup"), (1, "min", "hold")):
         if worst[side] is None:
-            faults.append(f"{mode} {corner}: no worst {label} slack")
-        elif abs(worst[side] - float(expected[index])) > TOLERANCE_PS:
-            faults.append(f"{mode} {corner}: worst {label} {worst[side]:.3f} ps, sign-off {float(expected[index]):.3f} ps")
-    margins = read_table(os.path.join(handoff, f"sdc/margins_{mode}_{corner}.tsv"))
+            faults.append(f"{label}: no worst {name} slack")
+        elif expected and abs(worst[side] - float(expected[index])) > TOLERANCE_PS:
+            faults.append(f"{label}: worst {name} {worst[side]:.3f} ps, sign-off {float(expected[index]):.3f} ps")
+    margins = read_table(os.path.join(handoff, f"grade_{grade}/sdc/margins_{mode}_{corner}.tsv"))
     found = {}
     for line in views.read_text(stem + ".tsv").splitlines():
         name, setup, hold = line.split("\t")
         found[name] = (slack(setup), slack(hold))
     for (port, direction), figures in margins.items():
         if port not in found:
-            faults.append(f"{mode} {corner}: {port} has no slack in the session")
+            faults.append(f"{label}: {port} has no slack in the session")
             continue
-        for index, label in ((0, "setup"), (1, "hold")):
+        for index, name in ((0, "setup"), (1, "hold")):
             wanted = None if figures[index] == "-" else float(figures[index])
             seen = found[port][index]
             if (wanted is None) != (seen is None) or (wanted is not None and abs(wanted - seen) > TOLERANCE_PS):
                 shown = [f"{value:.3f} ps" if value is not None else "unconstrained" for value in (seen, wanted)]
-                faults.append(f"{mode} {corner}: {port} {label} {shown[0]}, referenced budget gave {shown[1]}")
+                faults.append(f"{label}: {port} {name} {shown[0]}, referenced budget gave {shown[1]}")
+    if worst["max"] is None or worst["min"] is None:
+        return faults, None
     return faults, (mode, corner, worst["max"], worst["min"], expected, len(margins))
 
 
-def constraints(read, handoff, platform, work, jobs):
-    figures_path = os.path.join(handoff, "signoff_figures.tsv")
-    if not os.path.exists(figures_path):
-        read.check("constraints in fresh timing sessions", ["no sign-off figures of this layout in the views"], "")
-        return
-    signoff = read_table(figures_path)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda pair: session(handoff, platform, work, *pair),
-                                [(mode, corner) for mode in MODES for corner in CORNERS]))
-    faults = []
-    table = []
+def constraints(read, handoff, grade, results):
+    """Each session of a grade against its sign-off figures, and its slack against zero."""
+    figures_path = os.path.join(handoff, f"grade_{grade}/signoff_figures.tsv")
+    signoff = read_table(figures_path) if os.path.exists(figures_path) else None
+    faults = [] if signoff else [f"{grade}: no sign-off figures of this grade in the views"]
+    rows = []
     for result in results:
         found, row = judge_session(handoff, signoff, result)
         faults += found
         if row:
-            table.append(row)
-    for mode, corner, setup, hold, expected, count in table:
-        print(f"      {mode:5s} {corner}  setup {setup:9.3f} (sign-off {float(expected[0]):9.3f})  "
-              f"hold {hold:8.3f} (sign-off {float(expected[1]):8.3f})  {count} ports")
-    read.check("constraints in fresh timing sessions", faults,
-               f"6 sessions read clean, worst slack and every port within {TOLERANCE_PS} ps")
+            rows.append(row)
+    missed = [] if len(rows) == len(results) else [f"{grade}: {len(results) - len(rows)} sessions gave no worst slack"]
+    for mode, corner, setup, hold, expected, count in rows:
+        reference = (f"(sign-off {float(expected[0]):9.3f})", f"(sign-off {float(expected[1]):8.3f})") if expected \
+            else ("(no sign-off)", "(no sign-off)")
+        print(f"      {grade} {mode:5s} {corner}  setup {setup:9.3f} {reference[0]}  "
+              f"hold {hold:8.3f} {reference[1]}  {count} ports")
+        for name, value in (("setup", setup), ("hold", hold)):
+            if value < 0:
+                missed.append(f"{grade} {mode} {corner}: worst {name} slack {value:.3f} ps, timing not met")
+    read.check(f"{grade} MHz: constraints in fresh timing sessions", faults,
+               f"{len(rows)} sessions read clean, worst slack and every port within {TOLERANCE_PS} ps of sign-off")
+    read.check(f"{grade} MHz: slack in every session", missed,
+               f"no negative worst setup or hold slack in {len(rows)} sessions")
+
+
+def core_period(read, handoff, grade, period):
+    """The func constraints of a grade clock core_clk at that grade's period."""
+    faults = []
+    found = []
+    for corner in CORNERS:
+        name = f"grade_{grade}/sdc/miastko_ilb_func_{corner}.sdc"
+        clock = re.search(r"^create_clock -name core_clk -period ([\d.]+)",
+                          views.read_text(os.path.join(handoff, name)), re.M)
+        if not clock:
+            faults.append(f"grade_{grade}: {name} defines no core_clk")
+        elif abs(float(clock.group(1)) - period) > PERIOD_TOLERANCE_PS:
+            faults.append(f"grade_{grade}: core_clk period {float(clock.group(1)):.3f} ps in {name}, "
+                          f"{period:.2f} ps at {grade} MHz")
+        else:
+            found.append(corner)
+    read.check(f"{grade} MHz: core period of the func constraints", faults,
+               f"core_clk at {period:.2f} ps at {', '.join(found)}")
 
 
 # ------------------------------------------------------------------------------
@@ -340,7 +373,9 @@ endmodule
 """
 
 
-def parent(read, handoff, platform, work):
+def parent(read, handoff, platform, work, grade, period):
+    folder = os.path.join(work, f"grade_{grade}")
+    os.makedirs(folder, exist_ok=True)
     netlist = os.path.join(work, "parent.v")
     with open(netlist, "w") as handle:
         handle.write(PARENT)
@@ -350,13 +385,15 @@ def parent(read, handoff, platform, work):
     nldm = os.path.join(platform, "lib/NLDM")
     libs = [os.path.join(nldm, "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"),
             os.path.join(work, "lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"),
-            os.path.join(handoff, "lib/miastko_ilb_func_SS.lib")]
-    log = os.path.join(work, "parent.log")
+            os.path.join(handoff, f"grade_{grade}/lib/miastko_ilb_func_SS.lib")]
+    log = os.path.join(folder, "parent.log")
     status = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "parent.tcl")],
-                 {"PARENT_LEFS": " ".join(lefs), "PARENT_LIBS": " ".join(libs), "PARENT_NETLIST": netlist}, log)
+                 {"PARENT_LEFS": " ".join(lefs), "PARENT_LIBS": " ".join(libs), "PARENT_NETLIST": netlist,
+                  "PARENT_CORE_PERIOD_PS": f"{period:.2f}"}, log)
+    name = f"{grade} MHz: parent session, block from its abstract and func SS model"
     faults = []
     if status != 0:
-        read.check("parent session", [f"openroad ended with status {status}, see {log}"], "")
+        read.check(name, [f"openroad ended with status {status}, see {log}"], "")
         return
     text = views.read_text(log)
     if not re.search(r"^bridge master: miastko_ilb BLOCK from", text, re.M):
@@ -375,7 +412,7 @@ def parent(read, handoff, platform, work):
             faults.append(f"no {side} path from {start} to {end} through a port of the bridge, see {log}")
             continue
         slacks.append(f"{start} to {end} {side} {float(figure.group(1)):+.1f} ps")
-    read.check("parent session, block from its abstract and func SS model", faults, ", ".join(slacks))
+    read.check(name, faults, f"core_clk {period:.2f} ps, " + ", ".join(slacks))
 
 
 # ------------------------------------------------------------------------------
@@ -388,22 +425,37 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--grade", action="append", required=True, help="speed grade in MHz, one a grade to read")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     os.makedirs(arguments.work, exist_ok=True)
     read = Read()
-    print(f"Integration read of {handoff}")
+    print(f"Integration read of {handoff}, grades {' and '.join(arguments.grade)} MHz")
 
     try:
+        # The grade's name gives the parent its core period, to 0.01 ps.
+        periods = {grade: round(1e6 / float(grade), 2) for grade in arguments.grade}
+        for grade in arguments.grade:
+            if not os.path.isdir(os.path.join(handoff, f"grade_{grade}")):
+                raise views.ViewError(f"no folder grade_{grade} in {handoff}")
         copy_sequential_views(arguments.platform, os.path.join(arguments.work, "lib"))
         lef = views.read_lef(os.path.join(handoff, "lef/miastko_ilb.lef"), "miastko_ilb")
         gds = views.read_gds(os.path.join(handoff, "gds/miastko_ilb.gds"),
                              views.layer_map(os.path.join(arguments.platform, "KLayout/asap7.lyt")))
         outline_and_pins(read, lef, gds)
-        ports(read, handoff, lef)
+        ports(read, handoff, lef, arguments.grade)
         scan(read, handoff, lef)
-        constraints(read, handoff, arguments.platform, arguments.work, arguments.jobs)
-        parent(read, handoff, arguments.platform, arguments.work)
+
+        # Every grade's sessions share one pool.
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            results = list(pool.map(lambda key: session(handoff, arguments.platform, arguments.work, *key),
+                                    [(grade, mode, corner) for grade in arguments.grade
+                                     for mode in MODES for corner in CORNERS]))
+        for grade in arguments.grade:
+            print(f"{grade} MHz grade, grade_{grade}")
+            core_period(read, handoff, grade, periods[grade])
+            constraints(read, handoff, grade, [result for result in results if result[0] == grade])
+            parent(read, handoff, arguments.platform, arguments.work, grade, periods[grade])
     except (views.ViewError, OSError, ValueError, KeyError, IndexError) as error:
         read.failures.append("reading")
         print(f"FAIL  reading the views: {error}")

@@ -15,7 +15,8 @@ set master [[[ord::get_db_block] findInst bridge] getMaster]
 puts "bridge master: [$master getName] [$master getType] from [[$master getLib] getName]"
 puts "bridge timing cell: [get_full_name [get_lib_cells */miastko_ilb]]"
 
-create_clock -name core_clk -period 1176.47 [get_ports clock]
+# Core clock at the period of the grade read
+create_clock -name core_clk -period $::env(PARENT_CORE_PERIOD_PS) [get_ports clock]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock core_clk [get_ports data_in]
 set_output_delay 0 -clock core_clk [get_ports data_out]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+set grade  $::env(HANDOFF_GRADE)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
@@ -12,7 +13,9 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_MODEL_SDC)
 
-write_timing_model -library_name miastko_ilb_${mode}_[string tolower $corner] \
+# The library name carries the grade, so that a parent can read the models of
+# both grades in one session.
+write_timing_model -library_name miastko_ilb_${grade}_${mode}_[string tolower $corner] \
     -cell_name miastko_ilb $::env(HANDOFF_LIBERTY)
 
 # ------------------------------------------------------------------------------

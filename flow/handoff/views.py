@@ -174,15 +174,23 @@ def read_feed_points(path):
     """Points of each supply net as (layer, x, y), from the sign-off source list."""
     points = {}
     net = None
-    for line in read_text(path).splitlines():
-        opening = re.match(r"^(\w+)\s*=\s*\[", line)
-        if opening:
-            net = opening.group(1)
-            points[net] = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        opening = re.match(r"^(\w+)\s*=\s*\[$", text)
+        point = re.match(r'^\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\],?$', text)
+        if net is None:
+            if opening:
+                net = opening.group(1)
+                points[net] = []
             continue
-        point = re.match(r'^\s*\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', line)
-        if point and net:
+        if point:
             points[net].append((point.group(1), float(point.group(2)), float(point.group(3))))
+        elif text == "]":
+            net = None
+        elif text:
+            raise ViewError(f"{path}, line {number}: not a feed point of {net}: {line.strip()}")
+    if net is not None:
+        raise ViewError(f"{path}: the list of {net} is not closed")
     if not points:
         raise ViewError(f"{path}: no feed points")
     return points
