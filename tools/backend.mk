@@ -173,7 +173,7 @@ supply-vias: $(ECO_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/report
 
 # Each case edits the database in memory and must fail the check named on
 # its second line, with the text on its first.
-BACKEND_CASES = $(wildcard $(foreach check,$(BACKEND_CHECKS),tests/cases/$(check)_*.tcl))
+BACKEND_CASES = $(wildcard $(foreach check,$(BACKEND_CHECKS) supply_vias,tests/cases/$(check)_*.tcl))
 
 backend-checks-fail: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
 	@test -n "$(BACKEND_CASES)" || { echo "no back-end case"; exit 1; }

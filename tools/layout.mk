@@ -126,6 +126,13 @@ place: $(PLACED_DEF) $(LAYOUT_DIR)/placed_timing.rpt $(LAYOUT_DIR)/placed.png
 # Floorplan check
 # ------------------------------------------------------------------------------
 
+# The grid alone must join every macro bar and the rails beside the macros,
+# so the supply-via check runs on the floorplan before anything is routed.
+.PHONY: supply-vias-floorplan
+supply-vias-floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb flow/reports/supply_vias.tcl flow/reports/common.tcl
+	$(LAYOUT_RUN) RUN_SCRIPT=$(abspath flow/reports/supply_vias.tcl) RUN_LOG_NAME_STEM=supply_vias_2_floorplan \
+	    REPORT_STAGE=2_floorplan
+
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_RUN) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
 
