@@ -4,18 +4,16 @@
 
 BUILD      ?= build
 SIGNOFF    ?= signoff
-CONFIG       := signoff/miastko_ilb.toml
-ECO_CONFIG   := signoff/miastko_ilb_eco.toml
-CLEAR_CONFIG := signoff/miastko_ilb_clear.toml
+CONFIG     := signoff/miastko_ilb.toml
+CONFIG_950 := signoff/miastko_ilb_950.toml
 
-# Release 1.2's RTL and testbench: a copy of rtl/, tb/ and design.json with
-# the patches of eco/ applied
-CLEAR_SRC     ?= build/clear/src
-CLEAR_PATCHES  = $(sort $(wildcard eco/*.patch))
+# The core period of the speed grade, in ps, that the constraints read
+# (clocks_func.sdc). Layout r6 is synthesized, placed and repaired against the
+# 950 MHz grade, and signed off at both.
+export CORE_PERIOD_PS ?= 1052.63
 
-.PHONY: all model function function-clear early ci check-tools signoff full-signoff full-signoff-eco full-signoff-clear \
-        scan-flush-final xcheck-final scan-flush-eco xcheck-eco scan-flush-clear xcheck-clear \
-        idle-power idle-power-eco idle-power-clear idle-power-fails clean
+.PHONY: all model function bench-950 early ci check-tools signoff full-signoff full-signoff-950 \
+        scan-flush-final xcheck-final idle-power idle-power-950 idle-power-fails clean
 
 all: place
 
@@ -39,12 +37,12 @@ model:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The same checks of release 1.2's patched RTL and testbench
-function-clear: $(CLEAR_SRC)/design.json
-	$(SIGNOFF) run $(CLEAR_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_clear
+# The bench at the 950 MHz grade's core period
+bench-950:
+	$(SIGNOFF) run $(CONFIG_950) --only bench --out $(BUILD)/signoff/bench_950
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG_950) --early build/layout/placed.def --out $(BUILD)/signoff/early
 
 # Each step runs to its end whatever the others did, and counts. A step that
 # fails counts as a failure always; the run fails unless every failing step is
@@ -69,8 +67,8 @@ define run_steps
 endef
 
 # ------------------------------------------------------------------------------
-# CI: function, the flow through placement, equivalence, early sign-off and
-# the floorplan check, each counted
+# CI: function at 850 MHz, the bench at 950 MHz, the flow through placement
+# at 950 MHz, equivalence, early sign-off and the floorplan check, each counted
 # ------------------------------------------------------------------------------
 
 # The function steps need no layout, so they run beside the layout lane, each
@@ -79,17 +77,30 @@ endef
 # order-queue index bounds, each protocol-model counterexample as a run of its
 # own, and the planted faults that each must fail, which end the layout lane
 # to even out the two lanes' times.
-CI_FUNCTION_STEPS = function function-clear bench bench-named
-CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails bench-faults
+CI_FUNCTION_STEPS = function bench-950 bench bench-named two-links-950 two-links-fails
+CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails supply-vias-floorplan m7-straps-case \
+                    bench-faults
 CI_LOGS           = $(BUILD)/ci
 
-.PHONY: ci-function ci-layout bench-faults bench-named
+.PHONY: ci-function ci-layout bench-faults bench-named m7-straps-case two-links-950 two-links-fails
 
 bench-faults:
 	sh tb/run_faults.sh bench
 
 bench-named:
 	sh tb/run_named.sh bench
+
+# Reads spread over two links at 950 MHz, which carry 2.0 of the 2.14 flits
+# per ns that one read beat a cycle needs, and the case that must fail
+two-links-950:
+	$(MAKE) --no-print-directory bench-two-links BENCH_DESIGN=designs/miastko_ilb_950.json BENCH_DIR=$(BUILD)/bench_950
+
+two-links-fails:
+	$(MAKE) --no-print-directory bench-two-links-fails BENCH_DESIGN=designs/miastko_ilb_950.json BENCH_DIR=$(BUILD)/bench_950
+
+# The strap check's case, on release 1.2's straps alone, since CI routes nothing
+m7-straps-case:
+	$(MAKE) --no-print-directory m7-straps-fails M7_STRAPS_DEF=$(M7_STRAPS_REFERENCE)
 
 ci-function:
 	$(call run_steps,$(CI_FUNCTION_STEPS))
@@ -110,40 +121,51 @@ ci:
 	    awk '{ passed += $$1; failed += $$3 } END { print passed + 0 " passed, " failed + 0 " failed" }'; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-# Everything from a clean checkout to GDS, the whole sign-off and the
-# project's own checks of the targets that sign-off does not measure, on
-# layout r5, release 1.1's metal-only change of it (r5e) and release 1.2's
-# protocol-error clear on r5e. The supply-via check fails on r5, whose gaps
-# the change mends, and that miss is listed. A whole sign-off holds about
-# 15.5 GB in its own process and up to 2 GB in each timing job, so two side
-# by side ran out of the machine's 48 GB and the kernel stopped one; the
-# whole sign-offs and their idle runs therefore run one after another.
-SIGNOFF_STEPS = synth place final eco clear synth-clear backend-reports eco-reports clear-reports \
-                supply-vias-r5 supply-vias supply-vias-clear scan-flush-final scan-flush-eco scan-flush-clear \
-                xcheck-final xcheck-eco xcheck-clear full-signoff full-signoff-eco full-signoff-clear \
-                idle-power idle-power-eco idle-power-clear
+# Everything from a clean checkout to GDS, the whole sign-off at each speed
+# grade and the project's own checks of the targets that sign-off does not
+# measure. The layout checks, the scan flush and the four-state check read the
+# one database that both grades share, and none of their figures depends on
+# the core period; idle power is taken at each grade. A whole sign-off holds up
+# to 20 GB in its own process and up to 2 GB in each timing job, so two side by
+# side would run out of the machine's 48 GB: the whole sign-offs and their
+# idle runs run one after another.
+SIGNOFF_STEPS = synth place final backend-reports backend-checks-fail supply-vias m7-straps m7-straps-fails \
+                scan-flush-final xcheck-final full-signoff-950 idle-power-950 full-signoff idle-power
 
-# The scan flush and the four-state check on each routed database
-FINAL_DB     = build/backend/results/asap7/miastko_ilb/base/6_final.odb
-ECO_DB       = build/backend/results/asap7/miastko_ilb/eco/6_final.odb
+# The scan flush and the four-state check on the routed database
+FINAL_DB     = build/backend/results/asap7/miastko_ilb/eco/6_final.odb
 FINAL_CHAINS = build/layout/results/asap7/miastko_ilb/base/scan_chains.txt
 
 scan-flush-final xcheck-final: %-final:
 	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(FINAL_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
 	    SCAN_SIM_DIR=build/scansim_final
 
-scan-flush-eco xcheck-eco: %-eco:
-	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(ECO_DB) SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
-	    SCAN_SIM_DIR=build/scansim_eco
+# The M7 supply straps are the block's supply pins, so they must stand where
+# release 1.2 has them. Each case writes an edited copy of the layout's DEF, on
+# which the check must fail with the text on the case's first line.
+M7_STRAPS_REFERENCE = signoff/interface_r5c.def
+M7_STRAPS_DEF      ?= build/backend/miastko_ilb.def
+M7_STRAPS_DIR       = $(BUILD)/m7_straps
+M7_STRAPS_CASES     = $(wildcard tests/cases/m7_straps_*.py)
 
-# Release 1.2's layout has chains of its own, and its four-state check takes
-# the patched testbench, whose resets follow the power-up order of the change.
-CLEAR_DB     = build/backend/results/asap7/miastko_ilb/clear/6_final.odb
-CLEAR_CHAINS = build/backend/results/asap7/miastko_ilb/clear/scan_chains.txt
+.PHONY: m7-straps m7-straps-fails
 
-scan-flush-clear xcheck-clear: %-clear: $(CLEAR_SRC)/design.json
-	$(MAKE) --no-print-directory $* SCAN_SIM_DB=$(CLEAR_DB) SCAN_SIM_CHAINS=$(CLEAR_CHAINS) \
-	    SCAN_SIM_DIR=build/scansim_clear XCHECK_TB=$(CLEAR_SRC)/tb/xcheck/reset_xcheck_tb.sv
+m7-straps: $(M7_STRAPS_DEF) $(M7_STRAPS_REFERENCE) flow/reports/m7_straps.py
+	$(PYTHON_EXE) flow/reports/m7_straps.py $(M7_STRAPS_REFERENCE) $(M7_STRAPS_DEF)
+
+m7-straps-fails: $(M7_STRAPS_DEF) $(M7_STRAPS_REFERENCE) flow/reports/m7_straps.py
+	@test -n "$(M7_STRAPS_CASES)" || { echo "no strap case"; exit 1; }
+	@mkdir -p $(M7_STRAPS_DIR)
+	@for case in $(M7_STRAPS_CASES); do \
+	    expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	    copy=$(M7_STRAPS_DIR)/$$(basename $$case .py); \
+	    $(PYTHON_EXE) $$case $(M7_STRAPS_DEF) $$copy.def || { echo "$$case: the edit failed"; exit 1; }; \
+	    if $(PYTHON_EXE) flow/reports/m7_straps.py $(M7_STRAPS_REFERENCE) $$copy.def > $$copy.log 2>&1; then \
+	        echo "$$case: the check passed"; exit 1; \
+	    fi; \
+	    grep -q -- "$$expected" $$copy.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	    echo "$$case: failed as expected ($$expected)"; \
+	done
 
 # RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
 # makes each whole run a release run, which needs the locked limits beside
@@ -154,11 +176,8 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--re
 full-signoff:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-full-signoff-eco:
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-
-full-signoff-clear: $(CLEAR_SRC)/design.json
-	$(SIGNOFF) run $(CLEAR_CONFIG) $(SIGNOFF_FLAGS)
+full-signoff-950:
+	$(SIGNOFF) run $(CONFIG_950) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -167,32 +186,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ------------------------------------------------------------------------------
-# Protocol-error clear of release 1.2
-# ------------------------------------------------------------------------------
-
-# The change is a patch to a copy of the RTL and testbench, so that rtl/ and
-# tb/ still build release 1.1. Paths in the copy's design.json and file list
-# point into the copy.
-CLEAR_INPUTS  = design.json $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v tb/xcheck/*.sv tb/scan/*) $(CLEAR_PATCHES)
-
-.PHONY: clear-sources
-
-$(CLEAR_SRC)/design.json: $(CLEAR_INPUTS)
-	rm -rf $(CLEAR_SRC)
-	mkdir -p $(CLEAR_SRC)
-	cp -r rtl tb design.json $(CLEAR_SRC)/
-	@for patch in $(CLEAR_PATCHES); do echo "patch $$patch"; patch -s -p1 -d $(CLEAR_SRC) < $$patch || exit 1; done
-	sed -i -e 's|"rtl/|"$(CLEAR_SRC)/rtl/|' -e 's|"tb/|"$(CLEAR_SRC)/tb/|' $(CLEAR_SRC)/design.json
-	sed -i -e 's|^tb/|$(CLEAR_SRC)/tb/|' $(CLEAR_SRC)/tb/miastko_ilb_tb.f
-
-clear-sources: $(CLEAR_SRC)/design.json
-
-# ------------------------------------------------------------------------------
 # Idle power against full load
 # ------------------------------------------------------------------------------
 
 # The whole sign-off gives full load from the workload; a power run of its own
-# gives the idle run's quiet window.
+# gives the idle run's quiet window, at the same grade.
 # $(call idle_power,CONFIG,NAME): the idle run of one configuration
 define idle_power
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --only power -D workload=test=idle -D power_from=idle_start_ns \
@@ -203,12 +201,8 @@ endef
 idle-power:
 	$(call idle_power,$(CONFIG),miastko_ilb)
 
-idle-power-eco:
-	$(call idle_power,$(ECO_CONFIG),miastko_ilb_eco)
-
-idle-power-clear: $(CLEAR_SRC)/design.json
-	$(call idle_power,$(CLEAR_CONFIG),miastko_ilb_clear)
-
+idle-power-950:
+	$(call idle_power,$(CONFIG_950),miastko_ilb_950)
 
 # An idle window busier than 15% of full load must fail, and by its figure
 idle-power-fails:
@@ -220,101 +214,7 @@ idle-power-fails:
 # Hand-off views and their integration read
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views integration-read integration-read-fails
-
-HANDOFF_TIMER     ?= openroad
-HANDOFF_LEFS       = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                     $(foreach vt,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                     $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lef/$(macro).lef)
-HANDOFF_SPEFS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/miastko_ilb_$(corner).spef)
-HANDOFF_SESSIONS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_VIEWS      = $(HANDOFF_DIR)/gds/miastko_ilb.gds $(HANDOFF_DIR)/lef/miastko_ilb.lef \
-                     $(HANDOFF_DIR)/netlist/miastko_ilb.v $(HANDOFF_SPEFS) \
-                     $(HANDOFF_SESSIONS:%=$(HANDOFF_DIR)/sdc/miastko_ilb_%.sdc) \
-                     $(HANDOFF_SESSIONS:%=$(HANDOFF_DIR)/lib/miastko_ilb_%.lib) \
-                     $(HANDOFF_DIR)/scan/miastko_ilb.scandef $(HANDOFF_DIR)/port_loads.tsv \
-                     $(HANDOFF_DIR)/power/feed_points.toml
-
-# The kit's sequential views make each clock gate's output arc conditional on
-# ENA or SE, which the timer reads as no edge while either is held at 1, as
-# every root gate is in shift. The copies drop the condition.
-$(HANDOFF_WORK)/lib/%.lib: $(HANDOFF_NLDM)/%.lib
-	@mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
-
-# Parasitics come from the extractor that sign-off uses. The router's own read
-# 8.8% more wire capacitance on r4 (94.9 against 87.2 pF) and 14 ps less setup
-# slack, so views written from it would not match the sign-off figures.
-$(HANDOFF_SPEFS) &: $(HANDOFF_LAYOUT) $(call handoff_libs,SS) flow/handoff/extract.tcl flow/handoff/common.tcl
-	@mkdir -p $(HANDOFF_DIR)/spef $(HANDOFF_WORK)
-	HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_DEF=$(HANDOFF_LAYOUT) \
-	    HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_SPEFS='$(HANDOFF_SPEFS)' \
-	    $(HANDOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/extract.log; exit 1; }
-
-# Stand-alone constraints, one session a mode and corner, in the timer of
-# sign-off, which chooses the reference registers of the port budgets.
-# Release 1.2's layout adds the bound of its new crossing to func.
-HANDOFF_EXTRA_SDC_func  = $(if $(filter clear,$(HANDOFF_VARIANT)),constraints/error_clear.sdc)
-HANDOFF_EXTRA_SDC_shift =
-
-define handoff_sdc_rule
-$(HANDOFF_DIR)/sdc/miastko_ilb_$(1)_$(2).sdc $(HANDOFF_DIR)/sdc/margins_$(1)_$(2).tsv $(HANDOFF_WORK)/$(1)_$(2)_model.sdc &: \
-        $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef $(call handoff_libs,$(2)) $(wildcard constraints/*.sdc) \
-        flow/handoff/resolve_sdc.tcl flow/handoff/common.tcl
-	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_LEFS='$(HANDOFF_LEFS)' \
-	    HANDOFF_DEF=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/miastko_ilb_$(2).spef HANDOFF_WORK=$(HANDOFF_WORK) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/sdc/miastko_ilb_$(1)_$(2).sdc HANDOFF_MARGINS=$(HANDOFF_DIR)/sdc/margins_$(1)_$(2).tsv \
-	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)_model.sdc HANDOFF_EXTRA_SDC='$(HANDOFF_EXTRA_SDC_$(1))' \
-	    $(HANDOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/handoff/resolve_sdc.tcl \
-	    > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
-
-# The flow's final GDS already holds the standard cells; the notes check it.
-$(HANDOFF_DIR)/gds/miastko_ilb.gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(wildcard $(HANDOFF_SIGNOFF)) flow/handoff/notes.py flow/handoff/views.py
-	$(PYTHON_EXE) flow/handoff/notes.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --layout $(HANDOFF_LAYOUT) \
-	    --signoff $(HANDOFF_SIGNOFF) --technology $(HANDOFF_PLATFORM)/KLayout/asap7.lyt
-
-handoff-views: $(HANDOFF_DIR)/README.txt
-
-handoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views && \
-	echo "hand-off views in $(HANDOFF_DIR), $$(( $$(date +%s) - start )) s"
-
-# The read takes only the views and the platform, as the parent's team would.
-INTEGRATION_DIR ?= build/handoff_work/integration_read
-INTEGRATION_READ = $(PYTHON_EXE) flow/handoff/integration_read.py --platform $(HANDOFF_PLATFORM) --jobs $(HANDOFF_JOBS)
-
-integration-read:
-	@start=$$(date +%s); \
-	$(INTEGRATION_READ) --handoff $(HANDOFF_DIR) --work $(INTEGRATION_DIR) && \
-	echo "integration read took $$(( $$(date +%s) - start )) s"
-
-# Each case edits a copy of the views, made of links to the originals, and
-# the read must fail with the text on the case's first line.
-INTEGRATION_CASES = $(wildcard tests/cases/integration_*.py)
-
-integration-read-fails:
-	@test -n "$(INTEGRATION_CASES)" || { echo "no integration case"; exit 1; }
-	@for case in $(INTEGRATION_CASES); do \
-	    expected=$$(sed -n '1s/^# expect: //p' $$case); \
-	    copy=$(INTEGRATION_DIR)_$$(basename $$case .py); \
-	    rm -rf $$copy && mkdir -p $$copy && cp -rs $(abspath $(HANDOFF_DIR))/. $$copy/views; \
-	    $(PYTHON_EXE) $$case $$copy/views || { echo "$$case: the edit failed"; exit 1; }; \
-	    if $(INTEGRATION_READ) --handoff $$copy/views --work $$copy/read > $$copy/read.log 2>&1; then \
-	        echo "$$case: the read passed"; exit 1; \
-	    fi; \
-	    grep -q -- "$$expected" $$copy/read.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
-	    echo "$$case: failed as expected ($$expected)"; \
-	done
+include flow/handoff/views.mk
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -41,8 +41,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Each macro's supply pins are M4 bars across its width. M5 straps every
 # 1.08 um take a bar's current within half a micron of where it enters,
-# instead of the two core straps that cross an 8.36 um macro.
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# instead of the two core straps that cross an 8.36 um macro. The grid's halo
+# is zero north and south, where the rows keep theirs. A halo there cuts the
+# straps of the other macro in each abutting pair short of the shared edge,
+# and above a count macro it stops the core straps 0.24 um short of the first
+# row's rail, which then has no via up.
+set halo [list $::env(MACRO_ROWS_HALO_X) 0 $::env(MACRO_ROWS_HALO_X) 0]
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $halo
 
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
