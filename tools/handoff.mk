@@ -5,7 +5,7 @@
 # The routed layout that the views come from, and their folder. The variant
 # is set for each release to the final variant of its layout.
 HANDOFF_SOURCE   ?= build/backend
-HANDOFF_VARIANT  ?= base
+HANDOFF_VARIANT  ?= eco
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 
