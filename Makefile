@@ -169,7 +169,11 @@ m7-straps-fails: $(M7_STRAPS_DEF) $(M7_STRAPS_REFERENCE) flow/reports/m7_straps.
 
 # RECORD=1 writes the run's main figures into runs/signoff.csv, and RELEASE=1
 # makes each whole run a release run, which needs the locked limits beside
-# the checkout. Each run takes a fixed number of cores.
+# the checkout and compares its figures with the committed record, so the
+# two are never given together. Each run takes a fixed number of cores.
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD and RELEASE go in runs of their own: a release run compares its figures with the committed record)
+endif
 SIGNOFF_JOBS  = 14
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
