@@ -18,7 +18,14 @@ that link's PHY adapter as 64-bit flits. Each link answers in the order in
 which it received its requests. Read data is written straight into the link's
 response buffer on the PHY clock, and the merge unit reads it on the core
 clock and returns the responses of every ID in issue order. At one 128-bit beat
-per core cycle each way the bridge carries 108.8 Gb/s in each direction.
+per core cycle each way the bridge carries 108.8 Gb/s in each direction at
+850 MHz.
+
+The part has two speed grades on one layout: core_clk at 850 MHz
+(1.17647 ns) and at 950 MHz (1.05263 ns), where the bridge carries
+121.6 Gb/s each way while the hash spreads the traffic over enough links
+(section 15.3). The PHY, ring and scan clocks, the modes and the port budgets
+in ns are the same at both grades.
 
 The block is one flat level, miastko_ilb, in ASAP7, with ten SRAM macros. It
 was planned at about 50,000 placed instances, and section 15.1 gives its size
@@ -1275,10 +1282,11 @@ stated.
    * - Write round trip at full rate
      - At one request per cycle, the queue holds each request for its whole
        round trip, so writes keep full rate while a round trip lasts at most
-       96 cycles (113 ns). The bridge's own share is about 16 cycles (S1 to
-       S5, the FIFO crossing, three flits, receive, count synchronization and
-       merge), which leaves 80 cycles (94 ns) for the adapters, links and I/O
-       die.
+       96 cycles (112.9 ns at 850 MHz, 101.1 ns at 950 MHz). The bridge's own
+       share is about 16 cycles (S1 to S5, the FIFO crossing, three flits,
+       receive, count synchronization and merge), which leaves 80 cycles for
+       the adapters, links and I/O die. Section 15.3 gives that time at each
+       speed grade.
      - 96 cycles
    * - Reads in flight
      - At one beat per cycle a read leaves every four cycles, so 96 entries
@@ -1312,10 +1320,8 @@ stated.
        bits count to 127 (below).
      - 7 bits
    * - Link flit rate
-     - One flit per PHY cycle per link. A write stream at full rate needs
-       2.55 flits per ns, and read data at full rate 1.91 flits per ns, so
-       full rate needs the hash to spread writes over at least three links
-       and reads over at least two.
+     - One flit per PHY cycle per link at both speed grades. Section 15.3
+       gives the flits that full rate needs and the links that carry them.
      - 1 flit per ns
 
 Only the order queue has arrays whose depth is not a power of two. Its
@@ -1398,6 +1404,89 @@ first, with LVT and SLVT for repair, and SLVT at most 35% of cells.
      - 150 ps
      - 4476 ps
      - 4326 ps
+
+The table above is at 850 MHz. At 950 MHz the core rows have 972 ps and the
+request and response rows 525 ps, which leaves 432 ps on the count macro
+path, 622 ps on the wake broadcast, 737 ps and 702 ps on the two response
+paths, 405 ps on the request input and 385 ps on the response output. The
+link, receive and ring rows do not change with the core period.
+
+15.3 Speed grades
+-----------------
+
+The PHY clocks run at 1.0 GHz at both grades, so each link carries one flit
+per ns in each direction whatever the core period. A write sends a header and
+two data flits and gets one acknowledge flit back. A read sends one header
+flit and gets a header and eight data flits back for its four beats, which is
+2.25 flits per beat. The link time that full rate needs grows with the core
+clock, and the order queue, which is counted in cycles, covers less time.
+
+The flits per ns that one write or one read beat per core cycle needs are
+given below, with the links that must carry them and the load on each.
+
+================================================ ============ ============
+Stream at one event per core cycle               850 MHz      950 MHz
+================================================ ============ ============
+Writes, request flits per ns                     2.55         2.85
+Read beats, response flits per ns                1.91         2.14
+Links for full-rate writes                       3 at 85%     3 at 95%
+Links for full-rate reads                        2 at 96%     3 at 71%
+Writes per cycle that one link carries           0.39         0.35
+================================================ ============ ============
+
+The hash must spread writes over at least three links at both grades, and
+reads over at least two links at 850 MHz and three at 950 MHz. Two links
+carry 2.0 flits per ns, which at 950 MHz is 935 read beats or 701 writes per
+1000 cycles. The transmit FIFO carries 0.67 requests per cycle into one link,
+more than a link takes at either grade.
+
+The time that the order queue's 96 entries cover at each grade is given
+below, with the bridge's own share of a write round trip taken as 16 cycles.
+
+================================================ ============ ============
+Order queue at full rate                         850 MHz      950 MHz
+================================================ ============ ============
+96 entries at one request per cycle              112.9 ns     101.1 ns
+Write round trip left outside, 80 cycles         94.1 ns      84.2 ns
+Read round trip, 384 cycles                      451.8 ns     404.2 ns
+================================================ ============ ============
+
+The FIFO crossing, the flits and the receive unit run on the PHY clocks, so
+that part of the bridge's share does not shrink with the core period, and the
+time left outside at 950 MHz is a little below 84.2 ns. A write stream over
+all four links, with the adapters answering after a fixed turnaround from
+the edge that takes a request's last flit to the edge that carries its
+acknowledge, kept 1000 requests per 1000 cycles up to a turnaround of 94 ns
+at 850 MHz and 83 ns at 950 MHz, and fell to 990 at 95 ns and 84 ns.
+
+Reads spread over exactly two links are limited by the links' 64 lines before
+the queue's 96 entries, so two links keep full-rate reads at 850 MHz while a
+read round trip lasts at most 256 cycles (301.2 ns).
+
+The rates measured on the RTL at each grade are given below, in events per
+1000 core cycles from the first event of a phase to its last. The workload
+run spreads its lines over all four links. The two-link bench
+(tests/bench/two_link_reads.sv, ``make two-links-950``) streams 32,768
+writes and then 8,192 reads of the written lines over links 0 and 1 alone,
+with the adapters answering after 8 to 16 PHY cycles, and checks every
+response against the transaction model. The three-link figures come from the
+same bench over links 0 to 2.
+
+================================================ ============ ============
+Run                                              850 MHz      950 MHz
+================================================ ============ ============
+Workload, requests                               1000         1000
+Workload, read beats                             1000         1000
+Two links, requests                              784          702
+Two links, read beats                            1000         935
+Two links, response flits per ns                 1.93         2.00
+Three links, requests                            \-           1000
+Three links, read beats                          \-           1000
+================================================ ============ ============
+
+At 950 MHz both links carried a response flit in every PHY cycle of the read
+phase, so the read beats came out at 2.0 of the 2.14 flits per ns that full
+rate needs. At 850 MHz each link was busy 96% of the read phase.
 
 =============================
 16. Verification and sign-off
