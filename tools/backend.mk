@@ -189,5 +189,20 @@ backend-checks-fail: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
 	    echo "$$case: $$check failed as expected ($$expected)"; \
 	done
 
+# The mean-arrival part of the clock-tree check reads a routed layout, so its
+# case edits layout r6 and must fail on the core's mean arrival.
+.PHONY: clock-mean-fails
+CLOCK_MEAN_CASE = tests/cases/clock_mean_late_root.tcl
+
+clock-mean-fails: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS) $(CLOCK_MEAN_CASE)
+	@expected=$$(sed -n '1s/^# expect: //p' $(CLOCK_MEAN_CASE)); \
+	if $(call backend_report,clock_tree,6_final,eco) REPORT_EDIT=$(abspath $(CLOCK_MEAN_CASE)) \
+	       RUN_LOG_NAME_STEM=case_clock_mean_late_root > /dev/null 2>&1; then \
+	    echo "$(CLOCK_MEAN_CASE): clock_tree passed"; exit 1; \
+	fi; \
+	grep -q -- "$$expected" $(BACKEND_DIR)/logs/asap7/miastko_ilb/eco/case_clock_mean_late_root.log || \
+	    { echo "$(CLOCK_MEAN_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(CLOCK_MEAN_CASE): clock_tree failed as expected ($$expected)"
+
 backend-clean:
 	rm -rf $(BACKEND_DIR)/results $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_DIR)/objects
