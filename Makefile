@@ -129,7 +129,7 @@ ci:
 # to 20 GB in its own process and up to 2 GB in each timing job, so two side by
 # side would run out of the machine's 48 GB: the whole sign-offs and their
 # idle runs run one after another.
-SIGNOFF_STEPS = synth place final backend-reports backend-checks-fail supply-vias m7-straps m7-straps-fails \
+SIGNOFF_STEPS = synth place final backend-reports backend-checks-fail clock-mean-fails supply-vias m7-straps m7-straps-fails \
                 scan-flush-final xcheck-final full-signoff-950 idle-power-950 full-signoff idle-power
 
 # The scan flush and the four-state check on the routed database

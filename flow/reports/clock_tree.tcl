@@ -13,6 +13,15 @@ set skew_limit      80.0
 set insertion_limit 350.0
 set slow_corner     [lindex $::env(CORNERS) 0]
 
+# The parent balances its trees to core_clk's mean register arrival of
+# release 1.2 (layout r5c, extracted), so a routed layout keeps it within
+# 10 ps at each corner.
+set mean_clock      core_clk
+set mean_reference  [dict create slow 308.1 typ 227.5 fast 183.0]
+set mean_limit      10.0
+set routed          [regexp {^6_} $stage]
+set means           [dict create]
+
 # ------------------------------------------------------------------------------
 # Latencies
 # ------------------------------------------------------------------------------
@@ -57,6 +66,9 @@ dict for {clock sinks} [clock_sinks] {
         if {$corner eq $slow_corner} {
             dict set insertions $clock [tcl::mathfunc::max {*}$registers]
         }
+        if {$clock eq $mean_clock} {
+            dict set means $corner $mean
+        }
     }
 }
 
@@ -72,9 +84,25 @@ dict for {clock insertion} $insertions {
         lappend failures [format "%s insertion %.1f ps at %s, over %.0f ps" $clock $insertion $slow_corner $insertion_limit]
     }
 }
+if {$routed} {
+    lappend lines ""
+    lappend lines [format "%-10s %-6s %8s %12s %10s %8s" clock corner mean "release 1.2" difference limit]
+    dict for {corner reference} $mean_reference {
+        if {![dict exists $means $corner]} {
+            error "no $mean_clock latency at corner $corner"
+        }
+        set difference [expr {[dict get $means $corner] - $reference}]
+        lappend lines [format "%-10s %-6s %8.1f %12.1f %+10.1f %8.0f" $mean_clock $corner [dict get $means $corner] \
+                           $reference $difference $mean_limit]
+        if {abs($difference) > $mean_limit} {
+            lappend failures [format "%s mean arrival %.1f ps at %s, %+.1f ps from release 1.2's %.1f ps" \
+                                  $mean_clock [dict get $means $corner] $corner $difference $reference]
+        }
+    }
+}
 lappend lines ""
 if {$failures eq {}} {
-    lappend lines "clock tree: PASS (skew at most $skew_limit ps, insertion at most $insertion_limit ps)"
+    lappend lines "clock tree: PASS (skew at most $skew_limit ps, insertion at most $insertion_limit ps[expr {$routed ? ", core_clk mean within $mean_limit ps of release 1.2's" : ""}])"
 } else {
     lappend lines {*}[lmap failure $failures {string cat "FAIL " $failure}]
     lappend lines "clock tree: FAIL"
