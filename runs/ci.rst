@@ -125,3 +125,37 @@ bench-faults                layout      373
 
 The two bench steps took about 100 s longer each than in the run of
 0e414ed; the reason was not looked into.
+
+Release 2.0 changes the lanes. The function lane checks the RTL at 850 MHz
+(lock, design, bench, coverage and mutants), runs sign-off's bench at the
+950 MHz grade in place of the patched copy's checks, and adds the two-link
+bench at 950 MHz with its failing case. The layout lane places r6 at
+950 MHz and adds the floorplan's supply-via check and the M7 strap check's
+case. One ``.ci/run`` in a fresh clone of commit d944595, with an empty HOME
+and the 950 MHz whole sign-off of ``make signoff`` running beside it,
+passed all 14 steps in 1,588 s (26.5 minutes).
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    238
+bench-950                   function    103
+bench                       function    657
+bench-named                 function    558
+two-links-950               function    27
+two-links-fails             function    3
+place                       layout      154
+equivalence-placed          layout      74
+early                       layout      574
+check-floorplan             layout      2
+check-floorplan-fails       layout      3
+supply-vias-floorplan       layout      4
+m7-straps-case              layout      1
+bench-faults                layout      579
+==========================  ==========  ============================
+
+The function lane, at 1,586 s, is the longer one, and the two bench steps
+of the project, which build their own copy of the testbench, took about
+twice as long as in the run of ba57543 with the sign-off beside them. A run
+on an otherwise idle machine was not made, so whether CI meets its
+20 minutes there is not established.
