@@ -207,10 +207,13 @@ The bridge takes one request and returns one response beat per core cycle
 while its order queue has room. The queue holds ORDER_QUEUE_DEPTH requests
 from the hash stage until their responses leave, so writes keep full rate
 while their round trip stays within that many core cycles, and reads, which
-return four beats each, within four times as many. The miastko_ilb
-Specification, section 15.1, gives the figures. Without contention, a request
-is written into its link's transmit FIFO at most 7 core cycles after its
-transfer at the request port.
+return four beats each, within four times as many. The links must also
+carry the flits. Each carries one flit per ns at both speed grades, so full
+rate needs the hash masks to spread writes over at least three links, and
+reads over at least two at 850 MHz and three at 950 MHz. The miastko_ilb
+Specification, sections 15.1 and 15.3, gives the figures. Without contention,
+a request is written into its link's transmit FIFO at most 7 core cycles
+after its transfer at the request port.
 
 A request that does not wait in the pipeline (section 8.1 lists what makes a
 request wait) is written into the transmit FIFO at the sixth core_clk edge
