@@ -6,19 +6,39 @@ miastko_ilb,bench_idle_start_ns,921
 miastko_ilb,bench_load_end_ns,10071
 miastko_ilb,bench_load_start_ns,354
 miastko_ilb,bench_req_per_kcycle,1000
-miastko_ilb,cell_area_um2,11598.6
+miastko_ilb,cell_area_um2,11637.9
 miastko_ilb,core_area_um2,24615.3
 miastko_ilb,die_area_um2,25316.6
-miastko_ilb,excepted_endpoints,1314
-miastko_ilb,exceptions,16
-miastko_ilb,hold_slack_ns,0.001789
+miastko_ilb,excepted_endpoints,1322
+miastko_ilb,exceptions,18
+miastko_ilb,hold_slack_ns,0.010844
 miastko_ilb,max_delays_ns,2.17647
 miastko_ilb,period_ns,1.17647
-miastko_ilb,power_mw,65.108
-miastko_ilb,setup_slack_ns,0.059405
-miastko_ilb,synth_cells,48363
-miastko_ilb,timed_endpoints,82418
-miastko_ilb,wire_length_um,553455
+miastko_ilb,power_mw,65.2144
+miastko_ilb,setup_slack_ns,0.066045
+miastko_ilb,synth_cells,48211
+miastko_ilb,timed_endpoints,82482
+miastko_ilb,wire_length_um,522244
+miastko_ilb_950,bench_beat_per_kcycle,1000
+miastko_ilb_950,bench_cycles,8869
+miastko_ilb_950,bench_idle_end_ns,10921
+miastko_ilb_950,bench_idle_start_ns,921
+miastko_ilb_950,bench_load_end_ns,9049
+miastko_ilb_950,bench_load_start_ns,351
+miastko_ilb_950,bench_req_per_kcycle,1000
+miastko_ilb_950,cell_area_um2,11637.9
+miastko_ilb_950,core_area_um2,24615.3
+miastko_ilb_950,die_area_um2,25316.6
+miastko_ilb_950,excepted_endpoints,1322
+miastko_ilb_950,exceptions,18
+miastko_ilb_950,hold_slack_ns,0.010844
+miastko_ilb_950,max_delays_ns,2.05263
+miastko_ilb_950,period_ns,1.05263
+miastko_ilb_950,power_mw,71.4771
+miastko_ilb_950,setup_slack_ns,0.043127
+miastko_ilb_950,synth_cells,48211
+miastko_ilb_950,timed_endpoints,82482
+miastko_ilb_950,wire_length_um,522244
 miastko_ilb_clear,bench_beat_per_kcycle,1000
 miastko_ilb_clear,bench_cycles,8810
 miastko_ilb_clear,bench_idle_end_ns,10921
