@@ -19,8 +19,11 @@ after run o4p, row DR-23 in the grid step's own warnings, read for
 release 1.1, rows DR-24 to DR-28 in a review of the protocol-error clear
 of release 1.2, made from the requirements, the Specification, the Interface
 and the ECO plan before the patch was written, and rows DR-29 and DR-30 in a
-review of release 1.1's layout. Each was held against the plan in the same
-way.
+review of release 1.1's layout. Rows DR-31 to DR-35 come from a review of the
+plan of release 2.0, the 950 MHz speed grade, made by reading it against the
+requirements and the records of the 850 MHz layouts, and rows DR-36 and DR-37
+from the testbench at the new grade and the clock tree of release 1.2. Each
+was held against the plan in the same way.
 
 ===========
 1. Findings
@@ -368,17 +371,116 @@ row in the run table.
        and the nets that pulled it there: the ingress has 303 nets to S1 and
        the hash masks against 186 to its pins, and the tracker's 16,295
        cells are several times what the planned channel holds. Timing met
-       with these places, so the frozen releases keep them.
-     - make unit-placement on the routed layout of r5.
+       with these places, so the frozen releases keep them, and layout r6
+       keeps them too: its ingress has a mean height of 133.6 um of the
+       198.45 um core and the tracker's 16,063 cells (3,895 um2) a mean of
+       162.9 um.
+     - make unit-placement on the routed layouts of r5 and r6.
    * - DR-30
      - Hold in shift mode at FF is +3.4 ps on r5e, on req_wdata[113] into
        the ingress skid register. A change that moves the clock arrival of
        the scan domain can take it below zero.
      - minor
-     - None in a frozen release, which adds no cell on that path. The
-       figure stays listed in the README, and each later layout reports
-       it again.
+     - None in a frozen release, which adds no cell on that path. Layout r6
+       repairs shift hold again on the routed and extracted database with a
+       15 ps margin (flow/timing_eco.tcl), and its least shift hold at FF is
+       +11.8 ps, on req_addr[22] into the ingress head register (run o13).
      - Sign-off's slack check of each layout, in shift at FF.
+   * - DR-31
+     - The plan put the rsp_* output registers on a short branch of the
+       core tree to win back insertion. Port budgets count from the mean
+       clock arrival at the registers, so insertion cancels, and a branch
+       68 ps early puts those registers outside what the clocks check
+       allows (5% of the period, 52.6 ps for core_clk at 950 MHz) and takes
+       68 ps off output hold at FF, where the outside minimum is 0 ps.
+     - serious
+     - No early branch. Every port register stays on its domain's common
+       tree, within 30 ps of its domain's mean. At 950 MHz the output row has
+       525 ps from the mean against about 140 ps needed. On r6 the port
+       registers lie within 29.3 ps of the mean (core_clk at SS, the merge's
+       spare beat registers behind rsp_ready).
+     - Sign-off's clocks and output hold checks in both configurations of
+       layout r6 (runs o13 and o14), and the clock-tree report by
+       domain.
+   * - DR-32
+     - One design file and one functional SDC served one core period. The
+       950 MHz configuration with the 850 MHz design file would run its
+       bench and power at 1.17647 ns, the ring-to-core crossing bounds
+       written at 1176.47 ps would sign off 124 ps loose, and the layout
+       would be repaired at 850 MHz.
+     - serious
+     - A second design file at 1.05263 ns. The core period, its setup
+       uncertainty and the crossing bounds come from one variable,
+       CORE_PERIOD_PS, that each configuration's modes set. Layout r6 is
+       synthesized, placed and repaired at 950 MHz.
+     - Both whole sign-offs of r6, with bench, power and crossings passing.
+       The 950 MHz SDC's crossing bounds as sign-off read them are in the
+       run record of r6.
+   * - DR-33
+     - The frozen interface named the signal pins and the outline only. The
+       parent joins the block at release 1.2's feed points on its M7 straps
+       and balances its trees to core_clk's mean arrival, so a new grid or a
+       10 ps shift of the mean would reach the parent.
+     - serious
+     - The M7 straps and release 1.2's feed points are kept. IR drop is
+       computed from those points at each grade's activity, and the
+       per-point currents are given again. core_clk's mean arrival stays
+       within 10 ps of release 1.2's at SS, TT and FF.
+     - IR drop in both configurations from the kept points. Sign-off's
+       frozen check against a DEF of release 1.2's pins and outline. The M7
+       strap check (make m7-straps), which fails on a strap moved one
+       track. The mean-arrival table in the run record of r6.
+   * - DR-34
+     - The plan's closing order began by binding the ingress under its pins
+       and squeezing the tracker between its count macros. The late paths
+       are in the tracker and the order queue, the ingress sits where its
+       303 nets to S1 and the hash masks pull it, the tracker's 3,896 um2 is
+       five times the channel, and an added pipeline stage would break the
+       7-cycle request latency.
+     - serious
+     - Synthesis at 950 MHz, r5's measured unit places kept, threshold
+       voltage before any RTL change, and an RTL change only as work moved
+       into the cycle before. No RTL change was needed.
+     - The run record of r6, with WNS, TNS, threshold-voltage mix and
+       utilization at each attempt. The bench's latency check at 950 MHz
+       (run directed of the 950 MHz design file).
+   * - DR-35
+     - The plan called throughput unchanged. The links carry one flit per
+       ns at both grades, so at 950 MHz a read stream over two links gets
+       2.0 of the 2.14 flits per ns that it needs, writes load three links
+       to 95%, and the order queue covers 84 ns of outside round trip
+       instead of 94 ns.
+     - serious
+     - The Specification (section 15) and the Integration Notes give both
+       grades' link and round-trip figures.
+     - The two-link bench (make two-links-950): 935 read beats per kcycle at
+       950 MHz and 1000 at 850 MHz, beside the workload's 1000 and 1000.
+   * - DR-36
+     - The testbench starts the PHY clocks in phase at exactly 1.0 ns. At a
+       core period of 1.0 ns every crossing keeps one phase, and the phase
+       alignment of runs directed and counterexamples waits until the
+       watchdog ends them at 400 us, while the workload run passes.
+     - minor
+     - None: the testbench is locked for release 2.0, so the weakness is
+       listed and the grade is 950 MHz, at which the phase walks 52.6 ps a
+       cycle and all twelve runs pass.
+     - Runs directed and counterexamples at +period_ns=1.0, which hang,
+       and the twelve runs of the 950 MHz design file, which pass.
+   * - DR-37
+     - On release 1.2's tree the clock pins of the PHY write ports of the
+       response macros led the registers that drive them by 15 to 25 ps,
+       not the planned 40 ps, which leaves less hold margin at the macro
+       inputs than the plan counted on.
+     - minor
+     - Layout r6 tries eight tree nets for each macro clock buffer instead
+       of three. Its leads are 16.3 to 24.0 ps on the four phy0 write ports,
+       whose registers see their edge at about 200 ps at SS, and 44.2 to
+       49.3 ps on those of phy1, whose registers see it at about 225 ps. No
+       tree net brings a phy0 macro's pin its edge before about 176 ps, so
+       the lead is bound by the reach of the tree and not by the search. Hold
+       at the macro inputs is met at every corner.
+     - The macro clock table of the tree stage (4_1_cts log of r6), and
+       sign-off's slack check at FF in both configurations.
 
 ===============================
 2. Coverage shown by mutation
@@ -434,6 +536,10 @@ S3 from S2 and falls at the edge after S5, so it is nonzero in exactly the
 cycles in which a request of the link is in S3, S4 or S5. In those cycles
 s3_valid, s4_valid or s5_valid is high, and the core enable takes each of
 them, so the enable is unchanged in every reachable cycle.
+
+On release 2.0's RTL, which holds the protocol-error clear, the draw of
+run o13 caught 30 of 30 and 20 of 20 in control logic, one more proved
+equivalent.
 
 No mutant is made inside the clock roots, whose scan mux and test enable act
 only in shift mode, which the scan shift simulation covers.

@@ -10,89 +10,81 @@ miastko_ilb Integration Notes
 miastko_ilb is delivered to the compute die as a hardened block of class
 BLOCK, 126.198 x 200.610 um, with its signal pins on the north, south and west
 edges and its supplies on M7 straps. It holds ten register-file macros and
-58,753 standard cells, and it has five clock inputs and two modes. This
-document gives what the parent needs to place, connect, time and test it.
-Ports, protocols and register behaviour are in the miastko_ilb Interface.
+58,912 standard cells, and it has five clock inputs and two modes. One
+layout serves two speed grades, with core_clk at 850 MHz (1.17647 ns) and at
+950 MHz (1.05263 ns). This document gives what the parent needs to place,
+connect, time and test it. Ports, protocols and register behaviour are in the
+miastko_ilb Interface.
 
-Every figure names the run that made it. r5 is the routed layout of release
-1.0, with its grid on M7, and r5e is release 1.1's layout: r5 with a
-metal-only change that joins every macro supply bar and the rails beside the
-count macros to the grid. r5c is release 1.2's layout: r5e with the 50 cells
-of the protocol-error clear added in filler sites and their nets routed, by
-a functional ECO that moves no cell of r5e. r5e and r5c keep every port
-and pin of r5 and the place of each of its logic cells, so the figures
-marked r5 hold for them, to 0.1 ps
-on clock insertion and 2.4 ps on port slack for r5e, unless a later section
-gives a figure of its own; where r5c moves a figure further, section 1 says
-so. Run o6 is the whole sign-off of r5 from a clean checkout, with the idle
-run that follows it, run o7e the whole recorded sign-off of r5e, and run o9c
-that of r5c, each under its own configuration. Each gave SIGNOFF PASS, and
-the project's own checks in the same runs passed. The views of release 1.2
-are written from r5c. The release runs o11, o11e and o11c of release 1.2,
-from one clean checkout, repeated the figures of o6, o7e and o9c.
+Every figure names the run that made it. r6 is the routed layout of release
+2.0, built from release 1.2's RTL inside release 1.2's outline, pins and M7
+supply straps, and signed off at both grades: runs o14 (850 MHz) and o13
+(950 MHz), the whole sign-offs of one ``make signoff`` from a clean
+checkout, each gave SIGNOFF PASS, and its release runs were in progress when this was written. r5c is release 1.2's
+layout, and a figure marked r5 or r5c is one that this document carries
+from release 1.2 and that was not measured again on r6; the views'
+README.txt files give r6's own figures of the same kind. The views of
+release 2.0 are written from r6.
 
 ========
 1. Views
 ========
 
 ``make handoff`` writes the views below into build/handoff from the routed
-layout in build/backend (``HANDOFF_SOURCE`` names another), together with a
-README.txt that gives the figures this document takes from the build.
-Nothing in build/ is committed.
+layout r6 in build/backend (``HANDOFF_SOURCE`` names another), together with
+README.txt files that give the figures this document takes from the build.
+The views that the grades share lie at the top of the folder, and each grade
+has a folder of its own, grade_850/ and grade_950/, with its timing models,
+its stand-alone constraints and its sign-off figures. The library of each
+model carries the grade in its name (miastko_ilb_950_func_ss), so a parent
+session can hold both. Nothing in build/ is committed.
 
-================================ ===================================================== ================
-View                             Contents                                              Written by
-================================ ===================================================== ================
-gds/miastko_ilb.gds              layout, top cell miastko_ilb, standard cells merged   layout flow
-lef/miastko_ilb.lef              abstract: outline, pins, supply straps, obstructions  the router
-lib/miastko_ilb_MODE_CORNER.lib  timing models, func and shift at SS, TT and FF        the router
-netlist/miastko_ilb.v            netlist without taps, fill and decap                  the router
-netlist/miastko_ilb_physical.v   netlist with every cell and supply connections        the router
-spef/miastko_ilb_CORNER.spef     parasitics at SS, TT and FF                           OpenROAD
-sdc/miastko_ilb_MODE_CORNER.sdc  stand-alone constraints, func and shift               OpenROAD
-sdc/margins_MODE_CORNER.tsv      slack of each port under those constraints            OpenROAD
-scan/miastko_ilb.scandef         scan chains as a DEF SCANCHAINS section               the router
-scan/scan_chains.txt             scan chains as a table, with the shift protocol       the router
-power/feed_points.toml           parent-grid feed points on the M7 straps              the router
-port_loads.tsv                   fan-out behind the ready inputs                       the router
-signoff_figures.tsv              sign-off slack of the same layout, when its report    the notes script
-                                 exists at the time of the build
-================================ ===================================================== ================
+===================================== ================================================ ================
+View                                  Contents                                         Written by
+===================================== ================================================ ================
+gds/miastko_ilb.gds                   layout, top cell miastko_ilb, cells merged       layout flow
+lef/miastko_ilb.lef                   abstract: outline, pins, straps, obstructions    the router
+netlist/miastko_ilb.v                 netlist without taps, fill and decap             the router
+netlist/miastko_ilb_physical.v        netlist with every cell and supply connections   the router
+spef/miastko_ilb_CORNER.spef          parasitics at SS, TT and FF                      OpenROAD
+scan/miastko_ilb.scandef              scan chains as a DEF SCANCHAINS section          the router
+scan/scan_chains.txt                  scan chains as a table, with the shift protocol  the router
+power/feed_points.toml                parent-grid feed points on the M7 straps         the router
+port_loads.tsv                        fan-out behind the ready inputs                  the router
+grade_G/lib/miastko_ilb_MODE_CORNER   timing models, func and shift at SS, TT and FF   the router
+.lib
+grade_G/sdc/miastko_ilb_MODE_CORNER   stand-alone constraints, func and shift          OpenROAD
+.sdc
+grade_G/sdc/margins_MODE_CORNER.tsv   slack of each port under those constraints       OpenROAD
+grade_G/signoff_figures.tsv           sign-off slack of the layout at the grade        the notes script
+grade_G/feed_currents.tsv             current through each feed point at the grade     the notes script
+===================================== ================================================ ================
 
-The views of releases 1.1 (r5e) and 1.2 (r5c) keep the file names, ports,
-pins, supply straps, outline and formats of release 1.0 (r5), so a parent
-that read 1.0's views reads 1.2's with its own scripts unchanged. The views
-of 1.2 that differ from those of 1.1, and those that are the same to the
-byte, are listed below (``make handoff`` of both layouts).
+The views of release 2.0 keep the ports, pins, pin order, outline, supply
+straps, feed points and formats of release 1.2. The hand-off stops if the
+feed points written from r6's grid differ from release 1.2's. The file names
+of the timing models and constraints are those of 1.2 inside each grade's
+folder, so a parent's scripts change only the folder that they read. The
+views of 2.0 against those of 1.2 are listed below (``make handoff`` of r6
+and of r5c).
 
 =============================== =========================================================
-View                            Release 1.2 against 1.1
+View                            Release 2.0 (r6) against 1.2 (r5c)
 =============================== =========================================================
-gds/miastko_ilb.gds             differs: the 50 new cells, 96 fill and decap cells in
-                                place of 95, and the wiring of the rerouted nets
-lef/miastko_ilb.lef             obstructions on M1 to M7 differ where cells and wiring
-                                were added; pins, supply straps and outline are the same
-netlist/miastko_ilb.v,          differ by the 50 cells of the clear and their nets; the
-netlist/miastko_ilb_physical.v  physical netlist also by the fill and decap cells
-scan/miastko_ilb.scandef,       chains 5, 6 and 7 hold the 16 new scan flops (517, 517
-scan/scan_chains.txt            and 377 flops, against 511, 511 and 373)
-spef/miastko_ilb_CORNER.spef    differs on the new and rerouted nets and their neighbours
-lib/miastko_ilb_MODE_CORNER.lib values differ, most on lnkN_rx_valid, whose setup grows
-                                by up to 44 ps at SS through the new OR3 of each PHY's
-                                root gate enable
-sdc/miastko_ilb_func_CORNER.sdc adds the new crossing's bound from ring_clk to phy0_clk
-                                and phy1_clk (1000 ps, no hold check); budgets differ
-                                by 0.5 ps at most
-sdc/miastko_ilb_shift_CORNER    budgets differ by up to 5.4 ps (scan_in at SS), because
-.sdc                            the new sinks move scan_clk's reference register from
-                                u_tracker.completed_writes[112][2] to
-                                u_order_queue.g_link[3].list_head_pred[4]
-sdc/margins_MODE_CORNER.tsv     port slack moves by 44.2 ps at most (lnk2_rx_valid,
-                                setup at SS, +280.1 to +235.9 ps), other ports by 8 ps
-                                at most; the least shift hold at FF, on req_wdata[113],
-                                falls from +3.4 to +2.2 ps
-port_loads.tsv,                 the same to the byte
-power/feed_points.toml
+gds/miastko_ilb.gds             differs: a new placement, tree, grid below M7 and routing
+lef/miastko_ilb.lef             obstructions differ; every pin, its shape and the supply
+                                straps are the same
+netlist/miastko_ilb.v,          differ: a new netlist from synthesis at 950 MHz, with the
+netlist/miastko_ilb_physical.v  tree, repair and scan of r6
+scan/miastko_ilb.scandef,       the same eight chains of the same lengths (3,400 to 3,401
+scan/scan_chains.txt            core, 517, 517 and 377 flops), in a new order
+spef/miastko_ilb_CORNER.spef    differs
+grade_G/lib, grade_G/sdc        new values at each grade; at 850 MHz the budgets and
+                                bounds are those of 1.2, at 950 MHz the core period,
+                                uncertainty and ring-to-core bounds of section 11
+port_loads.tsv                  the same registers behind each ready input, with other
+                                port buffers on lnk0, lnk1 and lnk2_tx_ready
+power/feed_points.toml          the same to the byte
 =============================== =========================================================
 
 The kit has no layout for fakeregfile_64x64 and fakeregfile_128x64, so their
@@ -161,40 +153,50 @@ The four functional clocks are asynchronous to each other, and scan_clk
 replaces all four in shift mode. Each clock pin feeds one tree inside the
 block. The table below gives the insertion at each corner for balancing the
 parent's trees: the earliest, mean and latest register arrival, each midway
-between its early and late time (r5, flow/reports/clock_tree.tcl), and the
-models' min and max clock-tree path with the 5% derates (r5). The models take
-an input transition of 0 ps at the clock pin, so their max can fall slightly
-below the latest register arrival. Port budgets count from a register near
-the mean arrival (section 4). Times are in ps.
+between its early and late time (r6, flow/reports/clock_tree.tcl), and the
+models' min and max clock-tree path with the 5% derates (r6). The clock trees
+do not depend on the core period, so the figures hold at both grades, and the
+models of both grades give the same insertion. The models take an input
+transition of 0 ps at the clock pin, so their max can fall slightly below the
+latest register arrival. Port budgets count from a register near the mean
+arrival (section 4). Times are in ps.
 
 ======== ====== ======== ====== ======= ========== ==========
 Clock    Corner Earliest Mean   Latest  Model min  Model max
 ======== ====== ======== ====== ======= ========== ==========
-core_clk SS     295.1    308.1  320.3   251.6      328.3
-core_clk TT     216.9    227.5  239.6   188.1      246.5
-core_clk FF     173.5    183.0  195.3   148.8      201.4
-phy0_clk SS     207.0    211.5  220.1   194.2      222.6
-phy0_clk TT     148.0    153.0  161.8   140.3      164.1
-phy0_clk FF     114.9    120.5  129.4   109.8      131.6
-phy1_clk SS     195.2    200.2  208.7   182.4      209.2
-phy1_clk TT     136.7    142.8  150.5   128.6      150.9
-phy1_clk FF     103.9    110.7  121.1   98.5       120.7
-ring_clk SS     207.9    210.9  212.6   201.2      214.0
-ring_clk TT     151.1    153.5  155.1   147.4      157.0
-ring_clk FF     119.0    121.3  122.8   117.0      125.1
-scan_clk SS     \-       \-     \-      280.7      437.8
-scan_clk TT     \-       \-     \-      206.8      327.6
-scan_clk FF     \-       \-     \-      162.0      265.8
+core_clk SS     301.2    316.0  344.6   262.2      351.3
+core_clk TT     220.1    232.2  251.5   194.2      257.3
+core_clk FF     175.2    185.8  200.3   154.5      206.5
+phy0_clk SS     188.9    194.9  201.5   176.2      200.8
+phy0_clk TT     137.4    140.2  144.9   127.2      145.1
+phy0_clk FF     106.6    110.0  114.6   100.4      115.5
+phy1_clk SS     211.8    218.5  228.0   198.8      227.6
+phy1_clk TT     154.2    157.3  164.2   144.2      164.5
+phy1_clk FF     119.9    123.4  129.6   112.9      130.5
+ring_clk SS     184.7    187.9  190.4   176.1      190.8
+ring_clk TT     134.1    136.7  138.9   128.8      139.9
+ring_clk FF     106.0    108.3  110.5   102.7      111.8
+scan_clk SS     \-       \-     \-      254.3      459.6
+scan_clk TT     \-       \-     \-      189.0      339.3
+scan_clk FF     \-       \-     \-      151.8      272.8
 ======== ====== ======== ====== ======= ========== ==========
+
+core_clk's mean arrival is 7.9, 4.7 and 2.8 ps later than release 1.2's
+(308.1, 227.5 and 183.0 ps at SS, TT and FF), within the 10 ps that the
+clock-tree check allows, so a parent tree balanced to release 1.2 needs no
+change. The latest core registers are the merge's spare beat registers,
+behind one clock gate, 28.6 ps after the mean at SS.
 
 scan_clk reaches all four trees through the root muxes, so its model spans
 the earliest register of the fastest tree to the latest of the slowest.
 
 Sign-off checks that every port register lies close to the mean arrival of
-its domain, since the port budgets count from there. In run o6 every port
-register of a functional clock lay within 8.4 ps of its domain's mean at SS,
-TT and FF, and every port register in shift mode within 116.3 ps of the
-scan_clk mean.
+its domain, since the port budgets count from there. Every port register
+stays on its domain's common tree, with no early branch. In runs o13 and
+o14 every port register of a functional clock lay within 29.3 ps of its
+domain's mean at SS, TT and FF (the merge's spare beat registers behind
+rsp_ready, core_clk at SS), and every port register in shift mode within
+147.4 ps of the scan_clk mean.
 
 =========================
 4. Port budgets and loads
@@ -232,8 +234,10 @@ Each budget assumes the following.
   147.2 ps at SS in the integration read (r5).
 * Every input is driven by a BUFx2_ASAP7_75t_R and every output loaded with
   5 fF.
-* The setup uncertainty is 3% of each period and the hold uncertainty 8 ps,
-  with 5% OCV derates on cells and nets.
+* The setup uncertainty is 3% of each period (35.3 ps for core_clk at
+  850 MHz and 31.6 ps at 950 MHz) and the hold uncertainty 8 ps, with 5% OCV
+  derates on cells and nets. At 950 MHz the request and response budgets
+  leave 525 ps from the mean arrival for the paths inside the block.
 * The reset pins carry no budget against a clock. Each reaches the first
   stage of every synchronizer within 1000 ps and has no hold relation.
 
@@ -242,26 +246,27 @@ at the port. Input delays add the late arrival of the reference register for
 -max and the early one for -min, and output delays subtract them. The
 reference register is chosen on the layout at each corner, and each SDC names
 its own in its header. The registers and their clock arrivals are listed
-below in ps (r5).
+below in ps (r6). They are the same at both grades, because the trees do not
+depend on the core period.
 
 ======== ====== ======================================================== ===== =====
 Clock    Corner Reference register                                       Early Late
 ======== ====== ======================================================== ===== =====
-core_clk SS     ``u_tracker.completed_reads[195][6]$_SDFFE_PP0P_``       282.4 338.3
-core_clk TT     ``u_tracker.completed_reads[180][6]$_SDFFE_PP0P_``       209.4 250.1
-core_clk FF     ``u_tracker.completed_reads[115][7]$_SDFFE_PP0P_``       169.5 200.8
-phy0_clk SS     ``g_link[0].u_tx.tx_flit[20]$_DFFE_PP_``                 194.9 230.8
-phy0_clk TT     ``g_link[1].u_rx.write_data[26]$_DFFE_PP_``              141.5 166.6
-phy0_clk FF     ``g_link[0].u_tx.u_phy_sync.second_stage[3]$_DFF_P_``    112.2 130.6
-phy1_clk SS     ``g_link[3].u_rx.rx_flit_q[43]$_DFF_P_``                 184.9 216.7
-phy1_clk TT     ``g_link[3].u_tx.idle_sampled$_DFF_P_``                  133.1 154.3
-phy1_clk FF     ``g_link[2].u_rx.write_address[6]$_DFFE_PP_``            103.0 121.2
-ring_clk SS     ``u_ring_node.transfer_mask1[24]$_DFFE_PP_``             199.0 231.0
-ring_clk TT     ``u_ring_node.u_config_loaded_sync.first_stage$_DFF_P_`` 145.6 168.5
-ring_clk FF     ``u_ring_node.mask0[17]$_DFFE_PP_``                      115.7 133.1
-scan_clk SS     ``u_tracker.completed_writes[112][2]$_SDFFE_PP0P_``      381.2 448.3
-scan_clk TT     ``u_tracker.completed_writes[241][4]$_SDFFE_PP0P_``      282.3 330.5
-scan_clk FF     ``g_link[2].u_tx.storage[6][71]$_DFFE_PP_``              226.9 264.3
+core_clk SS     ``u_ingress.spare_addr[23]$_DFFE_PP_``                   294.3 343.3
+core_clk TT     ``u_tracker.completed_writes[167][2]$_SDFFE_PP0P_``      215.0 254.7
+core_clk FF     ``u_tracker.completed_reads[14][6]$_SDFFE_PP0P_``        172.6 204.4
+phy0_clk SS     ``g_link[0].u_tx.tx_flit[7]$_DFFE_PP_``                  176.5 212.2
+phy0_clk TT     ``g_link[1].u_rx.write_data[56]$_DFFE_PP_``              127.6 152.4
+phy0_clk FF     ``g_link[0].u_rx.rx_flit_q[63]$_DFF_P_``                 101.7 118.4
+phy1_clk SS     ``g_link[3].u_tx.tx_flit[50]$_DFFE_PP_``                 199.5 237.1
+phy1_clk TT     ``g_link[2].u_tx.tx_flit[7]$_DFFE_PP_``                  144.0 170.8
+phy1_clk FF     ``g_link[3].u_tx.u_phy_sync.second_stage[3]$_DFF_P_``    114.9 132.3
+ring_clk SS     ``u_ring_node.transfer_mask1[22]$_DFFE_PP_``             175.3 205.9
+ring_clk TT     ``u_ring_node.status_snapshot[35]$_DFFE_PP_``            128.2 149.6
+ring_clk FF     ``u_ring_node.transfer_mask1[32]$_DFFE_PP_``             102.0 118.4
+scan_clk SS     ``g_link[1].u_tx.storage[4][43]$_DFFE_PP_``              385.7 453.2
+scan_clk TT     ``u_order_queue.entry_pred[30][6]$_DFFE_PP_``            286.8 335.1
+scan_clk FF     ``u_tracker.last_counts[3]$_DFFE_PP_``                   230.9 268.3
 ======== ====== ======================================================== ===== =====
 
 4.2 Ready inputs
@@ -269,35 +274,38 @@ scan_clk FF     ``g_link[2].u_tx.storage[6][71]$_DFFE_PP_``              226.9 2
 
 rsp_ready and lnkN_tx_ready each reach one port buffer, which drives the
 enables of many registers without a port register between. The parent
-therefore sees a pin of under 1 fF with the whole fan-out behind the buffer.
-The loads are listed below (r5), with the pin capacitance from the models,
-wire included.
+therefore sees a pin of about 1 fF with the whole fan-out behind the buffer.
+The loads are listed below (r6), with the pin capacitance from the models,
+wire included, which is the same at both grades.
 
-============= ================== ============== ========= ====== ====== ======
-Port          Port buffer        Buffer fan-out Registers SS fF  TT fF  FF fF
-============= ================== ============== ========= ====== ====== ======
-rsp_ready     BUFx2_ASAP7_75t_R  1              696       0.60   0.63   0.67
-lnk0_tx_ready BUFx3_ASAP7_75t_SL 2              75        0.74   0.79   0.87
-lnk1_tx_ready BUFx2_ASAP7_75t_R  1              75        0.61   0.64   0.68
-lnk2_tx_ready BUFx3_ASAP7_75t_SL 2              75        0.74   0.79   0.86
-lnk3_tx_ready BUFx3_ASAP7_75t_SL 1              75        0.73   0.78   0.85
-============= ================== ============== ========= ====== ====== ======
+============= =================== ============== ========= ====== ====== ======
+Port          Port buffer         Buffer fan-out Registers SS fF  TT fF  FF fF
+============= =================== ============== ========= ====== ====== ======
+rsp_ready     BUFx2_ASAP7_75t_R   1              696       0.60   0.63   0.67
+lnk0_tx_ready BUFx2_ASAP7_75t_R   1              75        0.62   0.65   0.69
+lnk1_tx_ready BUFx3_ASAP7_75t_SL  1              75        0.73   0.78   0.86
+lnk2_tx_ready BUFx4f_ASAP7_75t_SL 1              75        1.18   1.25   1.35
+lnk3_tx_ready BUFx3_ASAP7_75t_SL  1              75        0.73   0.78   0.85
+============= =================== ============== ========= ====== ====== ======
 
 Each pin's worst setup and hold slack against its budget in func mode is
-given below in ps, from the margins of the views (r5). In shift mode the
-same pins keep at least 8.7 ns of setup and 34.3 ps of hold slack.
+given below in ps, from the margins of the views (r6). The link pins are
+timed against the PHY clocks, so their slack is the same at both grades, and
+rsp_ready loses 120.1 ps of setup at 950 MHz.
 
-============= ======== ======= ======== ======= ======== =======
-Port          Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
-============= ======== ======= ======== ======= ======== =======
-rsp_ready     144.7    95.4    290.1    65.1    366.1    46.9
-lnk0_tx_ready 184.2    43.8    262.0    29.8    305.3    21.6
-lnk1_tx_ready 162.0    69.6    253.6    42.1    302.3    26.6
-lnk2_tx_ready 150.6    30.3    240.5    21.2    287.6    17.4
-lnk3_tx_ready 137.9    89.8    234.6    64.2    286.7    50.3
-============= ======== ======= ======== ======= ======== =======
+================== ======== ======= ======== ======= ======== =======
+Port               Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
+================== ======== ======= ======== ======= ======== =======
+rsp_ready, 850 MHz 179.3    78.7    325.1    46.0    402.4    26.0
+rsp_ready, 950 MHz 59.2     78.7    204.9    46.0    282.3    26.0
+lnk0_tx_ready      78.5     62.0    196.0    42.7    260.5    28.6
+lnk1_tx_ready      96.8     58.6    217.7    37.5    283.3    26.2
+lnk2_tx_ready      127.4    50.6    225.2    34.6    280.8    26.5
+lnk3_tx_ready      120.0    34.3    227.6    22.7    289.9    20.0
+================== ======== ======= ======== ======= ======== =======
 
-lnk3_tx_ready sets the worst input setup slack of the func mode at SS.
+At 950 MHz rsp_ready sets the worst port setup slack of the func mode at SS,
+and at 850 MHz an output of link 1 (lnk1_tx_flit[23], 66.0 ps) does.
 
 =========
 5. Resets
@@ -348,11 +356,10 @@ To shift, hold scan_mode and scan_en at 1 and all four resets low, and clock
 scan_clk at up to 100 MHz. Each scan_in is sampled at the rising edge of
 scan_clk. Every scan flop is an SDFH, whose QN alone is used, so each flop
 inverts and a chain inverts once per flop. The first bit shifted in ends in
-the chain's last flop. The chains below were traced through the routed
-netlist of release 1.2 (r5c), and the full order is in the scan views.
-Release 1.2 adds its 16 registers to chains 5, 6 and 7, so those three are
-longer than in 1.1 (511, 511 and 373 flops). The scan flush of the routed
-netlist of r5c shifted every chain with no bit wrong.
+the chain's last flop. The chains below were stitched on r6 by location, and
+the full order is in the scan views. Their lengths are those of release 1.2,
+but the order of the flops differs. The scan flush of the routed netlist of
+r6 shifted every chain with no bit wrong.
 
 ======= ========== ========= ======= ======================
 Chain   Ports      Domain    Length  Inversions in to out
@@ -381,8 +388,9 @@ VDD strap, as the miastko_ilb Specification, section 13.3, states. The parent
 feeds the block's M7 straps from above through vias at points every 24 um in
 both directions, starting 12 um inside the core corner, each moved onto the
 nearest M7 strap of its net. That gives 5 columns by 8 rows, 40 points on
-each rail, listed below in um (r5, power/feed_points.toml of the views,
-generated by flow/power_sources.tcl from the routed grid). Sign-off analyses
+each rail, listed below in um. They are release 1.2's points: r6 keeps its
+M7 straps, the M7 strap check holds them to release 1.2's, and the hand-off
+checks that the points written from r6's routed grid equal these. Sign-off analyses
 IR drop with the supplies ideal at exactly these points. The abstract has no
 obstruction above M7, so every point can take a via from above.
 
@@ -399,18 +407,23 @@ VSS  M7    x = 12.880, 34.480, 61.480, 83.080, 110.080 at
 
 The parent must connect at least at these points and size its vias and
 straps for the currents below. Each is the current that leaves a point's node
-in the sign-off IR analysis of run o6, taken from its branch currents, and the
-40 points of each rail carry the rail's whole 93.0 mA.
+in the sign-off IR analysis of r6 at each grade (runs o13 and o14), taken
+from its branch currents, and the 40 points of each rail carry the rail's
+whole current. Each grade's folder of the views lists every point
+(feed_currents.tsv and README.txt).
 
-=============================== =============================== ===============================
-Figure                          VDD                             VSS
-=============================== =============================== ===============================
-Mean per point                  2.33 mA                         2.33 mA
-Range per point                 0.71 to 4.96 mA                 0.56 to 4.70 mA
-Busiest point                   (110.720, 61.080)               (110.080, 38.080)
-Busiest row of five points      20.1 mA at y = 61.080           18.7 mA at y = 38.080
-Busiest column of eight points  21.5 mA at x = 83.720           21.5 mA at x = 83.080
-=============================== =============================== ===============================
+=============================== ====================== ======================
+Figure                          850 MHz (o14)          950 MHz (o13)
+=============================== ====================== ======================
+Rail current, VDD and VSS       93.2 mA                102.1 mA
+Mean per point                  2.33 mA                2.55 mA
+Range per point, VDD            0.74 to 5.16 mA        0.82 to 5.67 mA
+Range per point, VSS            0.58 to 4.91 mA        0.65 to 5.39 mA
+Busiest VDD point               (110.720, 61.080)      (110.720, 61.080)
+Busiest VSS point               (110.080, 38.080)      (110.080, 38.080)
+Busiest row of five, VDD        20.3 mA at y = 61.080  22.1 mA at y = 61.080
+Busiest column of eight, VDD    21.4 mA at x = 83.720  23.6 mA at x = 83.720
+=============================== ====================== ======================
 
 The busiest single points stand in the column nearest the east edge, which
 alone feeds link 3's macro column beyond it.
@@ -423,29 +436,26 @@ counted from the feed points with the supplies ideal there. The bridge is one
 level, so the whole 2% is its own share. The drop in the compute die's grid,
 from its bumps down to the feed points, adds to it and belongs to the compute
 die's own budget, as the Specification, section 13.3, sets it. The figures
-of runs o6 (r5) and o7e (r5e) are below.
+of r6 at each grade are below.
 
-=============================== ================================================ ===
-Figure                          Value                                            Run
-=============================== ================================================ ===
-Static IR drop, VSS             1.52% (10.6 mV, limit 2%) at link 3's even macro o6
-Static IR drop, VDD             1.47% (10.3 mV, limit 2%) at link 3's odd macro  o6
-Static IR drop, VSS             1.50% (10.5 mV, limit 2%) at link 3's even macro o7e
-Static IR drop, VDD             1.44% (10.1 mV, limit 2%) at link 3's even macro o7e
-Full load, whole block          65.11 mW                                         o6
-Full load, macros               47.07 mW                                         o6
-Full load, standard cells       18.04 mW                                         o6
-Idle, standard cells            2.09 mW, 11.6% of full load (limit 15%)          o6
-=============================== ================================================ ===
+=============================== ===================================== =====================================
+Figure                          850 MHz (o14)                         950 MHz (o13)
+=============================== ===================================== =====================================
+Static IR drop, VSS             1.56% (10.9 mV) at link 3's even      1.71% (12.0 mV) at link 3's even
+                                macro                                 macro
+Static IR drop, VDD             1.54% (10.8 mV) at a clock gate of    1.70% (11.9 mV) at the same clock
+                                link 3's slice (94.7, 37.5)           gate
+Full load, whole block          65.21 mW                              71.48 mW
+Full load, macros               47.07 mW                              51.34 mW
+Full load, standard cells       18.14 mW                              20.13 mW
+Idle, standard cells            2.02 mW, 11.1% of full load           2.14 mW, 10.6% of full load
+=============================== ===================================== =====================================
 
 Full load is the workload run's sustained window of one request and one
 response beat per core cycle, and idle the quiet window of the idle run
-(10 us), both at TT with activity from the testbench. The power of r5e is
-the same to 0.3 uW. The IR check puts each macro's current at one point, so
-it sees neither the 11 supply bars of each response macro column that r5
-leaves without a via, next to the abutment, nor their repair in r5e
-(miastko_ilb Design Review, DR-21). The feed-point currents above were taken
-from r5 and were not measured again on r5e.
+(10 us), both at TT with activity from the testbench at the grade's core
+period. The limit of 2% holds at both grades, and the drop is the larger at
+950 MHz, because the macros draw more at the faster clock.
 
 ============================
 8. Typical-only macro models
@@ -457,7 +467,8 @@ macro's own arcs, so the figures below rest on that view and are estimates.
 
 * Setup and hold of the paths to and from the ten macros inside the block,
   the count-table loop and the response read paths among them.
-* All macro power (47.07 mW of the 65.11 mW at full load, run o6) and so
+* All macro power (47.07 mW of the 65.21 mW at full load at 850 MHz and
+  51.34 of 71.48 mW at 950 MHz, runs o14 and o13) and so
   the IR drop and the feed-point currents, most of which the macros draw.
 * Hold at the macros' pins, whose 50 ps requirement comes from the typical
   view at every corner.
@@ -482,74 +493,130 @@ netlist.
 ====================
 
 ``make integration-read`` reads the views in build/handoff with the
-platform's files alone, as the parent would, and fails on any of the
-following.
+platform's files alone, as the parent would, at every grade, and fails on any
+of the following.
 
 * The abstract and the GDS differ in outline, in a pin's name, layer, edge or
   rectangle, or in the supply straps.
-* The six models, both netlists and the abstract differ in a port or its
-  direction.
+* The twelve models, both netlists and the abstract differ in a port or its
+  direction, or two models share a library name.
 * The scan DEF and the scan table differ, or a chain names a flop that is no
   scan flop of the netlist, or a scan flop of the netlist is on no chain.
-* The views hold no sign-off slack of their own layout, or a fresh OpenSTA
-  session on the netlist, SPEF and SDC of each mode and corner prints any
-  message while reading, finds an unconstrained endpoint, or gives a worst
-  setup or hold slack more than 1 ps from that sign-off slack, or a port's
-  slack more than 1 ps from its slack under the committed constraints.
+* A grade's func constraints clock core_clk at another period than the
+  grade's.
+* A grade's folder holds no sign-off slack of its own layout at that grade,
+  or a fresh OpenSTA session on the netlist, SPEF and SDC of each mode and
+  corner prints any message while reading, finds an unconstrained endpoint,
+  gives a worst setup or hold slack more than 1 ps from that sign-off slack
+  or below zero, or a port's slack more than 1 ps from its slack under the
+  committed constraints.
 * A parent netlist that instantiates the block from the abstract and its func
-  SS model does not time a path from a parent register through req_valid and
-  from rsp_valid into a parent register.
+  SS model of the grade does not time a path from a parent register through
+  req_valid and from rsp_valid into a parent register at the grade's period.
 
-The read of r5c's views, written after run o9c, passed every check in
-244 s on 4 threads. The worst slack of each session matched o9c within
-1 fs, as below in ps. The read of r5c's views in the clean clone of
-release 1.2, written after its release run o11c, gave the same figures, and
-the read of r5e's views in the clean clone of release 1.1 had matched its
-release run o8e in the same way.
+The read of r6's views, written after runs o13 and o14, passed every check
+at both grades in 677 s on 4 threads. The worst slack of each session
+matched its grade's sign-off run to the last digit, as below in ps. The
+link and shift sessions do not depend on the core period, so only func SS
+setup differs between the grades.
 
-===== ====== =========== =========== =========== ===========
-Mode  Corner Setup, read Setup, o9c  Hold, read  Hold, o9c
-===== ====== =========== =========== =========== ===========
-func  SS     +59.249     +59.249     +26.918     +26.918
-func  TT     +203.067    +203.067    +14.546     +14.546
-func  FF     +283.586    +283.586    +6.011      +6.011
-shift SS     +831.671    +831.671    +16.616     +16.615
-shift TT     +888.073    +888.073    +5.263      +5.263
-shift FF     +919.056    +919.056    +2.233      +2.233
-===== ====== =========== =========== =========== ===========
+===== ===== ====== ========= =========== =========== ===========
+Grade Mode  Corner Setup     Setup,      Hold        Hold,
+                   read      sign-off    read        sign-off
+===== ===== ====== ========= =========== =========== ===========
+850   func  SS     +66.045   +66.045     +34.303     +34.303
+950   func  SS     +43.127   +43.127     +34.303     +34.303
+both  func  TT     +195.978  +195.978    +18.880     +18.880
+both  func  FF     +260.541  +260.541    +10.844     +10.844
+both  shift SS     +794.038  +794.038    +39.194     +39.194
+both  shift TT     +865.228  +865.228    +22.660     +22.660
+both  shift FF     +905.006  +905.006    +11.778     +11.778
+===== ===== ====== ========= =========== =========== ===========
 
-The read of release 1.0's views of r5, after run o6, had matched o6 to the
-last digit in the same way.
-
-Every port's slack in the six sessions lay within 1 ps of the margins in the
-views. In the parent session the register to req_valid path had +1000.9 ps
-of setup slack at SS and the rsp_valid to register path +611.8 ps.
+In the parent session at SS the register to req_valid path had +990.3 ps of
+setup slack at 850 MHz and +866.5 ps at 950 MHz, and the rsp_valid to
+register path +561.7 and +437.9 ps.
 
 ``make integration-read-fails`` shows the read failing on a pin moved in the
-abstract and on constraints that name a missing port (tests/cases).
+abstract, on constraints that name a missing port, on a grade's constraints
+at another grade's period and on a late output, and ``make
+feed-points-fails`` shows the hand-off stopping on a feed point moved off
+release 1.2's list (tests/cases). On r6's views the cases were still running when this was written.
 
 ===================================
-11. Changes of release 1.2 for use
+11. Changes of release 2.0 for use
 ===================================
 
-Release 1.2 adds one register, ERROR_CLEAR at ring address 0x09, which the
-parent's software may use and need not. The Interface, sections 6.2 and 6.4,
-defines it. The register map is otherwise that of release 1.1.
+Release 2.0 is a new layout of release 1.2's function, so the register map,
+ports, protocols, the power-up order of the resets (section 5) and the
+software of release 1.2 stand unchanged. ERROR_CLEAR at ring address 0x09,
+which release 1.2 added, is part of the RTL now. What changes for the parent
+is listed below.
 
-=========== ======= ====== ======================================================
-Register    Address Access Use
-=========== ======= ====== ======================================================
-STATUS      0x08    RO     bits 19:16, link N's protocol-error flag, unchanged
-ERROR_CLEAR 0x09    WO     write 1 to bit N to clear link N's flag, bits 31:4
-                           ignored, reads as zero
-=========== ======= ====== ======================================================
+* The part has a second speed grade, with core_clk at 950 MHz. The setup
+  uncertainty of core_clk is 3% of its period at each grade (35.3 ps at
+  850 MHz, 31.6 ps at 950 MHz), and the bounds of the crossings between
+  core_clk and ring_clk follow the core period (1176.47 and 1052.63 ps). The
+  bounds between core_clk and the PHY clocks stay at 1000 ps, the PHY
+  period, which is the faster at both grades.
+* The port budgets in ns are those of release 1.2 at both grades. At
+  950 MHz they leave 525 ps from the mean arrival for the request and
+  response paths inside the block, against 639 ps at 850 MHz.
+* Each grade has its own timing models and constraints, in its own folder
+  of the views (section 1). The shift views of both grades are the same
+  but for their headers, because shift mode does not use the core period.
+* core_clk's mean arrival at the registers is 7.9, 4.7 and 2.8 ps later than
+  release 1.2's at SS, TT and FF (section 3), so
+  a parent tree balanced to release 1.2 stays within 10 ps.
+* The throughput at 950 MHz depends on how the hash spreads reads and on the
+  round trip outside the block (section 12).
 
-Software that has read a set flag in STATUS writes its bit to ERROR_CLEAR
-and may read STATUS again 17 ring_clk cycles or more after the write, which
-then shows only the errors that arrived after the clear acted. Before
-release 1.2 a flag fell only with its link's PHY reset or the core reset,
-which stay as they were. Software written for release 1.1 runs unchanged,
-because it never writes 0x09.
+==============================
+12. Throughput and link spread
+==============================
 
-The parent's reset controller must follow the power-up order of section 5.
-No port, pin, clock, mode or constraint of the parent changes.
+The bridge takes one request and returns one beat per core cycle at both
+speed grades only while the hash masks spread the traffic over enough links
+and the I/O die answers in time. Each link carries one flit per ns each way
+at both grades, because the PHY clocks stay at 1.0 GHz. A write needs three
+request flits and a read beat 2.25 response flits, so the load on the links
+grows with the core clock. The miastko_ilb Specification, section 15.3,
+derives the figures below.
+
+The links that full rate needs at each grade are given below, with the load
+on each.
+
+================================ ================== ==================
+Traffic at full rate             850 MHz            950 MHz
+================================ ================== ==================
+Writes, flits per ns             2.55               2.85
+Read beats, flits per ns         1.91               2.14
+Links for writes                 3 at 85%           3 at 95%
+Links for reads                  2 at 96%           3 at 71%
+================================ ================== ==================
+
+At 950 MHz, masks that send reads to only two links hold them to 935 beats
+per 1000 cycles, which the two-link bench measured on the RTL
+(``make two-links-950``) against 1000 at 850 MHz. Writes over two links
+reach 784 requests per 1000 cycles at 850 MHz and 702 at 950 MHz. The masks
+are set on the register ring, as the miastko_ilb Interface, sections 4 and
+6.3, describes.
+
+The order queue holds 96 requests, so a write stream keeps full rate only
+while each request's round trip outside the block stays within the time
+below. The round trip runs from the edge that takes the request's last flit
+at the link port to the edge that carries its response header back.
+
+================================ ================== ==================
+Write round trip outside         850 MHz            950 MHz
+================================ ================== ==================
+Derived, 80 core cycles          94 ns              84 ns
+Measured, full rate kept up to   94 ns              83 ns
+================================ ================== ==================
+
+The measured row comes from a write stream over all four links with a fixed
+adapter turnaround, whose rate fell to 990 requests per 1000 cycles at 95 ns
+and 84 ns. At the 950 MHz grade the parent must therefore budget about 10 ns
+less for its adapters, links and the I/O die than at 850 MHz. Reads over
+four links take a round trip of up to 384 cycles (452 ns at 850 MHz, 404 ns
+at 950 MHz).

@@ -1040,18 +1040,23 @@ the south edge between their two links and stay within those two slices.
 The macros need 50 ps of hold at every pin. Each macro clock pin gets a
 buffer of its own beside the pin, fed from the net of its clock's register
 tree that brings the pin's edge 40 ps ahead of the mean arrival at the
-registers that drive the macro. The tap and the buffer size are tuned after
-the tree and again after setup repair. The lead covers most of the hold
+registers that drive the macro. The tap, out of up to eight tree nets, and
+the buffer size are tuned after the tree and again after setup repair. The lead covers most of the hold
 without delay chains and adds 40 ps to the macro read paths, and the short
 wire to the heavy clock pin keeps it at every corner. Without it each macro
 input would need about five hold buffers. In run r2 the core macro clock pins
-arrive at 273.0 to 292.6 ps at SS, against 323.0 ps at the mean register.
+arrive at 273.0 to 292.6 ps at SS, against 323.0 ps at the mean register. On
+layout r6 the core macro pins lead by 32.5 to 41.4 ps and the phy1 write
+ports by 44.2 to 49.3 ps, but the phy0 write ports by only 16.3 to 24.0 ps:
+the phy0 registers see their edge at about 200 ps, and no tree net brings a
+phy0 macro's pin its edge before about 176 ps. Hold at every macro pin is met
+at every corner.
 
 12.3 Insertion and skew
 -----------------------
 
-The tree budgets at SS are listed below, with the figures of run r5 after
-extraction.
+The tree budgets at SS are listed below, with the figures of runs r5 and r6
+after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1060,23 +1065,25 @@ extraction.
    * - Budget
      - Limit
      - Basis
-     - Run r5
+     - Runs r5 and r6
    * - Skew in each domain
      - 80 ps
      - target, macro pins included
-     - core 66.2, phy0 49.7, phy1 36.8, ring 4.7 ps
+     - r5: core 66.2, phy0 49.7, phy1 36.8, ring 4.7 ps. r6: core 77.7,
+       phy0 31.0, phy1 57.4, ring 5.7 ps
    * - Insertion, each functional clock
      - 350 ps
      - target
-     - core 320.3, phy0 220.1, phy1 208.7, ring 212.6 ps
+     - r5: core 320.3, phy0 220.1, phy1 208.7, ring 212.6 ps. r6: core
+       344.6, phy0 201.5, phy1 228.0, ring 190.4 ps
    * - Core insertion estimate
      - about 310 ps
      - 180 um trunk on M5 with large buffers
-     - 320.3 ps
+     - 320.3 and 344.6 ps
    * - PHY and ring insertion estimate
      - about 200 ps
      - trees within two slices or the west side
-     - 208.7 to 220.1 ps
+     - 208.7 to 220.1 and 190.4 to 228.0 ps
    * - Port registers
      - within 30 ps of the domain's mean arrival
      - port budgets count from the mean arrival
@@ -1092,7 +1099,10 @@ um of Manhattan distance. The root gate stands within 10 um of the pin, on
 that path. Moving it toward the center of its loads would not shorten the
 path, since the clock still comes from the pin, and it would put a longer
 ungated trunk ahead of the skid buffer at the north edge, so the gate stays
-beside the pin. Runs r2, r4 and r5 read 345.1, 326.2 and 320.3 ps. The port
+beside the pin. Runs r2, r4, r5 and r6 read 345.1, 326.2, 320.3 and
+344.6 ps. On r6 the latest core registers are the spare beat registers of
+the merge, behind one clock gate, 28.6 ps after the mean of 316.0 ps, and
+the mean itself is within 8 ps of release 1.2's 308.1 ps. The port
 registers are on the
 ungated branch, which is short, so that branch is delayed to the mean arrival
 of its gated branch. The tree builder balances gated against free branches
@@ -1182,18 +1192,18 @@ crossing, with cuts 0.078 um apart. Over each macro a grid of its own has M5
 straps every 1.08 um, joined to the macro's M4 supply bars and to M6. The
 block's supply pins are its M7 straps.
 
-Where the two response macros of a column abut, each one's 2 um halo cuts the
-other's grid. Layout r5 of release 1.0 therefore leaves 11 of each column's
-176 bars, within about 2 um of the abutment, without a via, and the VSS rail
-along the top edge of each count macro's grid region without a via over
-16.2 um. Release 1.1 joins them by a metal-only change of r5 (layout r5e).
-Each macro strap is carried across the abutment, with a V4 via to every bar
-under it and a V5 via to each M6 strap in the gap, and the two core VSS
-straps over each such stretch of rail are extended 0.3 um down to it with the
-rail's via stack. Every bar must carry a via up, and every rail beside a
-macro must have a via up at least every two strap pitches (10.8 um), as
-flow/reports/supply_vias.tcl checks on the routed database. The check finds
-44 bars and 2 rail stretches on r5 and none on r5e.
+The macro grids have no halo north and south, where the rows keep theirs,
+so the grid of each macro in an abutting column reaches the shared edge and
+joins every bar and the two core M6 straps that cross the gap, and the core
+M5 straps above each count macro reach the first row's rail. Every bar must
+carry a via up, and every rail beside a macro must have a via up at least
+every two strap pitches (10.8 um), as flow/reports/supply_vias.tcl checks on
+the floorplan and on the routed database. With the 2 um halo that layout r5
+of release 1.0 had on all four sides, each macro's halo cut the other's grid
+and the check found 44 bars and 2 rail stretches without a via, which release
+1.1 joined by a metal-only change of r5 (layout r5e). Layout r6 joins them in
+the grid itself, and the check finds none on its floorplan and on its routed
+database. The M7 straps and the M6-to-M7 vias are the same in both grids.
 
 M7 carries the current north-south and M6 east-west between the feed points,
 both at the widest strap the layers allow. With only M5 and M6 straps of 0.12

@@ -46,6 +46,16 @@ o10c   r5c, release run alone      sign-off    +59     0      +2.2    0         
 o11    r5, release 1.2 run         sign-off    +59     0      +1.8    0         0      11,599   release.rst
 o11e   r5e, release 1.2 run        sign-off    +59     0      +3.4    0         0      11,599   release.rst
 o11c   r5c, release 1.2 run        sign-off    +59     0      +2.2    0         0      11,608   release.rst
+s6     r5c's RTL at 950 MHz        synthesis   -25     \-     \-      \-        \-     9,182    speed_grade.rst
+p6     r5's floorplan, 950 MHz     placement   +77     0      \-      0         \-     \-       speed_grade.rst
+r6a    r5's flow at 950 MHz        route       +33     0      +9.3    0         0      11,593   speed_grade.rst
+o12t   r6a, timing at 950 MHz      sign-off    +32     0      +4.9    0         0      11,593   speed_grade.rst
+r6b    shift hold margin 25 ps     route       +56     0      +12.3   0         0      12,179   speed_grade.rst
+r6c    last repair after routing   ECO         +15     0      +12.2   0         0      11,674   speed_grade.rst
+o12    r6c at 950 MHz, stopped     sign-off    +21     0      +12.8   0         0      11,674   speed_grade.rst
+r6     macro grids joined          ECO         +36     0      +11.9   0         0      11,638   speed_grade.rst
+o13    r6 at 950 MHz               sign-off    +43     0      +10.8   0         0      11,638   speed_grade.rst
+o14    r6 at 850 MHz               sign-off    +66     0      +10.8   0         0      11,638   speed_grade.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -71,3 +81,15 @@ alone in a clean clone of the release 1.2 candidate after that clone's
 make signoff ran out of memory with two whole sign-offs side by side.
 Runs o11, o11e and o11c are the three release runs of one ``make signoff
 RELEASE=1`` from a clean checkout of release 1.2, one after another.
+
+Runs s6 to r6 build layout r6 of release 2.0 at the 950 MHz grade from
+release 1.2's RTL. r6a is r5's flow unchanged at the new period, and o12t
+sign-off's timing checks of it at 950 MHz. r6b raised the shift hold margin
+at the tree and was dropped on its hold-buffer share and utilization. r6c
+adds the last timing repair on the routed database, and o12, its whole
+sign-off at 950 MHz, passed its first 18 checks and was stopped to free the
+machine for the builds of r6. r6 joins every macro supply bar and rail to the
+grid, and its routed DEF equals that of the clean checkouts below to the byte.
+Runs o13 (950 MHz) and o14 (850 MHz) are the two whole sign-offs of one
+``make signoff RECORD=1`` in a clean clone of commit d944595, which wrote
+their figures into runs/signoff.csv.

@@ -9,6 +9,8 @@ Releases
 
 Each release is a commit whose clean clone, with the locked limits beside
 it, passed sign-off's release run and the hand-off views' integration read.
+The layout of each release is rebuilt from its own commit, with that
+release's locked limits beside the checkout.
 
 1. Release 1.0
 ==============
@@ -433,3 +435,78 @@ them, and hold in shift mode has 2.2 ps to spare at FF. The whole
 sign-offs run one after another, not side by side, because two of them do
 not fit in the machine's memory, so one ``make signoff`` takes 3 h 41 min of
 a landing window.
+
+4. Release 2.0
+==============
+
+Release 2.0 holds layout r6, signed off at 850 and 950 MHz (the run record
+Layout r6 at the 850 and 950 MHz grades). Its sign-off ran in one clean
+clone of the main branch, with the locked limits beside it, in two parts,
+because sign-off refuses to record figures in a release run, and a release
+run compares its figures with the committed record.
+
+4.1 The make signoff run
+------------------------
+
+``make signoff RECORD=1`` in a clean clone of commit d944595 rebuilt r6, its
+routed DEF equal to the byte to that of the development build, and ran
+every step to the end with exit status 0. The whole sign-offs ran one
+after another on 14 cores, the one at 950 MHz with a CI run beside it for
+its first 26 minutes and the idle run at 850 MHz beside the release run at
+950 MHz, and the steps took 11,244 s (3 h 7 min) in all.
+
+.. code-block:: text
+
+   === synth: pass in 27 s
+   === place: pass in 88 s
+   === final: pass in 535 s
+   === backend-reports: pass in 34 s
+   === backend-checks-fail: pass in 28 s
+   === clock-mean-fails: pass in 18 s
+   === supply-vias: pass in 5 s
+   === m7-straps: pass in 3 s
+   === m7-straps-fails: pass in 8 s
+   === scan-flush-final: pass in 171 s
+   === xcheck-final: pass in 4 s
+   === full-signoff-950: pass in 3575 s
+   === idle-power-950: pass in 982 s
+   === full-signoff: pass in 4055 s
+   === idle-power: pass in 1711 s
+   15 passed, 0 failed
+
+Both whole sign-offs passed (runs o13 and o14) and wrote their figures into
+runs/signoff.csv, which commit f65157b holds:
+
+.. code-block:: text
+
+   SIGNOFF PASS miastko_ilb_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS miastko_ilb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+4.2 The release runs
+--------------------
+
+The release runs, ``signoff run --release`` of each configuration in the
+same clone at commit f65157b, which adds the recorded figures, were in
+progress when this was written.
+
+4.3 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote r6's views at both grades in the development build,
+from the routed database whose DEF equals the clean clone's to the byte, in
+about 20 minutes on 4 threads (24 timing sessions), and its notes took the
+sign-off reports of runs o13 and o14 from the clean clone. The feed points
+of r6's routed grid equalled release 1.2's list. ``make integration-read``
+read both grades and passed in 677 s, with every session's worst slack equal
+to its grade's sign-off figure (the miastko_ilb Integration Notes,
+section 10). ``make integration-read-fails`` was still running when this was written.
+
+4.4 What the release leaves open
+--------------------------------
+
+The weaknesses that the README lists for r6 stay: the testbench's hang at a
+core period of exactly 1.0 ns, the phy0 write ports' macro clock lead of 16
+to 24 ps, the small margins of core insertion (344.6 ps against 350 ps) and
+core skew (77.7 ps against 80 ps), the macros' power from typical-only views,
+and CI's time, which was measured only beside a whole sign-off.
+
