@@ -15,6 +15,10 @@ routed database. The RTL and the scripts that build r5 and r5e stay as they
 are. The RTL and testbench change is a patch that the build applies to a
 copy, and that copy is the design that the ECO's sign-off reads.
 
+This plan is release 1.2's, and its scripts and patches are those of commit
+928b5dc. From release 2.0 on, the clear is part of rtl/, tb/ and
+design.json, and layout r6 is built with it from the RTL.
+
 ==============
 1. RTL change
 ==============
