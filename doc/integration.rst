@@ -541,7 +541,8 @@ register path +561.7 and +437.9 ps.
 abstract, on constraints that name a missing port, on a grade's constraints
 at another grade's period and on a late output, and ``make
 feed-points-fails`` shows the hand-off stopping on a feed point moved off
-release 1.2's list (tests/cases). On r6's views the cases were still running when this was written.
+release 1.2's list (tests/cases). On r6's views each of the five failed
+as expected, in 36 minutes in all.
 
 ===================================
 11. Changes of release 2.0 for use

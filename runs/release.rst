@@ -499,7 +499,17 @@ sign-off reports of runs o13 and o14 from the clean clone. The feed points
 of r6's routed grid equalled release 1.2's list. ``make integration-read``
 read both grades and passed in 677 s, with every session's worst slack equal
 to its grade's sign-off figure (the miastko_ilb Integration Notes,
-section 10). ``make integration-read-fails`` was still running when this was written.
+section 10). ``make integration-read-fails`` and ``make feed-points-fails``
+saw each of their five cases fail as expected, with the texts below, in
+36 minutes.
+
+.. code-block:: text
+
+   tests/cases/integration_grade_period.py: failed as expected (grade_950: core_clk period 1176.470 ps)
+   tests/cases/integration_late_output.py: failed as expected (850 func SS: worst setup slack -)
+   tests/cases/integration_moved_pin.py: failed as expected (req_valid: abstract M5)
+   tests/cases/integration_unmatched_port.py: failed as expected (850 func SS: Warning)
+   tests/cases/feed_points_moved_strap.py: failed as expected (VDD: M7 (18.920, 13.080) of)
 
 4.4 What the release leaves open
 --------------------------------
