@@ -485,9 +485,28 @@ runs/signoff.csv, which commit f65157b holds:
 4.2 The release runs
 --------------------
 
-The release runs, ``signoff run --release`` of each configuration in the
-same clone at commit f65157b, which adds the recorded figures, were in
-progress when this was written.
+The release runs are ``signoff run --release`` of each configuration in the
+same clone at commit f65157b, which adds the recorded figures, one after
+the other on 14 cores. Run o15, r6 at 950 MHz, passed in 4,698 s, with the
+850 MHz idle run and the integration read beside it, and its record check
+found every main figure within 2% of o13's:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed       setup +43.1 ps, hold +10.8 ps
+   PASS  ir           2 of 2 items passed         VDD 1.70%, VSS 1.71% (at most 2)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  goals        3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal o13's, mutants aside: its draw left the known survivor in
+link 0's transmit unit, which o13's draw had proved equivalent. The release
+run of r6 at 850 MHz was in progress when this was written.
 
 4.3 Hand-off views and their integration read
 ---------------------------------------------
