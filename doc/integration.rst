@@ -20,7 +20,7 @@ Every figure names the run that made it. r6 is the routed layout of release
 2.0, built from release 1.2's RTL inside release 1.2's outline, pins and M7
 supply straps, and signed off at both grades: runs o14 (850 MHz) and o13
 (950 MHz), the whole sign-offs of one ``make signoff`` from a clean
-checkout, each gave SIGNOFF PASS, and the release run at 950 MHz (o15) repeated o13's figures, while the one at 850 MHz was in progress when this was written. r5c is release 1.2's
+checkout, each gave SIGNOFF PASS, and the release runs o15 and o16 of the same clone repeated them. r5c is release 1.2's
 layout, and a figure marked r5 or r5c is one that this document carries
 from release 1.2 and that was not measured again on r6; the views'
 README.txt files give r6's own figures of the same kind. The views of

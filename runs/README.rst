@@ -57,6 +57,7 @@ r6     macro grids joined          ECO         +36     0      +11.9   0         
 o13    r6 at 950 MHz               sign-off    +43     0      +10.8   0         0      11,638   speed_grade.rst
 o14    r6 at 850 MHz               sign-off    +66     0      +10.8   0         0      11,638   speed_grade.rst
 o15    r6 at 950 MHz, release run  sign-off    +43     0      +10.8   0         0      11,638   release.rst
+o16    r6 at 850 MHz, release run  sign-off    +66     0      +10.8   0         0      11,638   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -94,5 +95,5 @@ grid, and its routed DEF equals that of the clean checkouts below to the byte.
 Runs o13 (950 MHz) and o14 (850 MHz) are the two whole sign-offs of one
 ``make signoff RECORD=1`` in a clean clone of commit d944595, which wrote
 their figures into runs/signoff.csv. Run o15 is the release run of r6 at
-950 MHz in the same clone at commit f65157b, which holds those figures. The
-release run of r6 at 850 MHz was in progress when this was written.
+950 MHz in the same clone at commit f65157b, which holds those figures, and
+run o16 the release run of r6 at 850 MHz after it.

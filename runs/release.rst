@@ -505,8 +505,16 @@ found every main figure within 2% of o13's:
    SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its figures equal o13's, mutants aside: its draw left the known survivor in
-link 0's transmit unit, which o13's draw had proved equivalent. The release
-run of r6 at 850 MHz was in progress when this was written.
+link 0's transmit unit, which o13's draw had proved equivalent. Run o16,
+r6 at 850 MHz, then passed alone in 4,200 s, with every figure equal to
+o14's and its record check within 2% of them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed       setup +66.0 ps, hold +10.8 ps
+   PASS  mutants      4 of 4 items passed         30 of 30 caught
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 4.3 Hand-off views and their integration read
 ---------------------------------------------

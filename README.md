@@ -40,7 +40,7 @@ The table gives every target of the specification with its measured figure
 on layout r6 at each speed grade and on release 1.2's layout r5c. The r6
 figures come from runs o13 (950 MHz) and o14 (850 MHz) of one `make signoff
 RECORD=1` from a clean checkout of commit d944595, with the project's own
-checks of the same build. The release run o15 of commit f65157b repeated the 950 MHz figures, and the one at 850 MHz is in progress. The
+checks of the same build, and the release runs o15 and o16 of commit f65157b repeated them. The
 r5c figures are those of release 1.2's release run o11c (the Run table in
 runs/). Timing is sign-off's, on the extracted layout, the worst of every
 corner in each mode. The project's own checks are the scripts named in the
@@ -93,11 +93,13 @@ SIGNOFF PASS in both whole sign-offs, with every project script passing
     SIGNOFF PASS miastko_ilb_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS miastko_ilb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Release 2.0 is not yet released. Of its two release runs (`signoff run
---release` at each grade in the same clone, at commit f65157b, which adds the
-recorded figures), run o15 at 950 MHz passed (SIGNOFF PASS miastko_ilb_950:
-30 passed, record 22 of 22) and the one at 850 MHz is in progress, and
-release 1.2 stays the release until both pass. Sign-off refuses to record figures in a release run, so the record
+Release 2.0 is commit f65157b. Its two release runs, `signoff run
+--release` at each grade in the same clone at that commit, which adds the
+recorded figures, passed (runs o15 and o16, the run record Releases,
+section 4):
+
+    SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS miastko_ilb: 30 passed; not applicable: antenna, rebuilt, levels, faults Sign-off refuses to record figures in a release run, so the record
 run and the release runs are separate.
 
 `signoff run signoff/miastko_ilb.toml` (r6 at 850 MHz) and `signoff run
@@ -174,9 +176,11 @@ Open, and weaknesses found:
 
 ## Release
 
-Release 2.0 is the candidate commit f65157b. Its release run at 950 MHz
-(o15) passed and the one at 850 MHz is in progress, so release 1.2 stays the
-release until that passes.
+Release 2.0 is commit f65157b, and its layout is r6, signed off at 850 and
+950 MHz. Its release runs o15 (950 MHz) and o16 (850 MHz) passed in a clean
+clone of it with the locked limits beside it, after one `make signoff
+RECORD=1` of commit d944595 in the same clone had recorded the figures, and
+the hand-off views of r6 passed their integration read at both grades.
 
 Against release 1.2 (commit 928b5dc, layout r5c), release 2.0 adds the
 950 MHz speed grade on a new layout r6, built from release 1.2's RTL with
