@@ -506,7 +506,7 @@ found every main figure within 2% of o13's:
 
 Its figures equal o13's, mutants aside: its draw left the known survivor in
 link 0's transmit unit, which o13's draw had proved equivalent. Run o16,
-r6 at 850 MHz, then passed alone in 4,200 s, with every figure equal to
+r6 at 850 MHz, then passed alone in 4,200 s, with every figure but the mutant draw equal to
 o14's and its record check within 2% of them:
 
 .. code-block:: text
