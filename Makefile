@@ -215,6 +215,46 @@ idle-power-fails:
 	@grep 'idle power: FAIL (20.0%' $(BUILD)/idle_power_fails.log
 
 # ------------------------------------------------------------------------------
+# Power split of a sign-off run
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of one sign-off power run by class, unit and clock
+# domain. Each case writes an edited copy of the run's instances.tsv beside
+# links to its report and layout, on which the split must fail with the text
+# on the case's first line. A copy without instances.tsv must fail as well.
+POWER_RUN         ?= $(BUILD)/signoff/miastko_ilb_950
+POWER_SPLIT        = $(PYTHON_EXE) flow/reports/power_split.py
+POWER_SPLIT_DIR    = $(BUILD)/power_split/cases
+POWER_SPLIT_CASES  = $(wildcard tests/cases/power_split_*.py)
+
+.PHONY: power-split power-split-fails
+
+power-split: flow/reports/power_split.py
+	$(POWER_SPLIT) $(POWER_RUN) $(POWER_RUN)/power_split.txt $(POWER_RUN)/power_split.json $(HANDOFF_LEFS)
+
+power-split-fails: flow/reports/power_split.py
+	@test -n "$(POWER_SPLIT_CASES)" || { echo "no power split case"; exit 1; }
+	@for case in $(POWER_SPLIT_CASES) missing_file; do \
+	    copy=$(POWER_SPLIT_DIR)/$$(basename $$case .py); \
+	    rm -rf $$copy; mkdir -p $$copy/power $$copy/layout; \
+	    ln -s $(abspath $(POWER_RUN))/report.json $$copy/report.json; \
+	    ln -s $(abspath $(POWER_RUN))/layout/final.def $$copy/layout/final.def; \
+	    mkdir -p $$copy/activity; ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $$copy/activity/activity.tcl; \
+	    if [ $$case = missing_file ]; then \
+	        expected="cannot open $$copy/power/instances.tsv"; \
+	    else \
+	        expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	        $(PYTHON_EXE) $$case $(POWER_RUN)/power/instances.tsv $$copy/power/instances.tsv || \
+	            { echo "$$case: the edit failed"; exit 1; }; \
+	    fi; \
+	    if $(POWER_SPLIT) $$copy $$copy/split.txt $$copy/split.json $(HANDOFF_LEFS) > $$copy.log 2>&1; then \
+	        echo "$$case: the split passed"; exit 1; \
+	    fi; \
+	    grep -qF -- "$$expected" $$copy.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	    echo "$$case: failed as expected ($$(grep -m1 'power-split FAIL' $$copy.log))"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Hand-off views and their integration read
 # ------------------------------------------------------------------------------
 
