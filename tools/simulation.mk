@@ -48,6 +48,25 @@ define BENCH_LOOP
 	test $$failed -eq 0
 endef
 
+# Builds top module $(1) from the sources $(3) into folder $(2)
+define BENCH_VERILATE
+	@mkdir -p $(2)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(BENCH_THREADS) --top-module $(1) -Mdir $(2)/verilator \
+	    $(3) > $(2)/verilator.log 2>&1 \
+	    || { tail -n 20 $(2)/verilator.log; exit 1; }
+endef
+
+# Runs binary $(1) with plusargs $(2) into log $(3), and passes as the bench
+# runs do, on a last line of BENCH PASS and no BENCH FAIL
+define BENCH_ONCE
+	@log=$(3); \
+	$(1) $(2) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	grep -e '^FIGURE' -e 'BENCH FAIL' $$log; \
+	last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+	test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log
+endef
+
 .PHONY: bench bench-four-state bench-build
 
 # ------------------------------------------------------------------------------
@@ -57,11 +76,7 @@ endef
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_DESIGN)
-	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
-	    -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
-	    $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 \
-	    || { tail -n 20 $(BENCH_DIR)/verilator.log; exit 1; }
+	$(call BENCH_VERILATE,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_SOURCES))
 
 bench: $(BENCH_BINARY)
 	$(call BENCH_LOOP,verilator,$(BENCH_BINARY))
@@ -95,19 +110,10 @@ TWO_LINK_CASES     = $(wildcard tests/cases/two_link_*.txt)
 .PHONY: bench-two-links bench-two-links-fails
 
 $(TWO_LINK_BINARY): $(TWO_LINK_SOURCES)
-	@mkdir -p $(TWO_LINK_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
-	    -j $(BENCH_THREADS) --top-module $(TWO_LINK_TOP) -Mdir $(TWO_LINK_DIR)/verilator \
-	    $(TWO_LINK_SOURCES) > $(TWO_LINK_DIR)/verilator.log 2>&1 \
-	    || { tail -n 20 $(TWO_LINK_DIR)/verilator.log; exit 1; }
+	$(call BENCH_VERILATE,$(TWO_LINK_TOP),$(TWO_LINK_DIR),$(TWO_LINK_SOURCES))
 
-# Passes as the bench runs do, on a last line of BENCH PASS and no BENCH FAIL
 bench-two-links: $(TWO_LINK_BINARY)
-	@log=$(TWO_LINK_DIR)/run.log; \
-	$(TWO_LINK_BINARY) $(TWO_LINK_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
-	grep -e '^FIGURE' -e 'BENCH FAIL' $$log; \
-	last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
-	test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log
+	$(call BENCH_ONCE,$(TWO_LINK_BINARY),$(TWO_LINK_ARGS),$(TWO_LINK_DIR)/run.log)
 
 # Each case gives its plusargs on its first line that is not a comment, and
 # must fail with the text of its first line
@@ -126,3 +132,48 @@ bench-two-links-fails: $(TWO_LINK_BINARY)
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# STATUS with the core gate closed
+# ------------------------------------------------------------------------------
+
+# The bench reads STATUS and LINK_REQUESTS over the ring in traffic and again
+# after the core root gate has closed. Its case is a patch to rtl/, applied to
+# a copy in the build folder, and the bench built on that copy must fail with
+# the text on the first line of the patch.
+STATUS_IDLE_TOP         := status_after_drain
+STATUS_IDLE_DIR          = $(BENCH_DIR)/status_idle
+STATUS_IDLE_BINARY       = $(STATUS_IDLE_DIR)/verilator/V$(STATUS_IDLE_TOP)
+STATUS_IDLE_TB           = tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v \
+                           tb/ilb_ref_model.sv tb/ilb_link_adapter.sv tb/ilb_ring_master.sv \
+                           tests/bench/status_after_drain.sv
+STATUS_IDLE_CASE        := tests/cases/status_gated_ring_node.patch
+STATUS_IDLE_CASE_DIR     = $(STATUS_IDLE_DIR)/$(basename $(notdir $(STATUS_IDLE_CASE)))
+STATUS_IDLE_CASE_BINARY  = $(STATUS_IDLE_CASE_DIR)/verilator/V$(STATUS_IDLE_TOP)
+
+.PHONY: bench-status-idle bench-status-idle-fails
+
+$(STATUS_IDLE_BINARY): $(BENCH_CELLS) $(BENCH_RTL) $(STATUS_IDLE_TB)
+	$(call BENCH_VERILATE,$(STATUS_IDLE_TOP),$(STATUS_IDLE_DIR),$(BENCH_CELLS) $(BENCH_RTL) $(STATUS_IDLE_TB))
+
+bench-status-idle: $(STATUS_IDLE_BINARY)
+	$(call BENCH_ONCE,$(STATUS_IDLE_BINARY),,$(STATUS_IDLE_DIR)/run.log)
+
+$(STATUS_IDLE_CASE_BINARY): $(STATUS_IDLE_CASE) $(BENCH_CELLS) $(BENCH_RTL) $(STATUS_IDLE_TB)
+	@rm -rf $(STATUS_IDLE_CASE_DIR)/rtl
+	@mkdir -p $(STATUS_IDLE_CASE_DIR)
+	cp -r rtl $(STATUS_IDLE_CASE_DIR)/rtl
+	patch -s -N -p0 --no-backup-if-mismatch -d $(STATUS_IDLE_CASE_DIR) -i $(abspath $(STATUS_IDLE_CASE)) < /dev/null
+	$(call BENCH_VERILATE,$(STATUS_IDLE_TOP),$(STATUS_IDLE_CASE_DIR),$(BENCH_CELLS) \
+	    $(addprefix $(STATUS_IDLE_CASE_DIR)/,$(BENCH_RTL)) $(STATUS_IDLE_TB))
+
+bench-status-idle-fails: $(STATUS_IDLE_CASE_BINARY)
+	@expected=$$(head -n 1 $(STATUS_IDLE_CASE) | sed -n 's/^# expect: //p'); \
+	log=$(STATUS_IDLE_CASE_DIR)/run.log; \
+	$(STATUS_IDLE_CASE_BINARY) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	grep -e '^FIGURE' -e 'BENCH FAIL' $$log; \
+	if [ -n "$$expected" ] && grep -q 'BENCH FAIL' $$log && grep -qF "$$expected" $$log; then \
+	    echo "$(STATUS_IDLE_CASE) fails as expected"; \
+	else \
+	    echo "$(STATUS_IDLE_CASE) MISSED: $$expected"; exit 1; \
+	fi
