@@ -82,7 +82,8 @@ CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorpl
                     bench-faults
 CI_LOGS           = $(BUILD)/ci
 
-.PHONY: ci-function ci-layout bench-faults bench-named m7-straps-case two-links-950 two-links-fails
+.PHONY: ci-function ci-layout bench-faults bench-named m7-straps-case two-links-950 two-links-fails status-idle \
+        status-idle-950
 
 bench-faults:
 	sh tb/run_faults.sh bench
@@ -97,6 +98,15 @@ two-links-950:
 
 two-links-fails:
 	$(MAKE) --no-print-directory bench-two-links-fails BENCH_DESIGN=designs/miastko_ilb_950.json BENCH_DIR=$(BUILD)/bench_950
+
+# STATUS over the ring after the core gate has closed, at each grade, and its
+# case with the ring node's core side behind the gate
+status-idle:
+	$(MAKE) --no-print-directory bench-status-idle bench-status-idle-fails BENCH_DIR=$(BUILD)/bench
+
+status-idle-950:
+	$(MAKE) --no-print-directory bench-status-idle bench-status-idle-fails BENCH_DESIGN=designs/miastko_ilb_950.json \
+	    BENCH_DIR=$(BUILD)/bench_950
 
 # The strap check's case, on release 1.2's straps alone, since CI routes nothing
 m7-straps-case:
@@ -130,7 +140,7 @@ ci:
 # side would run out of the machine's 48 GB: the whole sign-offs and their
 # idle runs run one after another.
 SIGNOFF_STEPS = synth place final backend-reports backend-checks-fail clock-mean-fails supply-vias m7-straps m7-straps-fails \
-                scan-flush-final xcheck-final full-signoff-950 idle-power-950 full-signoff idle-power
+                scan-flush-final xcheck-final status-idle status-idle-950 full-signoff-950 idle-power-950 full-signoff idle-power
 
 # The scan flush and the four-state check on the routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/eco/6_final.odb
