@@ -2,8 +2,8 @@
 # synthesis.tcl    gatesyn script for miastko_ilb at the slow corner
 # ==============================================================================
 
-lassign $argv out_dir queue_depth threads
-set sources [lrange $argv 3 end]
+lassign $argv out_dir queue_depth threads activity
+set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count $threads
@@ -60,7 +60,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Synthesis, and the RTL as the equivalence check reads it
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+# Power has a weight, so the clock gates follow the workload's activity of
+# each register bank: banks that share an enable share one gate, and a small
+# bank whose enable is nearly always on keeps its multiplexer instead.
+read_activity -scope miastko_ilb_tb/dut -clock core_clk $activity
+synthesize -effort medium -power 1 -stages $out_dir/stages
 write_hints $out_dir/hints
 write_netlist $out_dir/miastko_ilb.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
