@@ -16,7 +16,11 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        = 24
-export CTS_CLUSTER_DIAMETER    = 20
+
+# Behind a clock gate that serves a whole bank the sinks spread over their
+# unit. Clusters up to 40 um across took 1,224 core tree buffers where 20 um
+# took 1,717, for the same netlist and placement.
+export CTS_CLUSTER_DIAMETER    = 40
 
 # Macro clock pins run this far ahead of the registers that drive them (ps)
 export MACRO_CLOCK_LEAD        = 40

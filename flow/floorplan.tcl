@@ -273,6 +273,33 @@ if {[llength $placed] != [llength [macros_of fakeregfile_128x64]]} {
     error "[llength [macros_of fakeregfile_128x64]] buffer macros, [llength $placed] placed"
 }
 
+# The merge's line registers of each link take the read data of its two
+# buffer macros. Behind one clock gate a bank was pulled to the merge, east of
+# the macro column, and its wires crossed the column above the pin edge, where
+# the router ran one track over. A region keeps each bank in the channel
+# before the pin edges.
+set line_width 10.0
+for {set link 0} {$link < 4} {incr link} {
+    set column [lindex $placed [expr {2 * $link}]]
+    set pin_edge [[$column getBBox] xMin]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block line_registers_$link]
+    odb::dbBox_create $region [expr {$pin_edge - round(($halo + $line_width) * $dbu)}] \
+        [expr {round($buffer_y0 * $dbu)}] [expr {$pin_edge - round($halo * $dbu)}] \
+        [expr {round(($buffer_y0 + 2 * $buffer_height) * $dbu)}]
+    set group [odb::dbGroup_create $region line_registers_$link]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string first "u_merge.line_data\\\[$link\\\]" [$inst getName]] == 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members != 128} {
+        error "link $link has $members line registers, not 128"
+    }
+}
+
 # The two count macros face each other across the tracker: the west one is
 # mirrored so that its pins face east.
 set count_macros [macros_of fakeregfile_64x64]
