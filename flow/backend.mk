@@ -73,6 +73,10 @@ export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/post_detail_route.tcl
 export ECO_HOLD_MARGIN         = 10
 export ECO_SHIFT_HOLD_MARGIN   = 15
 
+# Core register spread that the last repair keeps, in ps, below the release's
+# 32 ps target
+export ECO_CLOCK_SPREAD        = 30
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------

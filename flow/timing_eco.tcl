@@ -34,6 +34,68 @@ read_spef -name routed $spef
 slack_table "Slack of the routed layout" $::env(REPORTS_DIR)/6_eco_slack_before.rpt
 
 # ------------------------------------------------------------------------------
+# Register spread of the core tree
+# ------------------------------------------------------------------------------
+
+# A tree leaf or clock gate whose earliest core register stands more than ECO_CLOCK_SPREAD
+# ps ahead of the latest core register, and whose latest one 15 ps ahead of
+# it, takes the RVT cell of its size, which has the same footprint and pins.
+# The registers that the tree builder left early so come later without
+# moving the latest. Where the spread does not shrink, the cells go back.
+source [file join [file dirname [info script]] reports common.tcl]
+set slow_corner [lindex $::env(CORNERS) 0]
+
+proc core_register_latencies {corner} {
+    set latencies [dict create]
+    foreach sink [dict get [clock_sinks] core_clk] {
+        lassign $sink inst pin_name
+        if {[[$inst getMaster] isBlock]} { continue }
+        set latency [rise_latency [get_pins [$inst getName]/$pin_name] core_clk $corner]
+        if {$latency eq {}} {
+            error "[$inst getName]/$pin_name gets no rising edge of core_clk"
+        }
+        dict set latencies $inst $latency
+    }
+    return $latencies
+}
+
+set latencies [core_register_latencies $slow_corner]
+set latest    [tcl::mathfunc::max {*}[dict values $latencies]]
+set bound     [expr {$latest - $::env(ECO_CLOCK_SPREAD)}]
+set early     [dict create]
+dict for {inst latency} $latencies {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend early [$iterm getInst] $latency
+        }
+    }
+}
+set slowed {}
+dict for {leaf sink_latencies} $early {
+    set master [[$leaf getMaster] getName]
+    if {![regexp {^((?:BUF|ICG)\w+_ASAP7_75t)_(L|SL)$} $master -> base]} { continue }
+    if {[tcl::mathfunc::min {*}$sink_latencies] >= $bound} { continue }
+    if {[tcl::mathfunc::max {*}$sink_latencies] >= $latest - 15.0} { continue }
+    $leaf swapMaster [[ord::get_db] findMaster ${base}_R]
+    lappend slowed [list $leaf $master]
+}
+proc spread {latencies} {
+    return [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+}
+set before_spread [spread $latencies]
+set after_spread  [spread [core_register_latencies $slow_corner]]
+puts [format "Core register spread at %s: %.1f ps before, %.1f ps with %d leaves on RVT cells: %s" \
+          $slow_corner $before_spread $after_spread [llength $slowed] [lmap entry $slowed {[lindex $entry 0] getName}]]
+if {$after_spread >= $before_spread} {
+    foreach entry $slowed {
+        lassign $entry leaf master
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts "Leaves back on their cells"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
