@@ -4,13 +4,6 @@
 
 patience = 3
 
-# The power check runs the workload by default; the idle figure comes from
-# the idle run over its quiet window (make idle-power).
-[vars]
-workload   = "test=workload,requests=4096"
-power_from = "load_start_ns"
-power_to   = "load_end_ns"
-
 # ------------------------------------------------------------------------------
 # Ports beyond the specification's budgets
 # ------------------------------------------------------------------------------
@@ -130,15 +123,3 @@ reason = "the scan clock select and test enable act only in shift mode, which th
 [[mutants.keep]]
 module = "ilb_clock_mux"
 reason = "selects scan_clk only in shift mode; the scan shift simulation of the netlist exercises it"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Full load is the workload run; the parent grid's feed points are in
-# power_sources.toml, one every 24 um on the M7 straps of each net.
-[power]
-mode     = "func"
-workload = "$workload"
-from_ns  = "$power_from"
-to_ns    = "$power_to"

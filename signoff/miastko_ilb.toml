@@ -1,9 +1,9 @@
 # ==============================================================================
-# miastko_ilb.toml    sign-off of layout r6 at 850 MHz
+# miastko_ilb.toml    sign-off of layout r7 at 850 MHz
 # ==============================================================================
 
 include = ["signoff/miastko_ilb.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
-           "signoff/miastko_ilb.layout.toml"]
+           "signoff/miastko_ilb.workload.toml", "signoff/miastko_ilb.layout.toml"]
 
 design = "design.json"
 

@@ -1,9 +1,9 @@
 # ==============================================================================
-# miastko_ilb_950.toml    sign-off of layout r6 at 950 MHz
+# miastko_ilb_950.toml    sign-off of layout r7 at 950 MHz
 # ==============================================================================
 
 include = ["signoff/miastko_ilb_950.limits.toml", "signoff/power_sources.toml", "signoff/miastko_ilb.common.toml",
-           "signoff/miastko_ilb.layout.toml"]
+           "signoff/miastko_ilb.workload.toml", "signoff/miastko_ilb.layout.toml"]
 
 design = "designs/miastko_ilb_950.json"
 
