@@ -173,7 +173,7 @@ supply-vias: $(ECO_RESULTS)/6_final.def flow/reports/supply_vias.tcl flow/report
 
 # Each case edits the database in memory and must fail the check named on
 # its second line, with the text on its first.
-BACKEND_CASES = $(wildcard $(foreach check,$(BACKEND_CHECKS) supply_vias,tests/cases/$(check)_*.tcl))
+BACKEND_CASES = $(filter-out $(CLOCK_TARGETS_CASE),$(wildcard $(foreach check,$(BACKEND_CHECKS) supply_vias,tests/cases/$(check)_*.tcl)))
 
 backend-checks-fail: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
 	@test -n "$(BACKEND_CASES)" || { echo "no back-end case"; exit 1; }
@@ -189,20 +189,37 @@ backend-checks-fail: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)
 	    echo "$$case: $$check failed as expected ($$expected)"; \
 	done
 
+# $(call clock_tree_case,CASE,NOT,VERDICT): the clock-tree report on the routed
+# layout with CASE's edit, which must fail VERDICT with the text on CASE's
+# first line. NOT is ! where the report itself must still pass, for a verdict
+# that is no limit.
+define clock_tree_case
+	@expected=$$(sed -n '1s/^# expect: //p' $(1)); stem=case_$$(basename $(1) .tcl); \
+	if $(2) $(call backend_report,clock_tree,6_final,eco) REPORT_EDIT=$(abspath $(1)) \
+	       RUN_LOG_NAME_STEM=$$stem > /dev/null 2>&1; then \
+	    echo "$(1): clock_tree $(if $(2),failed its limits,passed)"; exit 1; \
+	fi; \
+	grep -qF -- "$$expected" $(BACKEND_DIR)/logs/asap7/miastko_ilb/eco/$$stem.log || \
+	    { echo "$(1): $(3) failed without '$$expected'"; exit 1; }; \
+	echo "$(1): $(3) failed as expected ($$expected)"
+endef
+
 # The mean-arrival part of the clock-tree check reads a routed layout, so its
-# case edits layout r6 and must fail on the core's mean arrival.
+# case edits the routed layout and must fail on the core's mean arrival.
 .PHONY: clock-mean-fails
 CLOCK_MEAN_CASE = tests/cases/clock_mean_late_root.tcl
 
 clock-mean-fails: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS) $(CLOCK_MEAN_CASE)
-	@expected=$$(sed -n '1s/^# expect: //p' $(CLOCK_MEAN_CASE)); \
-	if $(call backend_report,clock_tree,6_final,eco) REPORT_EDIT=$(abspath $(CLOCK_MEAN_CASE)) \
-	       RUN_LOG_NAME_STEM=case_clock_mean_late_root > /dev/null 2>&1; then \
-	    echo "$(CLOCK_MEAN_CASE): clock_tree passed"; exit 1; \
-	fi; \
-	grep -q -- "$$expected" $(BACKEND_DIR)/logs/asap7/miastko_ilb/eco/case_clock_mean_late_root.log || \
-	    { echo "$(CLOCK_MEAN_CASE): failed without '$$expected'"; exit 1; }; \
-	echo "$(CLOCK_MEAN_CASE): clock_tree failed as expected ($$expected)"
+	$(call clock_tree_case,$(CLOCK_MEAN_CASE),,clock_tree)
+
+# The release targets of the tree are no limits, so their case must leave the
+# clock-tree check passing on the routed layout and fail its release verdict.
+.PHONY: clock-targets-fails
+CLOCK_TARGETS_CASE = tests/cases/clock_tree_spread_late_register.tcl
+
+clock-targets-fails: $(ECO_RESULTS)/6_final.def $(BACKEND_SCRIPTS) flow/reports/release_targets.txt $(CLOCK_TARGETS_CASE)
+	$(call clock_tree_case,$(CLOCK_TARGETS_CASE),!,release targets)
 
 backend-clean:
 	rm -rf $(BACKEND_DIR)/results $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_DIR)/objects
+
