@@ -140,7 +140,8 @@ ci:
 # side would run out of the machine's 48 GB: the whole sign-offs and their
 # idle runs run one after another.
 SIGNOFF_STEPS = synth place final backend-reports backend-checks-fail clock-mean-fails supply-vias m7-straps m7-straps-fails \
-                scan-flush-final xcheck-final status-idle status-idle-950 full-signoff-950 idle-power-950 full-signoff idle-power
+                clock-targets-fails scan-flush-final xcheck-final status-idle status-idle-950 full-signoff-950 idle-power-950 \
+                full-signoff idle-power release-targets release-targets-fails
 
 # The scan flush and the four-state check on the routed database
 FINAL_DB     = build/backend/results/asap7/miastko_ilb/eco/6_final.odb
@@ -262,6 +263,56 @@ power-split-fails: flow/reports/power_split.py
 	    fi; \
 	    grep -qF -- "$$expected" $$copy.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
 	    echo "$$case: failed as expected ($$(grep -m1 'power-split FAIL' $$copy.log))"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Release targets
+# ------------------------------------------------------------------------------
+
+# Release 2.1's own targets at both speed grades against layout r6's figures:
+# standard-cell power at full load and idle, port registers and shift hold
+# from the whole sign-offs and their idle runs, and the clock tree from its
+# report on the routed layout. The cases work on links to those inputs, of
+# which each replaces one or two with edited copies, and the check must fail
+# with the text on the case's first line. Links without one idle report must
+# fail as well.
+RELEASE_RUN_950      ?= $(BUILD)/signoff/miastko_ilb_950
+RELEASE_RUN_850      ?= $(BUILD)/signoff/miastko_ilb
+RELEASE_IDLE_950     ?= $(BUILD)/signoff/idle_miastko_ilb_950
+RELEASE_IDLE_850     ?= $(BUILD)/signoff/idle_miastko_ilb
+RELEASE_CLOCK_REPORT ?= $(ECO_REPORTS)/clock_tree_6_final.rpt
+RELEASE_TARGETS       = $(PYTHON_EXE) flow/reports/release_targets.py
+RELEASE_TARGETS_DIR   = $(BUILD)/release_targets/cases
+RELEASE_TARGETS_CASES = $(wildcard tests/cases/release_targets_*.py)
+
+.PHONY: release-targets release-targets-fails
+
+release-targets: flow/reports/release_targets.py flow/reports/release_targets.txt
+	$(RELEASE_TARGETS) $(RELEASE_RUN_950) $(RELEASE_RUN_850) $(RELEASE_IDLE_950) $(RELEASE_IDLE_850) $(RELEASE_CLOCK_REPORT)
+
+release-targets-fails: flow/reports/release_targets.py flow/reports/release_targets.txt
+	@test -n "$(RELEASE_TARGETS_CASES)" || { echo "no release target case"; exit 1; }
+	@for case in $(RELEASE_TARGETS_CASES) missing_file; do \
+	    copy=$(RELEASE_TARGETS_DIR)/$$(basename $$case .py); \
+	    rm -rf $$copy; \
+	    for run in run_950=$(abspath $(RELEASE_RUN_950)) run_850=$(abspath $(RELEASE_RUN_850)) \
+	               idle_950=$(abspath $(RELEASE_IDLE_950)) idle_850=$(abspath $(RELEASE_IDLE_850)); do \
+	        mkdir -p $$copy/$${run%%=*}; ln -s $${run#*=}/report.json $$copy/$${run%%=*}/report.json; \
+	    done; \
+	    ln -s $(abspath $(RELEASE_CLOCK_REPORT)) $$copy/clock_tree.rpt; \
+	    if [ $$case = missing_file ]; then \
+	        rm $$copy/idle_850/report.json; \
+	        expected="cannot open $$copy/idle_850/report.json"; \
+	    else \
+	        expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	        $(PYTHON_EXE) $$case $$copy || { echo "$$case: the edit failed"; exit 1; }; \
+	    fi; \
+	    if $(RELEASE_TARGETS) $$copy/run_950 $$copy/run_850 $$copy/idle_950 $$copy/idle_850 $$copy/clock_tree.rpt \
+	           > $$copy.log 2>&1; then \
+	        echo "$$case: the check passed"; exit 1; \
+	    fi; \
+	    grep -qF -- "$$expected" $$copy.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	    echo "$$case: failed as expected ($$expected)"; \
 	done
 
 # ------------------------------------------------------------------------------
