@@ -95,7 +95,7 @@ $(BACKEND_DIR)/routed.png: $(ECO_RESULTS)/6_final.def flow/reports/routed_image.
 layout-picture: $(ECO_RESULTS)/6_final.def flow/reports/routed_image.tcl
 	QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) FLOW_VARIANT=eco OPENROAD_EXE=$(BACKEND_PICTURE) \
 	    RUN_SCRIPT=$(abspath flow/reports/routed_image.tcl) RUN_LOG_NAME_STEM=6_small_image \
-	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(abspath doc/layout.png)
+	    IMAGE_RESOLUTION=0.18 IMAGE_FILE=$(abspath doc/layout.png)
 
 final: $(BACKEND_DIR)/miastko_ilb.def $(BACKEND_DIR)/miastko_ilb.gds $(BACKEND_DIR)/routed.png backend-reports
 
