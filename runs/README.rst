@@ -58,6 +58,12 @@ o13    r6 at 950 MHz               sign-off    +43     0      +10.8   0         
 o14    r6 at 850 MHz               sign-off    +66     0      +10.8   0         0      11,638   speed_grade.rst
 o15    r6 at 950 MHz, release run  sign-off    +43     0      +10.8   0         0      11,638   release.rst
 o16    r6 at 850 MHz, release run  sign-off    +66     0      +10.8   0         0      11,638   release.rst
+r7a    gates up to 256 flops       global rt   \-      \-     \-      3         \-     \-       power_recovery.rst
+r7b    gates by workload activity  global rt   +32     \-     \-      1         \-     \-       power_recovery.rst
+r7c    r7b, clusters of 40 um      global rt   \-      \-     \-      1         \-     \-       power_recovery.rst
+r7d    r7c, line-register bands    route       +32     0      +11.3   0         0      11,285   power_recovery.rst
+r7g    r7d, spread step in ECO     ECO         +32     0      +11.3   0         0      11,285   power_recovery.rst
+o17    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -97,3 +103,10 @@ Runs o13 (950 MHz) and o14 (850 MHz) are the two whole sign-offs of one
 their figures into runs/signoff.csv. Run o15 is the release run of r6 at
 950 MHz in the same clone at commit f65157b, which holds those figures, and
 run o16 the release run of r6 at 850 MHz after it.
+
+Runs r7a to r7g are the attempts of layout r7 of release 2.1 (the run record
+Layout r7: standard-cell power recovery, with r7e and r7f, which changed
+nothing or were dropped). Run o17 is the 950 MHz whole sign-off of one
+``make signoff RECORD=1`` in a clean clone of commit ea77701, which wrote its
+figures into runs/signoff.csv; run o18, the 850 MHz sign-off of the same
+make, had not ended when these rows were written.

@@ -159,3 +159,41 @@ of the project, which build their own copy of the testbench, took about
 twice as long as in the run of ba57543 with the sign-off beside them. A run
 on an otherwise idle machine was not made, so whether CI meets its
 20 minutes there is not established.
+
+Release 2.1 times CI alone. One ``.ci/run`` in a fresh clone of commit
+3d7a55b (release 2.0's steps, unchanged since d944595), with an empty HOME,
+was started at the start of a session before any layout or sign-off run,
+and passed all 14 steps in 1,658 s (27.6 minutes). Two short single jobs of
+at most two threads (a Python script and one build of a bench) ran beside it
+for part of that time; nothing else ran. The four short checks of the layout
+lane are given together, as the step times were read from the run's output
+at the time and its logs were not kept.
+
+==========================  ==========  ============================
+Step                        Lane        Wall time (s)
+==========================  ==========  ============================
+function                    function    202
+bench-950                   function    98
+bench                       function    662
+bench-named                 function    661
+two-links-950               function    29
+two-links-fails             function    5
+place                       layout      119
+equivalence-placed          layout      68
+early                       layout      519
+check-floorplan, its cases  layout      14
+supply-vias-floorplan,
+m7-straps-case
+bench-faults                layout      658
+==========================  ==========  ============================
+
+The function lane, at 1,657 s, sets the time; the layout lane took 1,378 s.
+CI misses its 20 minutes on an otherwise idle machine. The steps that exceed
+it are the three bench steps of the project, bench (662 s), bench-named
+(661 s) and bench-faults (658 s), each of which builds its own copy of the
+testbench with the simulator, and early sign-off (519 s). The bench steps
+took no less time alone than with a whole sign-off beside them (657 and
+558 s in the run of d944595), so their time is the build and run of the
+bench itself, not the machine's load; a shared build of the testbench for
+the three steps is the change that would bring CI back near 20 minutes, and
+it is not made in this release.
