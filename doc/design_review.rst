@@ -21,8 +21,10 @@ of release 1.2, made from the requirements, the Specification, the Interface
 and the ECO plan before the patch was written, and rows DR-29 and DR-30 in a
 review of release 1.1's layout. Rows DR-31 to DR-35 come from a review of the
 plan of release 2.0, the 950 MHz speed grade, made by reading it against the
-requirements and the records of the 850 MHz layouts, and rows DR-36 and DR-37
-from the testbench at the new grade and the clock tree of release 1.2. Each
+requirements and the records of the 850 MHz layouts, rows DR-36 and DR-37
+from the testbench at the new grade and the clock tree of release 1.2, and
+rows DR-38 to DR-43 from a review of release 2.1's plan of standard-cell
+power recovery. Each
 was held against the plan in the same way.
 
 ===========
@@ -481,6 +483,64 @@ row in the run table.
        at the macro inputs is met at every corner.
      - The macro clock table of the tree stage (4_1_cts log of r6), and
        sign-off's slack check at FF in both configurations.
+   * - DR-38
+     - A core skew of 65 ps with macro pins included would need a register
+       spread of 25 to 31 ps or a smaller macro lead, which costs a hold
+       buffer on each of about 800 macro inputs.
+     - serious
+     - The tree's margin is set on the register spread (at most 32 ps at
+       SS), skew with macro pins at most 75 ps, and macro leads of 30 to
+       50 ps, phy0 write ports no less than on r6.
+     - The clock-tree report on the routed layout with its spread column,
+       macro lead table and release verdict (make release-targets), and its
+       case (make clock-targets-fails). Run o17: spread 29.9 ps, skew
+       60.1 ps, leads 34.3 to 45.6 ps.
+   * - DR-39
+     - The ring node's core side runs the status handshake every ring round;
+       behind the root gate, a STATUS read in idle would return occupancy
+       and link counts from before the drain.
+     - serious
+     - A flop leaves the ungated branch only if it needs no edge while the
+       gate is closed; the ring node's core side stays ungated, and no flop
+       left the ungated branch in r7.
+     - The STATUS-after-drain bench at both grades (make status-idle,
+       status-idle-950), and its case that moves the ring node's core side
+       behind the gate and must fail on the occupancy.
+   * - DR-40
+     - Delay added on the gated trunk to keep the mean arrival leaves the
+       ungated skid buffer and req_ready ahead of the mean.
+     - minor
+     - Delay, if needed, between the root's scan mux and the branch split,
+       counted in idle. Not needed: core_clk's mean is +9.5 ps over release
+       1.2's at SS on r7.
+     - signoff clocks (port registers 14.4 ps from the mean in run o17) and
+       output hold at FF in sign-off's slack check.
+   * - DR-41
+     - A global minimum of bits per gate removes small, seldom-enabled
+       banks' gates that pay for themselves, and one workload both picks and
+       scores the gates.
+     - minor
+     - Synthesis reads the workload's activity and keeps or removes each
+       bank's gate by it (attempt r7b); the gain is scored on a second
+       bench as well.
+     - signoff/miastko_ilb_950_traffic.toml with --only power on r6 and r7:
+       15.75 against 9.98 mW of standard cells (the run record Layout r7,
+       section 4).
+   * - DR-42
+     - About 1.2 mW of r6's standard-cell power does not scale with the
+       core clock, so a 10% cut at 950 MHz is not quite 10% at 850 MHz.
+     - minor
+     - Every routed attempt recorded at both grades, idle included.
+     - The run record Layout r7, sections 3 and 4. Attempts stopped at the
+       tree or global route have no power run; r7's 850 MHz figures are
+       attempt r7d's until run o18 ends.
+   * - DR-43
+     - r6 has about 295 um2 below the 60% utilization bar, so added hold
+       buffers stop at about 5.7% of standard-cell area.
+     - minor
+     - Utilization tracked with the hold-buffer share at every stage.
+     - The utilization and hold-buffer reports of r7d and r7g: 57.4% and
+       5.24%.
 
 ===============================
 2. Coverage shown by mutation
