@@ -621,3 +621,160 @@ and 84 ns. At the 950 MHz grade the parent must therefore budget about 10 ns
 less for its adapters, links and the I/O die than at 850 MHz. Reads over
 four links take a round trip of up to 384 cycles (452 ns at 850 MHz, 404 ns
 at 950 MHz).
+
+==============================
+13. Layout r7 of release 2.1
+==============================
+
+Layout r7 recovers standard-cell power on release 2.0's RTL and takes the
+core tree off the edge of its limits. It is a drop-in for r6: outline, ports,
+pins, pin order, M7 supply straps and feed points are release 1.2's, the
+modes, clocks, port budgets and function are release 2.0's, and the
+sign-off limits of both grades are unchanged. The figures below are of r7
+at each grade (runs o19 and o20, the whole sign-offs of one ``make
+signoff RECORD=1`` in a clean clone of commit 368414a), and the views were
+written by ``make handoff`` from that build. Release 2.0 stays the release
+until r7's release runs pass (the README, Status).
+
+13.1 Views against release 2.0
+------------------------------
+
+The views of r7 were compared file by file with those of r6, which ``make
+handoff`` wrote from r6 rebuilt at release 2.0's commit f65157b.
+
+=============================== =========================================================
+View                            r7 against release 2.0 (r6)
+=============================== =========================================================
+power/feed_points.toml          the same to the byte
+lef/miastko_ilb.lef             obstructions differ; all 983 pins, their shapes and the
+                                supply straps are the same
+netlist/miastko_ilb.v,          differ: a new netlist, with 865 synthesis clock gates in
+netlist/miastko_ilb_physical.v  place of 3,207, and r7's tree, repair and scan order; the
+                                ports are the same
+scan/miastko_ilb.scandef,       the same eight chains of the same lengths (3,400 to 3,401
+scan/scan_chains.txt            core, 517, 517 and 377 flops), in a new order
+gds/miastko_ilb.gds,            differ: a new placement, tree and routing
+spef/miastko_ilb_CORNER.spef
+grade_G/lib                     the same pins and arcs (1,965 timing groups in each func
+                                SS model), with new values
+grade_G/sdc                     the same commands; the reference registers of the port
+                                budgets and their arrivals in the header differ
+port_loads.tsv                  the same registers behind each ready input (696 behind
+                                rsp_ready, 75 behind each lnkN_tx_ready), with other
+                                port buffers on lnk0_tx_ready and lnk2_tx_ready
+=============================== =========================================================
+
+A parent that reads release 2.0's views changes only the folder that it
+reads: the file names, library names, ports and formats are the same.
+
+13.2 Clocks and mean arrival
+----------------------------
+
+The register arrivals of r7 (flow/reports/clock_tree.tcl on the routed
+layout, each midway between early and late) and the insertion of its models
+at both grades, with the 5% derates, are below in ps. As on r6 the clock
+trees do not depend on the core period, so the figures hold at both grades.
+
+======== ====== ======== ====== ======= ====== ========== ==========
+Clock    Corner Earliest Mean   Latest  Mean,  Model min  Model max
+                                        r6
+======== ====== ======== ====== ======= ====== ========== ==========
+core_clk SS     303.6    317.6  333.5   316.0  265.4      337.9
+core_clk TT     221.3    233.6  247.5   232.2  192.7      251.2
+core_clk FF     174.7    186.7  199.5   185.8  152.4      203.8
+phy0_clk SS     207.5    212.0  218.4   194.9  193.7      217.8
+phy0_clk TT     149.9    152.5  158.4   140.2  140.6      158.3
+phy0_clk FF     116.8    119.6  125.4   110.0  110.8      125.9
+phy1_clk SS     203.3    210.9  221.1   218.5  191.3      221.7
+phy1_clk TT     148.6    152.8  161.5   157.3  139.4      162.5
+phy1_clk FF     117.2    120.7  129.0   123.4  109.9      130.4
+ring_clk SS     201.2    203.7  205.7   187.9  191.7      204.3
+ring_clk TT     144.6    147.6  150.2   136.7  138.9      149.9
+ring_clk FF     112.3    115.8  118.9   108.3  108.7      119.2
+scan_clk SS     \-       \-     \-      \-     279.2      455.3
+scan_clk TT     \-       \-     \-      \-     194.9      328.9
+scan_clk FF     \-       \-     \-      \-     147.1      259.6
+======== ====== ======== ====== ======= ====== ========== ==========
+
+core_clk's mean arrival is 9.5, 6.1 and 3.7 ps later than release 1.2's
+(308.1, 227.5 and 183.0 ps at SS, TT and FF) and 1.6, 1.4 and 0.9 ps later
+than r6's, so a parent tree balanced to release 1.2 or 2.0 needs no change.
+The core registers span 29.9 ps at SS (43.4 ps on r6), and the latest of
+them arrives 15.9 ps after the mean, not 28.6 ps. The PHY and ring trees
+moved: phy0_clk's mean is 17.1 ps later than r6's at SS, phy1_clk's 7.6 ps
+earlier and ring_clk's 15.8 ps later. Their port budgets count from their
+own mean arrival inside the block, so the parent's budgets do not change,
+but a parent that balances its PHY and ring trees against the block's
+insertion takes the new figures.
+
+13.3 Power, supply currents and IR drop
+---------------------------------------
+
+Full load is the workload run's sustained window and idle the idle run's
+quiet window, both at TT with the testbench's activity at the grade's core
+period, as in section 7.2. r6's figures are those of runs o13 and o14.
+
+=============================== ================ ================ ================ ================
+Figure                          r6, 850 MHz      r7, 850 MHz      r6, 950 MHz      r7, 950 MHz
+=============================== ================ ================ ================ ================
+Full load, whole block          65.21 mW         60.27 mW         71.48 mW         65.35 mW
+Full load, macros               47.07 mW         47.21 mW         51.34 mW         50.96 mW
+Full load, standard cells       18.14 mW         13.06 mW         20.13 mW         14.39 mW
+Idle, standard cells            2.02 mW, 11.1%   1.79 mW, 13.7%   2.14 mW, 10.6%   1.89 mW, 13.1%
+Static IR drop, VDD             1.54%            1.44% (10.1 mV)  1.70%            1.56% (10.9 mV)
+Static IR drop, VSS             1.56%            1.51% (10.6 mV)  1.71%            1.63% (11.4 mV)
+=============================== ================ ================ ================ ================
+
+The macros' figure moved with the layout (50.96 against 51.34 mW at
+950 MHz); it rests on the typical-only views (section 8), and release 2.1
+did not set out to change it. The largest drop on both rails
+stays at link 3's even macro, beyond the last column of feed points.
+
+The current through each feed point, the sum of the branch currents that
+leave its node in the sign-off IR analysis, is listed point by point in each
+grade's folder of the views (feed_currents.tsv and README.txt). The figures
+below summarise them.
+
+=============================== ====================== ======================
+Figure                          850 MHz (o20)          950 MHz (o19)
+=============================== ====================== ======================
+Rail current, VDD and VSS       86.1 mA                93.4 mA
+Mean per point                  2.15 mA                2.33 mA
+Range per point, VDD            0.61 to 4.83 mA        0.68 to 5.22 mA
+Range per point, VSS            0.47 to 4.60 mA        0.52 to 4.97 mA
+Busiest VDD point               (110.720, 61.080)      (110.720, 61.080)
+Busiest VSS point               (110.080, 38.080)      (110.080, 38.080)
+Busiest row of five, VDD        18.7 mA at y = 61.080  20.1 mA at y = 61.080
+Busiest column of eight, VDD    20.4 mA at x = 83.720  22.2 mA at x = 83.720
+=============================== ====================== ======================
+
+Against r6 the rail current at 950 MHz falls from 102.1 to 93.4 mA and the
+busiest point from 5.67 to 5.22 mA on VDD; the points that carry the most
+are the same. A parent grid sized for r6's currents serves r7.
+
+13.4 Integration read of r7
+---------------------------
+
+``make integration-read`` read r7's views at both grades, after runs o19
+and o20, and passed every check of section 10 in 204 s on 4 threads. The
+worst slack of each session matched its grade's sign-off run to the last
+digit, as below in ps. Only func setup at SS and TT differs between the
+grades, since the shift sessions and hold do not depend on the core period.
+
+===== ===== ====== ========= =========== =========== ===========
+Grade Mode  Corner Setup     Setup,      Hold        Hold,
+                   read      sign-off    read        sign-off
+===== ===== ====== ========= =========== =========== ===========
+850   func  SS     +72.830   +72.830     +28.918     +28.918
+950   func  SS     +48.298   +48.298     +28.918     +28.918
+850   func  TT     +202.018  +202.018    +14.869     +14.869
+950   func  TT     +198.749  +198.749    +14.869     +14.869
+both  func  FF     +263.024  +263.024    +8.332      +8.332
+both  shift SS     +770.135  +770.135    +35.112     +35.112
+both  shift TT     +852.331  +852.331    +22.216     +22.216
+both  shift FF     +895.892  +895.892    +11.965     +11.965
+===== ===== ====== ========= =========== =========== ===========
+
+In the parent session at SS the register to req_valid path
+had +1007.8 ps of setup slack at 850 MHz and +884.0 ps at 950 MHz, and the
+rsp_valid to register path +613.9 and +490.1 ps.

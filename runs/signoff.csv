@@ -6,19 +6,19 @@ miastko_ilb,bench_idle_start_ns,921
 miastko_ilb,bench_load_end_ns,10071
 miastko_ilb,bench_load_start_ns,354
 miastko_ilb,bench_req_per_kcycle,1000
-miastko_ilb,cell_area_um2,11637.9
+miastko_ilb,cell_area_um2,11284.6
 miastko_ilb,core_area_um2,24615.3
 miastko_ilb,die_area_um2,25316.6
 miastko_ilb,excepted_endpoints,1322
 miastko_ilb,exceptions,18
-miastko_ilb,hold_slack_ns,0.010844
+miastko_ilb,hold_slack_ns,0.008332
 miastko_ilb,max_delays_ns,2.17647
 miastko_ilb,period_ns,1.17647
-miastko_ilb,power_mw,65.2144
-miastko_ilb,setup_slack_ns,0.066045
-miastko_ilb,synth_cells,48211
-miastko_ilb,timed_endpoints,82482
-miastko_ilb,wire_length_um,522244
+miastko_ilb,power_mw,60.2721
+miastko_ilb,setup_slack_ns,0.07283
+miastko_ilb,synth_cells,46510
+miastko_ilb,timed_endpoints,77804
+miastko_ilb,wire_length_um,527500
 miastko_ilb_950,bench_beat_per_kcycle,1000
 miastko_ilb_950,bench_cycles,8869
 miastko_ilb_950,bench_idle_end_ns,10921

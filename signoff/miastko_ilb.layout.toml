@@ -1,5 +1,5 @@
 # ==============================================================================
-# miastko_ilb.layout.toml    layout r6 and its frozen interface
+# miastko_ilb.layout.toml    layout r7 and its frozen interface
 # ==============================================================================
 
 [vars]
@@ -19,4 +19,4 @@ gds   = "$backend/miastko_ilb.gds"
 [frozen]
 start  = "signoff/interface_r5c.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the parent swaps release 2.0 for release 1.2 without a floorplan change, so every port, pin place, pin order and the outline stay as release 1.2 has them"
+reason = "the parent swaps release 2.0 for release 1.2, and release 2.1 for 2.0, without a floorplan change, so every port, pin place, pin order and the outline stay as release 1.2 has them"

@@ -84,45 +84,45 @@ locked and the check's outcome does not depend on the period.
 
 ## Status
 
-Release 2.0 (commit f65157b, layout r6) stays the release. Release 2.1's
-layout r7, a drop-in for r6 with standard-cell power recovered, is built
-and signed off at 950 MHz but not yet at 850 MHz, and its release runs have
-not been made. Main builds r7; r6 is rebuilt from release 2.0's commit
-f65157b (`git checkout f65157b && make signoff`).
-
-Where r7 stands (run o17 of one `make signoff RECORD=1` in a clean clone of
-commit ea77701, the run record Layout r7: standard-cell power recovery):
+Release 2.0 (commit f65157b, layout r6) is the release until release 2.1's
+release runs pass. Release 2.1's layout r7, a drop-in for r6 with
+standard-cell power recovered, is signed off at both grades: one `make
+signoff RECORD=1` in a clean clone of commit 368414a rebuilt r7 and passed
+every step (20 passed, 0 failed) in 2 h 47 min, with the whole sign-offs
+o19 (950 MHz) and o20 (850 MHz), their idle runs and the release-target
+check. Main builds r7; r6 is rebuilt from release 2.0's commit f65157b
+(`git checkout f65157b && make signoff`).
 
     SIGNOFF PASS miastko_ilb_950: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS miastko_ilb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-| Figure of release 2.1 | Target | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r7 at 950 MHz (o17) | r7 at 850 MHz |
+| Figure of release 2.1 | Target | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) |
 |---|---|---|---|---|---|
-| Standard-cell power at full load | at most 18.12 / 16.33 mW | 20.13 mW | 18.14 mW | 14.39 mW | 13.06 mW (attempt r7d; o18 not ended) |
-| Idle standard-cell power | no higher than r6, at most 15% | 2.14 mW | 2.02 mW | 1.89 mW, 13.1% | 1.79 mW, 13.7% (r7d) |
-| core_clk register spread, SS | at most 32 ps | 43.4 ps | the same | 29.9 ps | the same layout |
-| Skew with macro pins, core_clk | at most 75 ps | 77.7 ps | the same | 60.1 ps | the same layout |
-| Macro clock leads | 30 to 50 ps, phy0 write ports no less than r6 | 16.3 to 49.3 ps | the same | 34.3 to 45.6 ps (phy0 write 36.4 to 42.3) | the same layout |
-| core_clk insertion | at most 335 ps | 344.6 ps | the same | 333.5 ps | the same layout |
-| Port registers from the mean | at most 20 ps | 29.3 ps | the same | 14.4 ps | not run |
-| core_clk mean against release 1.2 (SS, TT, FF) | within 10 ps | +7.9, +4.7, +2.8 | the same | +9.5, +6.1, +3.7 | the same layout |
-| Shift hold at FF | no lower than +11.8 ps | +11.8 ps | +11.8 ps | +12.0 ps | not run |
-| Hold, func, FF | at least 0 | +10.8 ps | +10.8 ps | +8.3 ps | not run |
+| Standard-cell power at full load | at most 18.12 / 16.33 mW | 20.13 mW | 18.14 mW | 14.39 mW | 13.06 mW |
+| Idle standard-cell power | no higher than r6, at most 15% | 2.14 mW | 2.02 mW | 1.89 mW, 13.1% | 1.79 mW, 13.7% |
+| core_clk register spread, SS | at most 32 ps | 43.4 ps | the same | 29.9 ps | the same |
+| Skew with macro pins, core_clk | at most 75 ps | 77.7 ps | the same | 60.1 ps | the same |
+| Macro clock leads | 30 to 50 ps, phy0 write ports no less than r6 | 16.3 to 49.3 ps | the same | 34.3 to 45.6 ps (phy0 write 36.4 to 42.3) | the same |
+| core_clk insertion | at most 335 ps | 344.6 ps | the same | 333.5 ps | the same |
+| Port registers from the mean | at most 20 ps | 29.3 ps | 29.3 ps | 14.4 ps | 14.4 ps |
+| core_clk mean against release 1.2 (SS, TT, FF) | within 10 ps | +7.9, +4.7, +2.8 | the same | +9.5, +6.1, +3.7 | the same |
+| Shift hold at FF | no lower than +11.8 ps | +11.8 ps | +11.8 ps | +12.0 ps | +12.0 ps |
+| Hold, func, FF | at least 0 | +10.8 ps | +10.8 ps | +8.3 ps | +8.3 ps |
 
-Split at 950 MHz, r6 before and r7 after, in mW: clock tree 8.96 to 5.27,
-synthesis clock gates 2.30 to 0.52, flops behind a gate 4.90 to 4.85,
-ungated flops 1.14 to 1.12, hold and repair buffers 1.51 to 1.33, other
-logic 1.25 to 1.25, leakage 0.07 to 0.04. On a second bench (random
-traffic), r6 draws 15.75 and r7 9.98 mW of standard cells.
+Split, r6 before and r7 after, in mW at 950 MHz (o13, o19) and 850 MHz
+(o14, o20): clock tree 8.96 to 5.27 and 8.10 to 4.82, synthesis clock
+gates 2.30 to 0.52 and 2.06 to 0.46, flops behind a gate 4.90 to 4.85 and
+4.41 to 4.37, ungated flops 1.14 to 1.12 and 1.05 to 1.05, hold and repair
+buffers 1.51 to 1.33 and 1.33 to 1.18, other logic 1.25 to 1.25 and 1.10 to
+1.12, leakage 0.07 to 0.04 at both. On a second bench (random traffic at
+950 MHz), r6 draws 15.75 and r7 9.98 mW of standard cells.
 
-Open for release 2.1 (signoff/pending): the 850 MHz sign-off of r7 (run o18)
-and the release-target check on it; the release runs of r7 at both grades;
-the integration read of r7's hand-off views and the Integration Notes; the
-Design Review rows DR-38 to DR-43 with their runs; `make signoff` takes
-about 7 hours, not 3, since sign-off's SDC audit took 2.0 and 2.6 hours in
-run o17. CI timed alone took 27.6 minutes, over its 20: the three bench
-steps (about 660 s each) and early sign-off (519 s) exceed it (the run
-record CI run time). func hold at FF on r7 is +8.3 ps against r6's +10.8 ps.
-doc/layout.png now shows r7 at 764 by 1,184 pixels.
+The hand-off views of r7 passed their integration read at both grades
+(the Integration Notes, section 13). Open: the release runs of r7 at both
+grades. Weaknesses: func hold at FF on r7 is +8.3 ps against r6's +10.8 ps;
+CI timed alone took 27.6 minutes, over its 20, with the three bench steps
+(about 660 s each) and early sign-off (519 s) over it (the run record CI run
+time).
 
 ### Release 2.0
 
