@@ -493,8 +493,8 @@ row in the run table.
        50 ps, phy0 write ports no less than on r6.
      - The clock-tree report on the routed layout with its spread column,
        macro lead table and release verdict (make release-targets), and its
-       case (make clock-targets-fails). Run o17: spread 29.9 ps, skew
-       60.1 ps, leads 34.3 to 45.6 ps.
+       case (make clock-targets-fails). Runs o17 and o19: spread 29.9 ps,
+       skew 60.1 ps, leads 34.3 to 45.6 ps.
    * - DR-39
      - The ring node's core side runs the status handshake every ring round;
        behind the root gate, a STATUS read in idle would return occupancy
@@ -513,7 +513,7 @@ row in the run table.
      - Delay, if needed, between the root's scan mux and the branch split,
        counted in idle. Not needed: core_clk's mean is +9.5 ps over release
        1.2's at SS on r7.
-     - signoff clocks (port registers 14.4 ps from the mean in run o17) and
+     - signoff clocks (port registers 14.4 ps from the mean in runs o19 and o20) and
        output hold at FF in sign-off's slack check.
    * - DR-41
      - A global minimum of bits per gate removes small, seldom-enabled
@@ -532,8 +532,9 @@ row in the run table.
      - minor
      - Every routed attempt recorded at both grades, idle included.
      - The run record Layout r7, sections 3 and 4. Attempts stopped at the
-       tree or global route have no power run; r7's 850 MHz figures are
-       attempt r7d's until run o18 ends.
+       tree or global route have no power run. r7 at 850 MHz: 13.06 mW
+       against r6's 18.14, a cut of 28.0% against 28.5% at 950 MHz
+       (runs o20 and o19).
    * - DR-43
      - r6 has about 295 um2 below the 60% utilization bar, so added hold
        buffers stop at about 5.7% of standard-cell area.

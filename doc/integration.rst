@@ -707,6 +707,12 @@ own mean arrival inside the block, so the parent's budgets do not change,
 but a parent that balances its PHY and ring trees against the block's
 insertion takes the new figures.
 
+In runs o19 and o20 every port register of a functional clock lay within
+14.4 ps of its domain's mean at SS, TT and FF (the merge's register
+reserved[1], core_clk at SS; 29.3 ps on r6), and every port
+register in shift mode within 136.5 ps of the scan_clk mean (147.4 ps on
+r6).
+
 13.3 Power, supply currents and IR drop
 ---------------------------------------
 

@@ -1160,6 +1160,17 @@ The standard cells draw 18.04 mW. The plan had estimated 77 mW in all, with
 31 mW of clock power, because it counted every flop at core rate. The gates
 below the roots hold most registers still for most cycles.
 
+Layout r7 of release 2.1 recovers standard-cell power on the same RTL. Its
+standard cells draw 14.39 mW at 950 MHz and 13.06 mW at 850 MHz (runs o19
+and o20), against r6's 20.13 and 18.14 mW (runs o13 and o14). Synthesis
+keeps 865 clock gates, one for each enable's bank, where the workload's
+activity shows that the bank is idle often enough to pay for its gate, in
+place of 3,207; the core tree draws its sink clusters around each gate and
+its registers. At 950 MHz the tree falls from 8.96 to 5.27 mW and the
+synthesis gates from 2.30 to 0.52 mW; the flops' own clock-pin power stays
+at 4.85 mW. The run record Layout r7: standard-cell power recovery gives the
+split by class, unit and clock, and each attempt.
+
 13.2 Idle
 ---------
 

@@ -64,6 +64,8 @@ r7c    r7b, clusters of 40 um      global rt   \-      \-     \-      1         
 r7d    r7c, line-register bands    route       +32     0      +11.3   0         0      11,285   power_recovery.rst
 r7g    r7d, spread step in ECO     ECO         +32     0      +11.3   0         0      11,285   power_recovery.rst
 o17    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
+o19    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
+o20    r7 at 850 MHz               sign-off    +73     0      +8.3    0         0      11,285   power_recovery.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -109,4 +111,6 @@ Layout r7: standard-cell power recovery, with r7e and r7f, which changed
 nothing or were dropped). Run o17 is the 950 MHz whole sign-off of one
 ``make signoff RECORD=1`` in a clean clone of commit ea77701, which wrote its
 figures into runs/signoff.csv; run o18, the 850 MHz sign-off of the same
-make, had not ended when these rows were written.
+make, was stopped with its session before it ended. Runs o19 (950 MHz) and
+o20 (850 MHz) are the whole sign-offs of one ``make signoff RECORD=1`` in a
+clean clone of commit 368414a, which wrote the 850 MHz figures.

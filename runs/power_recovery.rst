@@ -180,18 +180,20 @@ not fall below release 1.2's (DR-40).
 ============
 
 Layout r7 is attempt r7g, rebuilt from a clean clone of commit ea77701 by
-``make signoff RECORD=1`` (run o17 at 950 MHz, its idle run, and run o18 at
-850 MHz, which had not finished when this record was written). Its routed
-layout equals r7g's in every figure of the clock-tree, hold-buffer and
-utilization reports. Figures are at SS unless named.
+``make signoff RECORD=1`` (run o17 at 950 MHz and its idle run; run o18 at
+850 MHz was stopped with the session before it ended) and again from a
+clean clone of commit 368414a (runs o19 at 950 MHz and o20 at 850 MHz, with
+their idle runs, section 5). Its routed layout equals r7g's in every figure
+of the clock-tree, hold-buffer and utilization reports, and o19 gave o17's
+figures to the last digit. Figures are at SS unless named.
 
 ===================================  ==============  ==============
-Figure                               r6 (o13, o14)   r7 (o17)
+Figure                               r6 (o13, o14)   r7 (o19, o20)
 ===================================  ==============  ==============
 Standard cells at 950 MHz            20.134 mW       14.391 mW
-Standard cells at 850 MHz            18.142 mW       13.064 mW (r7d)
+Standard cells at 850 MHz            18.142 mW       13.062 mW
 Idle at 950 MHz                      2.143 mW        1.892 mW, 13.1%
-Idle at 850 MHz                      2.019 mW        1.787 mW, 13.7% (r7d)
+Idle at 850 MHz                      2.019 mW        1.787 mW, 13.7%
 Clock tree cells                     658             1,333
 Synthesis clock gates                3,204           865
 core_clk register spread             43.4 ps         29.9 ps
@@ -201,7 +203,7 @@ phy0 write-port leads                16.3 to 24.0    36.4 to 42.3 ps
 core_clk insertion                   344.6 ps        333.5 ps
 Port registers from the mean         29.3 ps         14.4 ps
 core_clk mean, SS, TT, FF            +7.9 +4.7 +2.8  +9.5 +6.1 +3.7
-Setup, func, SS                      +43.1 ps        +48.3 ps
+Setup, func, SS, 950 and 850 MHz     +43.1 +66.0     +48.3 +72.8
 Hold, func, FF                       +10.8 ps        +8.3 ps
 Shift hold at FF                     +11.8 ps        +12.0 ps
 Hold-buffer share                    3.23%           5.24%
@@ -209,11 +211,16 @@ Utilization                          58.8%           57.4%
 Placed standard cells                58,912          60,559
 ===================================  ==============  ==============
 
-Split at 950 MHz, before (o13) and after (o17), in mW: clock tree 8.957 to
+Split at 950 MHz, before (o13) and after (o19), in mW: clock tree 8.957 to
 5.269, root gates 0.012 to 0.013, synthesis gates 2.299 to 0.517, flops
 behind a gate 4.904 to 4.850, ungated flops 1.135 to 1.123, hold and repair
 buffers 1.506 to 1.325, other logic 1.246 to 1.253, leakage 0.074 to 0.042.
-The gain is in the gates and the tree, as section 2 estimated.
+At 850 MHz, before (o14) and after (o20): clock tree 8.102 to 4.820, root
+gates 0.012 to 0.012, synthesis gates 2.055 to 0.464, flops behind a gate
+4.411 to 4.369, ungated flops 1.054 to 1.046, hold and repair buffers 1.329
+to 1.184, other logic 1.104 to 1.124, leakage 0.074 to 0.042 (make
+power-split on each run). The gain is in the gates and the tree, as section
+2 estimated: 28.5% at 950 MHz and 28.0% at 850 MHz.
 
 Second bench (DR-41): the power of random traffic at 950 MHz
 (test=traffic, seed 2, 6,000 requests, 2 to 70 us), a run that did not
@@ -224,5 +231,48 @@ standard cells and r7 at 9.982 mW, a cut of 36.6% against the workload's
 Weaknesses: hold in func at FF is 8.3 ps on r7 against r6's 10.8 ps (on
 lnk1_rx_flit[63] to its receive register), still met; the hold-buffer share
 rose from 3.23% to 5.24% with the scan paths of the merged banks, below the
-5.7% that utilization leaves (DR-43). The 850 MHz figures of r7 are those of
-attempt r7d until run o18 ends.
+5.7% that utilization leaves (DR-43).
+
+5. Sign-off from a clean checkout
+=================================
+
+One ``make signoff RECORD=1`` in a clean clone of commit 368414a, with an
+empty build folder, rebuilt r7 and ran every own check of the routed
+database, the whole sign-off at 950 MHz (run o19), its idle run, the whole
+sign-off at 850 MHz (run o20), its idle run and the release-target check
+with its failing cases, one after another on 14 cores. Every step passed
+(20 passed, 0 failed) in 2 h 47 min, from 16:10 to 18:57, with no other
+run beside the whole sign-offs but a hand-off of the same layout and the
+probe below. The run wrote the 850 MHz figures into runs/signoff.csv; those
+of 950 MHz stood within the record already.
+
+.. code-block:: text
+
+   === synth: pass in 20 s
+   === place: pass in 38 s
+   === final: pass in 220 s
+   === scan-flush-final: pass in 87 s
+   === full-signoff-950: pass in 4484 s
+   === idle-power-950: pass in 479 s
+   === full-signoff: pass in 4114 s
+   === idle-power: pass in 474 s
+   === release-targets: pass in 1 s
+   20 passed, 0 failed
+
+   SIGNOFF PASS miastko_ilb_950: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS miastko_ilb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in that clone, which had no locked
+limits beside it; the release runs (section 6) compare them.
+
+Run o17 had taken 11,105 s for the 950 MHz whole sign-off, with r6's
+rebuild, a second bench run and a hand-off beside it. Run o19 took 4,484 s.
+Most of a whole sign-off is sign-off's audit of the constraints at SS,
+which times the port budgets port by port: in o19 it ran from 16:25 to
+17:47 in func and shift alike. The same check on r6 (``signoff run
+--only sdc`` of the 950 MHz configuration on r6 rebuilt at commit f65157b,
+beside o19) took 1,698 s with extraction, the audit itself about 25
+minutes against r7's 82. The cause inside the audit was not traced. r7's
+netlist has 865 clock gates where r6 had 3,207, so more registers take
+their enables as data, which may lengthen the paths that the audit walks
+from each port; that is a guess and is not counted as found.
