@@ -784,3 +784,7 @@ both  shift FF     +895.892  +895.892    +11.965     +11.965
 In the parent session at SS the register to req_valid path
 had +1007.8 ps of setup slack at 850 MHz and +884.0 ps at 950 MHz, and the
 rsp_valid to register path +613.9 and +490.1 ps.
+
+On r7's views ``make integration-read-fails`` and ``make
+feed-points-fails`` saw each of their five cases fail as expected, with the
+texts of section 10's cases, in 14 minutes beside the release build.

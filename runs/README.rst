@@ -66,6 +66,7 @@ r7g    r7d, spread step in ECO     ECO         +32     0      +11.3   0         
 o17    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
 o19    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
 o20    r7 at 850 MHz               sign-off    +73     0      +8.3    0         0      11,285   power_recovery.rst
+o21    r7 at 950 MHz, release run  sign-off    +48     0      +8.3    0         0      11,285   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -113,4 +114,6 @@ nothing or were dropped). Run o17 is the 950 MHz whole sign-off of one
 figures into runs/signoff.csv; run o18, the 850 MHz sign-off of the same
 make, was stopped with its session before it ended. Runs o19 (950 MHz) and
 o20 (850 MHz) are the whole sign-offs of one ``make signoff RECORD=1`` in a
-clean clone of commit 368414a, which wrote the 850 MHz figures.
+clean clone of commit 368414a, which wrote the 850 MHz figures. Run o21 is
+the release run of r7 at 950 MHz of ``make signoff RELEASE=1`` in a clean
+clone of commit ee534df, and run o22 its release run at 850 MHz.

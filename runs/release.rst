@@ -547,3 +547,71 @@ to 24 ps, the small margins of core insertion (344.6 ps against 350 ps) and
 core skew (77.7 ps against 80 ps), the macros' power from typical-only views,
 and CI's time, which was measured only beside a whole sign-off.
 
+
+5. Release 2.1
+==============
+
+Release 2.1 holds layout r7, signed off at 850 and 950 MHz (the run record
+Layout r7: standard-cell power recovery). As for release 2.0, sign-off ran
+in two parts, because sign-off refuses to record figures in a release run
+and a release run compares its figures with the committed record.
+
+5.1 The record run
+------------------
+
+``make signoff RECORD=1`` in a clean clone of commit 368414a, in a folder
+with no locked limits beside it, rebuilt r7 and passed all 20 steps in
+2 h 47 min, with the whole sign-offs o19 (950 MHz, 4,484 s) and o20
+(850 MHz, 4,114 s), both SIGNOFF PASS with 28 checks passed. It wrote the
+850 MHz figures into runs/signoff.csv, which commit ee534df holds; the
+950 MHz figures, equal to run o17's, stood within the record already. The
+steps are in the run record Layout r7, section 5.
+
+5.2 The release runs
+--------------------
+
+``make signoff RELEASE=1`` in a clean clone of commit ee534df, with the
+locked limits beside it, rebuilt r7 from an empty build folder, ran every
+own check of the routed database again, and made the whole sign-offs
+release runs, one after another on 14 cores. Run o21, r7 at 950 MHz,
+passed in 4,519 s; every figure of its report equals o19's (only the
+simulator's run time differs), and its record check found every main
+figure within 2% of the record:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed       setup +48.3 ps, hold +8.3 ps
+   PASS  ir           2 of 2 items passed         VDD 1.56%, VSS 1.63% (at most 2)
+   PASS  mutants      4 of 4 items passed         30 of 30 caught, 20 of 20 in control logic
+   PASS  goals        3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run o22, r7 at 850 MHz, was running when this section was written.
+
+5.3 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote r7's views at both grades from the record run's
+routed database in 680 s on 4 threads, and r6's, rebuilt at commit
+f65157b, in 862 s on 2 threads for the comparison of the Integration Notes,
+section 13.1. The feed points of r7's routed grid equalled release 1.2's
+list to the byte. After runs o19 and o20, ``make integration-read`` read
+both grades of r7 and passed in 204 s, every session's worst slack equal to
+its grade's sign-off figure (the Integration Notes, section 13.4), and
+``make integration-read-fails`` and ``make feed-points-fails`` saw each of
+their five cases fail as expected, with the texts of section 4.3, in 14
+minutes.
+
+5.4 What the release leaves open
+--------------------------------
+
+func hold at FF is +8.3 ps on r7 against r6's +10.8 ps, met with less
+margin. CI timed alone takes 27.6 minutes against the 20-minute aim, with
+the bench steps and early sign-off over it. Sign-off's constraint audit
+took about 82 minutes a grade on r7 against about 25 on r6, for a cause
+that was not traced. The testbench's hang at a core period of exactly
+1.0 ns, the macros' power from typical-only views and the empty macro cells
+in the GDS stay as in release 2.0.

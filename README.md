@@ -7,13 +7,13 @@ adapter as 64-bit flits, and the responses of every ID are returned in issue
 order, at one request and one 128-bit response beat per core cycle. The block
 is one flat level, `miastko_ilb`, in ASAP7: ten SRAM macros, five clocks
 (core_clk, phy0_clk and phy1_clk at 1 GHz, ring_clk and scan_clk at 100 MHz)
-and two modes (func, shift). One layout, r6, serves two speed grades, with
+and two modes (func, shift). One layout, r7, serves two speed grades, with
 core_clk at 850 MHz (108.8 Gb/s each way) and at 950 MHz (121.6 Gb/s each way
 while the hash spreads reads over three links or more).
 
 <img src="doc/floorplan.png" alt="Floorplan of miastko_ilb" width="600">
 
-The floorplan of layout r6, drawn by `make floorplan-picture` with routing
+The floorplan of layout r7, drawn by `make floorplan-picture` with routing
 left out. Each unit's cells have a colour of their own, and a cell that
 synthesis or repair named takes the unit of most of the cells that it
 connects to. The request and response ports are on the north edge, the two
@@ -21,7 +21,7 @@ count macros of the tracker in the upper middle, each link's two
 response-buffer macros in one column above its slice on the south edge, and
 the ring and scan ports on the west edge. Each macro is framed, with a black
 bar on its pin edge. The supply pins are M7 straps. doc/layout.png shows the
-routed layout of r6.
+routed layout of r7.
 
 | Colour | Unit |
 |---|---|
@@ -37,64 +37,101 @@ routed layout of r6.
 ## Targets and results
 
 The table gives every target of the specification with its measured figure
-on layout r6 at each speed grade and on release 1.2's layout r5c. The r6
-figures come from runs o13 (950 MHz) and o14 (850 MHz) of one `make signoff
-RECORD=1` from a clean checkout of commit d944595, with the project's own
-checks of the same build, and the release runs o15 and o16 of commit f65157b repeated them. The
-r5c figures are those of release 1.2's release run o11c (the Run table in
-runs/). Timing is sign-off's, on the extracted layout, the worst of every
-corner in each mode. The project's own checks are the scripts named in the
-last column, run in `make signoff`. A check that reads only the layout gives
-one figure for both grades.
+on layout r7 (release 2.1) and layout r6 (release 2.0) at each speed grade,
+and on release 1.2's layout r5c. The r7 figures come from runs o19
+(950 MHz) and o20 (850 MHz) of one `make signoff RECORD=1` from a clean
+checkout of commit 368414a, with the project's own checks of the same
+build. The r6 figures come from runs o13 (950 MHz) and o14 (850 MHz) of one
+`make signoff RECORD=1` from a clean checkout of commit d944595, which the
+release runs o15 and o16 of commit f65157b repeated. The r5c figures are
+those of release 1.2's release run o11c (the Run table in runs/). Timing is
+sign-off's, on the extracted layout, the worst of every corner in each mode.
+The project's own checks are the scripts named in the last column, run in
+`make signoff`. A check that reads only the layout gives one figure for both
+grades.
 
-| Target | Limit | r6 at 950 MHz | r6 at 850 MHz | r5c (1.2) | Checked by |
-|---|---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF | >= 0 | +43.1 ps (func, SS) | +66.0 ps (func, SS) | +59.2 ps (func, SS) | signoff slack |
-| Hold, func and shift, SS, TT and FF | >= 0 | +10.8 ps (func, FF) | +10.8 ps (func, FF) | +2.2 ps (shift, FF) | signoff slack |
-| Shift hold at FF, scan and port paths | well above +2.2 ps | +11.8 ps | +11.8 ps | +2.2 ps | signoff slack |
-| Port registers from their domain's mean arrival | <= 30 ps | 29.3 ps (core_clk, SS) | 29.3 ps (core_clk, SS) | \- | signoff clocks |
-| Ports, pins, pin order and outline against release 1.2 | unchanged | 0 changes | 0 changes | \- | signoff frozen |
-| M7 supply straps against release 1.2 | unchanged | 46 of 46 kept | the same | \- | flow/reports/m7_straps.py |
-| core_clk mean register arrival against release 1.2 (SS, TT, FF) | within 10 ps | +7.9, +4.7, +2.8 ps | the same | 308.1, 227.5, 183.0 ps | flow/reports/clock_tree.tcl |
-| Clock skew within a domain, macro pins included | <= 80 ps | 77.7 ps (core_clk, SS) | the same | 66.1 ps | flow/reports/clock_tree.tcl |
-| Insertion delay per functional clock, SS | <= 350 ps | 344.6 ps (core_clk) | the same | 320.3 ps | flow/reports/clock_tree.tcl |
-| Macro supply bars and rails beside macros without a via up | 0 | 0 bars, 0 rail stretches | the same | 0 bars, 0 rail stretches | flow/reports/supply_vias.tcl |
-| Hold buffers, share of standard-cell area | <= 8% | 3.23% | the same | 2.91% | flow/reports/hold_buffers.tcl |
-| Idle standard-cell power against full load | <= 15% | 10.6% (2.14 of 20.13 mW) | 11.1% (2.02 of 18.14 mW) | 11.6% (2.10 of 18.06 mW) | flow/reports/idle_power.tcl |
-| SLVT share of cells | <= 35% | 2.8% | the same | 4.0% | flow/reports/vt_share.tcl |
-| Utilization of the routed core | <= 60% | 58.8% | the same | \- | flow/reports/utilization.tcl |
-| Static IR drop per rail, from release 1.2's feed points | <= 2% | 1.71% (VSS), 1.70% (VDD) | 1.56% (VSS), 1.54% (VDD) | 1.50%, 1.44% | signoff ir |
-| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | 1000 | 1000 | signoff goals |
-| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | 1000 | 1000 | signoff goals |
-| Read beats per 1000 core cycles over two links | reported | 935 | 1000 | \- | make two-links-950 (RTL) |
-| Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | signoff goals |
-| Utilization at the floorplan | 54% | 54.0% | the same | 53.9% (p2) | flow/floorplan.tcl |
-| Placed instances | about 50,000 | 58,912 cells, 4,368 taps, 10 macros | the same | 58,803 cells | signoff placement |
-| Scan chains flushed | 8 of 8 | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8 | tb/scan (make scan-flush-final) |
-| Control outputs known after reset | all | all, four-state | the same | all | tb/xcheck (make xcheck-final) |
-| Mutants caught, all and control logic | bars of sign-off | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | signoff routing |
+| Target | Limit | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r5c (1.2) | Checked by |
+|---|---|---|---|---|---|---|---|
+| Setup, func and shift, SS, TT and FF | >= 0 | +48.3 ps (func, SS) | +72.8 ps (func, SS) | +43.1 ps (func, SS) | +66.0 ps (func, SS) | +59.2 ps (func, SS) | signoff slack |
+| Hold, func and shift, SS, TT and FF | >= 0 | +8.3 ps (func, FF) | +8.3 ps (func, FF) | +10.8 ps (func, FF) | +10.8 ps (func, FF) | +2.2 ps (shift, FF) | signoff slack |
+| Shift hold at FF, scan and port paths | well above +2.2 ps | +12.0 ps | +12.0 ps | +11.8 ps | +11.8 ps | +2.2 ps | signoff slack |
+| Port registers from their domain's mean arrival | <= 30 ps | 14.4 ps (core_clk, SS) | 14.4 ps (core_clk, SS) | 29.3 ps (core_clk, SS) | 29.3 ps (core_clk, SS) | \- | signoff clocks |
+| Ports, pins, pin order and outline against release 1.2 | unchanged | 0 changes | 0 changes | 0 changes | 0 changes | \- | signoff frozen |
+| M7 supply straps against release 1.2 | unchanged | 46 of 46 kept | the same | 46 of 46 kept | the same | \- | flow/reports/m7_straps.py |
+| core_clk mean register arrival against release 1.2 (SS, TT, FF) | within 10 ps | +9.5, +6.1, +3.7 ps | the same | +7.9, +4.7, +2.8 ps | the same | 308.1, 227.5, 183.0 ps | flow/reports/clock_tree.tcl |
+| Clock skew within a domain, macro pins included | <= 80 ps | 60.1 ps (core_clk, SS) | the same | 77.7 ps (core_clk, SS) | the same | 66.1 ps | flow/reports/clock_tree.tcl |
+| Insertion delay per functional clock, SS | <= 350 ps | 333.5 ps (core_clk) | the same | 344.6 ps (core_clk) | the same | 320.3 ps | flow/reports/clock_tree.tcl |
+| Macro supply bars and rails beside macros without a via up | 0 | 0 bars, 0 rail stretches | the same | 0 bars, 0 rail stretches | the same | 0 bars, 0 rail stretches | flow/reports/supply_vias.tcl |
+| Hold buffers, share of standard-cell area | <= 8% | 5.24% | the same | 3.23% | the same | 2.91% | flow/reports/hold_buffers.tcl |
+| Idle standard-cell power against full load | <= 15% | 13.1% (1.89 of 14.39 mW) | 13.7% (1.79 of 13.06 mW) | 10.6% (2.14 of 20.13 mW) | 11.1% (2.02 of 18.14 mW) | 11.6% (2.10 of 18.06 mW) | flow/reports/idle_power.tcl |
+| SLVT share of cells | <= 35% | 1.6% | the same | 2.8% | the same | 4.0% | flow/reports/vt_share.tcl |
+| Utilization of the routed core | <= 60% | 57.4% | the same | 58.8% | the same | \- | flow/reports/utilization.tcl |
+| Static IR drop per rail, from release 1.2's feed points | <= 2% | 1.63% (VSS), 1.56% (VDD) | 1.51% (VSS), 1.44% (VDD) | 1.71% (VSS), 1.70% (VDD) | 1.56% (VSS), 1.54% (VDD) | 1.50%, 1.44% | signoff ir |
+| Requests per 1000 core cycles, write phase | >= 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff goals |
+| Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff goals |
+| Read beats per 1000 core cycles over two links | reported | 935 | 1000 | 935 | 1000 | \- | make two-links-950 (RTL) |
+| Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | signoff goals |
+| Utilization at the floorplan | 54% | 54.0% | the same | 54.0% | the same | 53.9% (p2) | flow/floorplan.tcl |
+| Placed instances | about 50,000 | 60,559 cells, 4,368 taps, 10 macros | the same | 58,912 cells, 4,368 taps, 10 macros | the same | 58,803 cells | signoff placement |
+| Scan chains flushed | 8 of 8 | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8 | tb/scan (make scan-flush-final) |
+| Control outputs known after reset | all | all, four-state | the same | all, four-state | the same | all | tb/xcheck (make xcheck-final) |
+| Mutants caught, all and control logic | bars of sign-off | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
+| Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | signoff routing |
 
-Full load under the sustained workload is 71.48 mW at 950 MHz and 65.21 mW
-at 850 MHz (65.13 mW on r5c), 51.34 mW of it at 950 MHz in the ten macros,
-whose figure rests on their typical-only Liberty views and is an estimate
-(the miastko_ilb Specification, section 13.1). The four-state check runs the
-locked testbench's own core period of 1.17647 ns, since the testbench is
-locked and the check's outcome does not depend on the period.
+Release 2.1's own targets, which tighten the tree and cut standard-cell
+power against r6, are in the table of the Status section below, checked by
+flow/reports/release_targets.py (`make release-targets`).
+
+Full load under the sustained workload is 65.35 mW at 950 MHz and 60.27 mW
+at 850 MHz on r7 (71.48 and 65.21 mW on r6, 65.13 mW on r5c), 50.96 mW of
+it at 950 MHz in the ten macros, whose figure rests on their typical-only
+Liberty views and is an estimate (the miastko_ilb Specification, section
+13.1). Standard cells draw 14.39 mW at 950 MHz and 13.06 mW at 850 MHz on
+r7, against 20.13 and 18.14 mW on r6. The split by class, before (r6) and
+after (r7), in mW (`make power-split` on each run):
+
+| Class | r6 at 950 MHz (o13) | r7 at 950 MHz (o19) | r6 at 850 MHz (o14) | r7 at 850 MHz (o20) |
+|---|---|---|---|---|
+| Clock tree | 8.957 | 5.269 | 8.102 | 4.820 |
+| Root clock gates | 0.012 | 0.013 | 0.012 | 0.012 |
+| Synthesis clock gates | 2.299 | 0.517 | 2.055 | 0.464 |
+| Flops behind a gate | 4.904 | 4.850 | 4.411 | 4.369 |
+| Ungated flops | 1.135 | 1.123 | 1.054 | 1.046 |
+| Hold and repair buffers | 1.506 | 1.325 | 1.329 | 1.184 |
+| Other logic | 1.246 | 1.253 | 1.104 | 1.124 |
+| Leakage | 0.074 | 0.042 | 0.074 | 0.042 |
+| Standard cells | 20.134 | 14.391 | 18.142 | 13.062 |
+
+The four-state check runs the locked testbench's own core period of
+1.17647 ns, since the testbench is locked and the check's outcome does not
+depend on the period.
 
 ## Status
 
-Release 2.0 (commit f65157b, layout r6) is the release until release 2.1's
-release runs pass. Release 2.1's layout r7, a drop-in for r6 with
-standard-cell power recovered, is signed off at both grades: one `make
-signoff RECORD=1` in a clean clone of commit 368414a rebuilt r7 and passed
-every step (20 passed, 0 failed) in 2 h 47 min, with the whole sign-offs
-o19 (950 MHz) and o20 (850 MHz), their idle runs and the release-target
-check. Main builds r7; r6 is rebuilt from release 2.0's commit f65157b
-(`git checkout f65157b && make signoff`).
+Release 2.1 (commit ee534df, layout r7) is the release once its second
+release run passes; until then release 2.0 (commit f65157b, layout r6) is.
+r7 is a drop-in for
+release 2.0's layout r6 with standard-cell power recovered: the same RTL,
+outline, ports, pins, pin order, M7 supply straps, feed points, modes,
+clocks, port budgets and locked limits. Main builds r7 alone; r6 is rebuilt
+from release 2.0's commit f65157b (`git checkout f65157b && make signoff`).
+
+One `make signoff RECORD=1` in a clean clone of commit 368414a rebuilt r7
+and passed every step (20 passed, 0 failed) in 2 h 47 min: the own checks
+of the routed database, the whole sign-offs o19 (950 MHz) and o20
+(850 MHz), their idle runs and the release-target check with its failing
+cases (the run record Layout r7: standard-cell power recovery, section 5):
 
     SIGNOFF PASS miastko_ilb_950: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS miastko_ilb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+`make signoff RELEASE=1` in a clean clone of commit ee534df, with the
+locked limits beside it, rebuilt r7 again and ran the release runs: run o21
+at 950 MHz passed, with every figure equal to o19's and its record check
+within 2% of them, and run o22 at 850 MHz was running when this was written
+(the run record Releases, section 5):
+
+    SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 | Figure of release 2.1 | Target | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) |
 |---|---|---|---|---|---|
@@ -107,24 +144,61 @@ check. Main builds r7; r6 is rebuilt from release 2.0's commit f65157b
 | Port registers from the mean | at most 20 ps | 29.3 ps | 29.3 ps | 14.4 ps | 14.4 ps |
 | core_clk mean against release 1.2 (SS, TT, FF) | within 10 ps | +7.9, +4.7, +2.8 | the same | +9.5, +6.1, +3.7 | the same |
 | Shift hold at FF | no lower than +11.8 ps | +11.8 ps | +11.8 ps | +12.0 ps | +12.0 ps |
-| Hold, func, FF | at least 0 | +10.8 ps | +10.8 ps | +8.3 ps | +8.3 ps |
 
-Split, r6 before and r7 after, in mW at 950 MHz (o13, o19) and 850 MHz
-(o14, o20): clock tree 8.96 to 5.27 and 8.10 to 4.82, synthesis clock
-gates 2.30 to 0.52 and 2.06 to 0.46, flops behind a gate 4.90 to 4.85 and
-4.41 to 4.37, ungated flops 1.14 to 1.12 and 1.05 to 1.05, hold and repair
-buffers 1.51 to 1.33 and 1.33 to 1.18, other logic 1.25 to 1.25 and 1.10 to
-1.12, leakage 0.07 to 0.04 at both. On a second bench (random traffic at
-950 MHz), r6 draws 15.75 and r7 9.98 mW of standard cells.
+Every figure is checked by flow/reports/release_targets.py against r6's
+recorded figures and the clock-tree report of the routed layout (`make
+release-targets`, with six cases that must fail in `make
+release-targets-fails`). Standard-cell power falls by 28.5% at 950 MHz and
+28.0% at 850 MHz; on a second bench (random traffic at 950 MHz, which did
+not choose the clock gates) r6 draws 15.75 and r7 9.98 mW of standard cells.
 
-The hand-off views of r7 passed their integration read at both grades
-(the Integration Notes, section 13). Open: the release runs of r7 at both
-grades. Weaknesses: func hold at FF on r7 is +8.3 ps against r6's +10.8 ps;
-CI timed alone took 27.6 minutes, over its 20, with the three bench steps
-(about 660 s each) and early sign-off (519 s) over it (the run record CI run
-time).
+Closed in release 2.1:
 
-### Release 2.0
+* The power split of a sign-off run by class, unit and clock domain
+  (flow/reports/power_split.py, `make power-split`, with its failing cases),
+  r6's split at both grades and what each lever could save, before any
+  attempt (the run record Layout r7, sections 1 and 2).
+* Seven attempts, r7a to r7g, each with its cause; r7 keeps 865 synthesis
+  clock gates chosen by the workload's activity in place of 3,207, sink
+  clusters drawn around each gate, each link's line registers in a band
+  before its buffer macros, and a last repair that slows the gates of the
+  core's earliest registers to RVT (section 3 of that record). No RTL
+  change, no flop left the ungated branch, and no cell moved toward SLVT.
+* The core tree off its limits: skew 60.1 of 80 ps, insertion 333.5 of
+  350 ps, port registers 14.4 of 30 ps, and every macro clock pin, phy0's
+  write ports included, 34.3 to 45.6 ps ahead of its registers.
+* Hand-off views of r7 at both grades and their integration read, with the
+  Integration Notes, section 13: which views changed from release 2.0, the
+  new power, per-point supply currents and mean arrivals.
+* The STATUS read over the ring after the core gate has closed, at both
+  grades (make status-idle, status-idle-950), for the ungated ring node.
+* `make signoff` from a clean checkout in 2 h 47 min with no other run
+  beside it (run o17 had taken 3.1 hours for one grade beside other runs).
+* The Design Review rows DR-38 to DR-43 and the three findings on release
+  2.0: the status block's code line, doc/layout.png at 764 by 1,184 pixels,
+  and CI timed alone (27.6 minutes).
+
+Open, and weaknesses found:
+
+* func hold at FF is +8.3 ps on r7 against +10.8 ps on r6 (lnk1_rx_flit[63]
+  to its receive register), met but with less margin; the hold-buffer share
+  rose from 3.23% to 5.24%, with the scan paths of the merged banks.
+* CI timed alone took 27.6 minutes, over its 20: the three bench steps
+  (about 660 s each) and early sign-off (519 s) exceed it (the run record CI
+  run time).
+* Sign-off's audit of the constraints took about 82 minutes on r7 in each
+  grade against about 25 on r6; the cause inside the audit was not traced
+  (the run record Layout r7, section 5).
+* The release 2.0 weaknesses below that r7 does not change stand: the
+  testbench's PHY clocks at 1.0 ns (DR-36), the ingress and tracker
+  placement (DR-29), the macros' typical-only power, the two-link bench's
+  best-case alternation and the empty macro cells in the GDS.
+
+### Release 2.0 (layout r6)
+
+The text below is release 2.0's status, kept as it was. r7 closes its
+tree margins and its phy0 macro leads, and CI has since been timed alone.
+
 
 Layout r6 is signed off at both speed grades. One `make signoff RECORD=1`
 in a clean clone of commit d944595, with the locked limits beside it,
@@ -220,6 +294,26 @@ Open, and weaknesses found:
 
 ## Release
 
+Release 2.1 is commit ee534df, and its layout is r7, signed off at 850 and
+950 MHz. Its release run o21 at 950 MHz passed in a clean clone of it with
+the locked limits beside it, and run o22 at 850 MHz was running when this
+was written. The hand-off views of r7 passed their
+integration read at both grades.
+
+Against release 2.0 (commit f65157b, layout r6), release 2.1 changes the
+layout alone, for standard-cell power: synthesis keeps 865 clock gates
+chosen by the workload's activity in place of 3,207, the core tree draws
+its sink clusters up to 40 um across around each gate, each link's line
+registers stay in a band before its buffer macros, and the last timing
+repair slows the gates of the core's earliest registers to RVT to narrow the
+register spread. Standard cells draw 14.39 mW at 950 MHz and 13.06 mW at
+850 MHz against 20.13 and 18.14 mW. The RTL, testbench, constraints,
+register map, ports, pins, outline, M7 straps, feed points and locked
+limits are release 2.0's; the netlists, scan order, Liberty values, SPEF,
+GDS and LEF obstructions differ, and the Integration Notes, section 13, list
+them with the figures of both grades. The project adds the power split, the
+release-target check and the STATUS-after-drain bench.
+
 Release 2.0 is commit f65157b, and its layout is r6, signed off at 850 and
 950 MHz. Its release runs o15 (950 MHz) and o16 (850 MHz) passed in a clean
 clone of it with the locked limits beside it, after one `make signoff
@@ -271,8 +365,8 @@ that joins every macro supply bar to the grid. Release 1.0 is commit
 The project needs the installed sign-off command `signoff`,
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD and
 KLayout, and the tools listed in the Tools document of tools/. Only
-`SIGNOFF PASS` from `signoff run signoff/miastko_ilb.toml` (r6 at 850 MHz)
-and `signoff run signoff/miastko_ilb_950.toml` (r6 at 950 MHz) counts as
+`SIGNOFF PASS` from `signoff run signoff/miastko_ilb.toml` (r7 at 850 MHz)
+and `signoff run signoff/miastko_ilb_950.toml` (r7 at 950 MHz) counts as
 signed off.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -294,17 +388,20 @@ prints its wall time.
 
 Other targets: `make bench` and `make bench-four-state` (all bench runs in
 each simulator), `make synth`, `make place`, `make final` (clock trees,
-routing, the last timing repair, GDS and the own reports of r6), `make
+routing, the last timing repair, GDS and the own reports of r7), `make
 supply-vias`, `make m7-straps`, `make backend-checks-fail`, `make
 two-links-950`, `make model`, `make floorplan-picture`, `make
 unit-placement`, `make signoff` (`RECORD=1` to record the figures,
-`RELEASE=1` for release runs), which rebuilds r6 from a clean checkout to
+`RELEASE=1` for release runs), which rebuilds r7 from a clean checkout to
 GDS and runs the two whole sign-offs one after another with the project's
-own checks, `make handoff`, which writes the hand-off views of r6 at both
+own checks, `make handoff`, which writes the hand-off views of r7 at both
 grades into build/handoff, and `make integration-read`, which reads them as
-the parent would (the miastko_ilb Integration Notes).
+the parent would (the miastko_ilb Integration Notes), `make power-split`
+(the power of a sign-off run by class, unit and clock domain) and `make
+release-targets` (release 2.1's targets against r6's figures).
 
 The layouts of earlier releases are rebuilt from their own commits, each with
-its own locked limits beside the checkout: `git checkout 928b5dc && make
+its own locked limits beside the checkout: `git checkout f65157b && make
+signoff RELEASE=1` rebuilds release 2.0 (r6), `git checkout 928b5dc && make
 signoff RELEASE=1` rebuilds release 1.2 (r5, r5e and r5c), b5645cb release
 1.1 (r5 and r5e) and 1046b69 release 1.0 (r5).
