@@ -180,9 +180,13 @@ Closed in release 2.1:
 
 Open, and weaknesses found:
 
-* func hold at FF is +8.3 ps on r7 against +10.8 ps on r6 (lnk1_rx_flit[63]
-  to its receive register), met but with less margin; the hold-buffer share
-  rose from 3.23% to 5.24%, with the scan paths of the merged banks.
+* r7 meets every target of the requirements, as r6 does, but three figures
+  lie closer to their limits than r6's: func hold at FF is +8.3 ps against
+  +10.8 ps (lnk1_rx_flit[63] to its receive register), the hold-buffer share
+  5.24% against 3.23% of the 8% limit, with the scan paths of the merged
+  banks, and idle power 13.1% and 13.7% of full load against 10.6% and 11.1%
+  of the 15% limit, because full load fell more than idle (idle itself fell
+  from 2.14 to 1.89 mW and from 2.02 to 1.79 mW).
 * CI timed alone took 27.6 minutes, over its 20: the three bench steps
   (about 660 s each) and early sign-off (519 s) exceed it (the run record CI
   run time).
