@@ -633,8 +633,10 @@ modes, clocks, port budgets and function are release 2.0's, and the
 sign-off limits of both grades are unchanged. The figures below are of r7
 at each grade (runs o19 and o20, the whole sign-offs of one ``make
 signoff RECORD=1`` in a clean clone of commit 368414a), and the views were
-written by ``make handoff`` from that build. Release 2.0 stays the release
-until r7's release runs pass (the README, Status).
+written by ``make handoff`` from that build. r7 is the layout of release
+2.1, whose release runs o21 (950 MHz) and o22 (850 MHz) passed in a clean
+clone of commit ee534df with every figure equal to o19's and o20's (the
+README, Status).
 
 13.1 Views against release 2.0
 ------------------------------

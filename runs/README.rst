@@ -67,6 +67,7 @@ o17    r7 at 950 MHz               sign-off    +48     0      +8.3    0         
 o19    r7 at 950 MHz               sign-off    +48     0      +8.3    0         0      11,285   power_recovery.rst
 o20    r7 at 850 MHz               sign-off    +73     0      +8.3    0         0      11,285   power_recovery.rst
 o21    r7 at 950 MHz, release run  sign-off    +48     0      +8.3    0         0      11,285   release.rst
+o22    r7 at 850 MHz, release run  sign-off    +73     0      +8.3    0         0      11,285   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -116,4 +117,6 @@ make, was stopped with its session before it ended. Runs o19 (950 MHz) and
 o20 (850 MHz) are the whole sign-offs of one ``make signoff RECORD=1`` in a
 clean clone of commit 368414a, which wrote the 850 MHz figures. Run o21 is
 the release run of r7 at 950 MHz of ``make signoff RELEASE=1`` in a clean
-clone of commit ee534df, and run o22 its release run at 850 MHz.
+clone of commit ee534df, and run o22 its release run at 850 MHz, from
+``make synth place final`` and ``make full-signoff RELEASE=1`` in the same
+clone after the machine had stopped during its first start.

@@ -589,7 +589,24 @@ figure within 2% of the record:
    PASS  record       22 of 22 items passed
    SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Run o22, r7 at 850 MHz, was running when this section was written.
+The machine stopped during run o22's first start, before it had reached a
+verdict. In the same clone, still at commit ee534df with no change, and a
+new empty build folder, ``make synth place final`` rebuilt r7 in 5 min 39 s
+and ``make full-signoff RELEASE=1`` ran o22, r7 at 850 MHz, on 14 cores. It
+passed in 3,889 s; each of the 20 figures of its report's figures line
+equals o20's as runs/signoff.csv holds them, to the recorded digits, and its
+record check found every main figure within 2% of the record:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed       setup +72.8 ps, hold +8.3 ps
+   PASS  ir           2 of 2 items passed         VDD 1.44%, VSS 1.51% (at most 2)
+   PASS  mutants      4 of 4 items passed         30 of 30 caught, 20 of 20 in control logic
+   PASS  goals        3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 5.3 Hand-off views and their integration read
 ---------------------------------------------

@@ -108,9 +108,8 @@ depend on the period.
 
 ## Status
 
-Release 2.1 (commit ee534df, layout r7) is the release once its second
-release run passes; until then release 2.0 (commit f65157b, layout r6) is.
-r7 is a drop-in for
+Release 2.1 (commit ee534df, layout r7) is the release; release 2.0
+(commit f65157b, layout r6) is the one before it. r7 is a drop-in for
 release 2.0's layout r6 with standard-cell power recovered: the same RTL,
 outline, ports, pins, pin order, M7 supply straps, feed points, modes,
 clocks, port budgets and locked limits. Main builds r7 alone; r6 is rebuilt
@@ -125,13 +124,17 @@ cases (the run record Layout r7: standard-cell power recovery, section 5):
     SIGNOFF PASS miastko_ilb_950: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS miastko_ilb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-`make signoff RELEASE=1` in a clean clone of commit ee534df, with the
-locked limits beside it, rebuilt r7 again and ran the release runs: run o21
-at 950 MHz passed, with every figure equal to o19's and its record check
-within 2% of them, and run o22 at 850 MHz was running when this was written
-(the run record Releases, section 5):
+Both release runs of r7 passed in a clean clone of commit ee534df, with
+the locked limits beside it, each on a build of r7 from an empty build
+folder: run o21 at 950 MHz from `make signoff RELEASE=1`, and run o22 at
+850 MHz from `make synth place final` and `make full-signoff RELEASE=1`,
+after the machine had stopped during o22's first start. Every figure of
+each equals that of its record run (o19, o20), and each record check found
+every main figure within 2% of the record (the run record Releases,
+section 5):
 
     SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS miastko_ilb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 | Figure of release 2.1 | Target | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) |
 |---|---|---|---|---|---|
@@ -299,10 +302,9 @@ Open, and weaknesses found:
 ## Release
 
 Release 2.1 is commit ee534df, and its layout is r7, signed off at 850 and
-950 MHz. Its release run o21 at 950 MHz passed in a clean clone of it with
-the locked limits beside it, and run o22 at 850 MHz was running when this
-was written. The hand-off views of r7 passed their
-integration read at both grades.
+950 MHz. Its release runs passed in a clean clone of it with the locked
+limits beside it: o21 at 950 MHz and o22 at 850 MHz. The hand-off views of
+r7 passed their integration read at both grades.
 
 Against release 2.0 (commit f65157b, layout r6), release 2.1 changes the
 layout alone, for standard-cell power: synthesis keeps 865 clock gates
