@@ -24,8 +24,8 @@ plan of release 2.0, the 950 MHz speed grade, made by reading it against the
 requirements and the records of the 850 MHz layouts, rows DR-36 and DR-37
 from the testbench at the new grade and the clock tree of release 1.2, and
 rows DR-38 to DR-43 from a review of release 2.1's plan of standard-cell
-power recovery. Each
-was held against the plan in the same way.
+power recovery, and rows DR-44 to DR-47 from cases at the ports of release
+2.1. Each was held against the plan in the same way.
 
 ===========
 1. Findings
@@ -174,9 +174,11 @@ row in the run table.
        slowest clock that it is synchronized into.
      - Runs resets and core_reset, each reset alone at random points of
        random traffic, with core resets from their minimum of four core
-       cycles. PHY resets are run from 6 ns and ring resets from 8 ring_clk
-       cycles, above their minimums. Four-state simulation after reset.
-       Clock-domain crossing check.
+       cycles and PHY resets from their minimum of 4.71 ns, at any phase of
+       phyP_clk. Ring resets are run from 8 ring_clk cycles, above their
+       minimum. Run phy_reset, the scenario that sweeps a short PHY reset
+       across the drain of a recovering link (DR-44). Four-state simulation
+       after reset. Clock-domain crossing check.
    * - DR-12
      - During idle the PHY root gates are closed. A core reset reaches the
        PHY domains, but their gates open only for their own reset, so the
@@ -542,6 +544,65 @@ row in the run table.
      - Utilization tracked with the hold-buffer share at every stage.
      - The utilization and hold-buffer reports of r7d and r7g: 57.4% and
        5.24%.
+   * - DR-44
+     - A PHY reset near its 4.71 ns minimum ends as a recovering link
+       drains. The core's ready flag still shows its value from before the
+       pulse, so the core raises its enable, sees its own copy of the reset
+       and drops the enable a cycle later. The PHY side, armed by its reset,
+       takes that pulse, so lnkN_up stays high while the core stays down and
+       answers every request of the link with an error beat.
+     - serious
+     - The raise is a four-phase handshake. The core holds its enable until
+       the PHY side answers it by lnkN_up, or by a refusal after a reset
+       that it left with the enable high, and raises it again only after
+       the refusal has fallen (the Specification, section 9.4).
+     - Run phy_reset, the scenario that sweeps a phy1 reset of 4.71 to
+       5.92 ns in 0.1 ns steps across the drain of link 2 and then checks
+       normal service on it; the adapters fail any fall of lnkN_up more
+       than 20 ns after a reset pin was low.
+   * - DR-45
+     - A flit at the phyP_clk edge at which lnkN_up rises was sampled
+       while lnkN_up was low there, but the decode qualified it with
+       lnkN_up after that edge. A protocol-error header set the flag, and a
+       write acknowledge counted as a response, so the next write of the
+       link was answered before its adapter had answered it. lnkN_idle was
+       qualified the same way at the edge at which lnkN_up falls.
+     - serious
+     - Each received flit and each sample of lnkN_idle carries the lnkN_up
+       of its own edge, registered beside it. A flit is taken only if that
+       and the present lnkN_up are high, and an idle counts for the ready
+       and idle registers only if lnkN_up was low at its edge.
+     - Run directed, the scenario in which the adapters present
+       protocol-error headers of kind 00 and 11 and write acknowledges at
+       every edge while their links are down, up to the rise of lnkN_up,
+       after PHY and core resets, and the scenario in which a read is taken
+       at the edge at which lnk1_up falls while a mask update waits.
+   * - DR-46
+     - A core reset while a mask update waits left the ring side's
+       transfer, captured when HASH_UPDATE was written, in place. The core
+       took it after the reset, so the masks in force differed from those
+       in the registers until the next HASH_UPDATE.
+     - serious
+     - After a core reset the core takes only a request that it has seen
+       rise, and the ring side withdraws a request that the core has not
+       acknowledged and starts the update again from the mask registers
+       (the Specification, section 8).
+     - Run masks, the scenario with a held write, masks A, HASH_UPDATE,
+       masks B and a core reset, then the one with a second core reset
+       before the first one's update is applied, and the one with masks
+       written without HASH_UPDATE before a core reset; each checks every
+       link's requests against the mask registers.
+   * - DR-47
+     - A core reset held the status request low, so the snapshot was not
+       refreshed while the reset lasted, and STATUS read the bridge as up
+       and ready, with the counts from before the reset, in some resets.
+     - minor
+     - The core side of the status handshake follows the synchronized
+       acknowledge alone and the ring reset starts the loop, so the
+       snapshot keeps refreshing through a core reset.
+     - Run core_reset, the scenario with ten core resets whose start is
+       spread over the phase of the refresh, reading STATUS and every
+       LINK_REQUESTS during and just after each reset.
 
 ===============================
 2. Coverage shown by mutation

@@ -470,7 +470,11 @@ bit of ERROR_CLEAR (section 6.4).
 
 An update is made pending by a write of 1 to HASH_UPDATE, by a ring reset
 (which applies the defaults) and by a core reset (which applies the values
-then held in the four mask registers). A pending update is applied only when
+then held in the four mask registers). A core reset replaces an update that
+is pending when it comes, and applies the values that the four mask
+registers hold after core_rst_n has risen: a mask write received before
+core_rst_n rises is applied by it, and one received more than 8 ring_clk
+cycles after it rises takes effect at the next update. A pending update is applied only when
 the request pipeline and the order queue are empty and every link that has
 gone down has reported lnkN_idle high since it went down. A link whose PHY is
 still in reset does not delay the update once its adapter has reported
@@ -624,7 +628,9 @@ while traffic runs.
        until the hash masks have been reloaded from the ring registers
        (section 6.3), which waits until every adapter has reported lnkN_idle
        (section 5.3), and until every link whose PHY is not in reset is up
-       again. Normal service then resumes. The ring keeps passing words.
+       again. Normal service then resumes. The ring keeps passing words, and
+       STATUS and LINK_REQUESTS read their defaults from at most 16 ring_clk
+       cycles after the reset acts for as long as it lasts.
    * - phy0_rst_n or phy1_rst_n
      - lnkN_up of the two links of that PHY falls. A response whose last flit
        arrived early enough (section 7.3) returns normally with its data.

@@ -440,9 +440,20 @@ copies then take the captured values in one core cycle, which the ring node
 also signals as mask_load. The hash reads the core copies directly. Its output
 config_loaded is low from core reset until the first load after it, and
 holds req_ready low. No update is taken while the ring reset, synchronized
-into the core, is asserted. The status snapshot crosses the other way by the
-same kind of handshake, whose request and acknowledge are reset by their own
-domains.
+into the core, is asserted.
+
+After a core reset the core takes only a request that it has seen rise after
+the reset, and says so by a flag that crosses to the ring node. While the ring
+node sees that flag low, it starts no update and withdraws a request that the
+core has not acknowledged, and the pending update then starts again from the
+mask registers. A core reset therefore applies the values that the mask
+registers hold when its update starts, after core_rst_n has risen, whatever
+update was pending when it came.
+
+The status snapshot crosses the other way by the same kind of handshake. Its
+acknowledge is reset by the ring reset, and its request follows the
+synchronized acknowledge alone, so the handshake keeps running through a core
+reset and the snapshot shows the core's reset values.
 
 ===============================
 9. Micro-architecture decisions
@@ -522,12 +533,12 @@ UP      no                     writes FIFO no        synchronized lnkN_up low, t
                                                      SETTLE
 SETTLE  no, received heads     discards    no        after 4 core cycles, to DOWN
         return data
-DOWN    for heads not received discards    once the  ready and drained, to RAISE
-                                           link is   after the re-base
-                                           ready
+DOWN    for heads not received discards    once the  ready and drained, with the
+                                           link is   enable low and not refused,
+                                           ready     to RAISE after the re-base
 RAISE   none left              discards    yes       synchronized lnkN_up high, to
-                                                     UP, or a new PHY reset, to
-                                                     SETTLE
+                                                     UP, or a new PHY reset or a
+                                                     refusal, to SETTLE
 ======= ====================== =========== ========= ==============================
 
 The link goes down in the core when the synchronized lnkN_up falls, not when
@@ -536,7 +547,8 @@ PHY edge at which lnkN_up falls, and the 4 cycles of SETTLE cover the skew of
 the two synchronizers and the Gray-to-binary register in the merge.
 
 The link is ready when a PHY register, high while neither reset is in effect,
-lnkN_up is low and lnkN_idle is high, reaches the core. It is drained when its
+lnkN_up is low and lnkN_idle was high at the last phyP_clk edge with lnkN_up
+also low there, reaches the core. It is drained when its
 list is empty, S2 to S5 hold no request of the link and the core sees its
 transmit FIFO empty.
 
@@ -559,16 +571,26 @@ synchronized received count of the PHY side, and its line allocation pointer
 to the PHY side's line pointer, which crosses through a plain two-flop
 synchronizer and is read only while the link is down and quiet. The free-line
 count is not changed, because every line was freed by the data or error beat
-of its read. The core then raises its enable. lnkN_up rises when the
-synchronized enable and lnkN_idle are high and the PHY side has seen the
-enable low since its last reset, so a short PHY reset cannot raise lnkN_up
-again before the core has seen it fall. lnkN_up falls only by reset.
+of its read. The core then raises its enable and holds it until the PHY side
+answers. lnkN_up rises when the synchronized enable and lnkN_idle are high and
+the PHY side has seen the enable low since its last reset. A PHY side that
+leaves a reset with the enable high refuses it, by a register that crosses to
+the core. The core drops the enable on the refusal and raises it again only
+once the refusal has fallen and the link is ready and drained. A ready
+register that still shows its value from before a PHY reset can raise the
+enable after the core has stopped seeing that reset, and the core then waits
+in RAISE for lnkN_up or the refusal. An enable raised before the core's copy
+of a PHY reset falls reaches the PHY side before the PHY's own copy of that
+reset ends, for every pulse of 4.71 ns or more at both speed grades, so the
+PHY side refuses it. lnkN_up therefore rises only while the core is in RAISE,
+and the core never returns error beats for a link whose lnkN_up is high
+outside a reset. lnkN_up falls only by reset.
 
-A PHY reset resets the packer, the flit state, lnkN_up, the ready register and
-the protocol-error flag, but not the transmit FIFO read pointer, the received
+A PHY reset resets the packer, the flit state, lnkN_up, the ready and refusal
+registers and the protocol-error flag, but not the transmit FIFO read pointer, the received
 count or the line pointer. A core reset resets all of them. A second PHY
-register, high while lnkN_up is low and lnkN_idle is high and reset only by
-core reset, tells the core that an adapter is idle even while its PHY is in
+register, high while lnkN_up is low and lnkN_idle was high at the last edge,
+with lnkN_up also low there, and reset only by core reset, tells the core that an adapter is idle even while its PHY is in
 reset. Each link's flag that it awaits lnkN_idle is set by core reset and when
 the link leaves UP, and is cleared by that register. A mask load needs all four
 flags clear. After a core reset, req_ready rises once the masks are loaded and
@@ -595,14 +617,14 @@ listed below. The ring root has no gate (section 12.1).
        S1 to S5, startup, order queue not empty, merge busy (a read in
        progress or a FIFO credit held), a link that needs attention (state
        change pending, SETTLE, RAISE, DOWN and ready, idle seen while awaited,
-       requests in flight), a pending mask update
+       requests in flight, a refused enable still held), a pending mask update
    * - phy0, phy1
-     - receive input registers, lnkN_idle input registers, PHY-side
-       synchronizers, enable register
+     - receive input registers, lnkN_idle input registers, the lnkN_up
+       registers beside them, PHY-side synchronizers, enable register
      - PHY reset or core reset in that domain, lnkN_rx_valid at the port, a
        flit in the input register, decode busy, transmit FIFO not empty,
        lnkN_tx_valid, packer within a request, a pending change of lnkN_up or
-       of the ready and idle registers, a protocol-error clear or its end not
+       of the ready, idle and refusal registers, a protocol-error clear or its end not
        yet taken
    * - ring
      - the whole ring node, which must see every ring word
@@ -1182,14 +1204,14 @@ has no gate, toggle. The flops on them are listed below.
 Ungated flops                             Flops  Clock
 ========================================= ====== ===========
 Skid buffer and req_ready                 369    core_clk
-Core-side synchronizers                   170    core_clk
-Ring node, core side                      250    core_clk
-Receive and lnkN_idle input registers     264    PHY clocks
+Core-side synchronizers                   178    core_clk
+Ring node, core side                      251    core_clk
+Receive, lnkN_idle and lnkN_up registers  272    PHY clocks
 PHY-side synchronizers and enables        45     PHY clocks
-Ring node, ring side                      373    ring_clk
+Ring node, ring side                      375    ring_clk
 ========================================= ====== ===========
 
-About 1,100 flops at core or PHY rate and 373 at ring rate keep toggling, 6.2%
+About 1,100 flops at core or PHY rate and 375 at ring rate keep toggling, 6.2%
 of the flop clock power, or about 1.9 mW. With leakage, idle is about 2.4 mW.
 Run o3p measured 2.08 mW over the idle run's quiet window, 11.5% of the
 17.99 mW of standard cells at full load, against the 15% limit.

@@ -36,13 +36,18 @@ module ilb_link_rx (
     // --------------------------------------------------------------------------
 
     reg        rx_valid_q;
+    reg        rx_up_q;
     reg [63:0] rx_flit_q;
 
+    // lnk_up as the adapter saw it at the flit's own edge. A flit at the edge
+    // where lnk_up rises was sent while it was low, and is ignored.
     always @(posedge free_clk) begin
         if (!reset_n) begin
             rx_valid_q <= 1'b0;
+            rx_up_q <= 1'b0;
         end else begin
             rx_valid_q <= rx_valid;
+            rx_up_q <= link_up;
         end
     end
 
@@ -59,7 +64,7 @@ module ilb_link_rx (
     reg       response_done;
     reg [7:0] received_count;
 
-    wire       accept = rx_valid_q & link_up;
+    wire       accept = rx_valid_q & rx_up_q & link_up;
     wire [1:0] header_kind = rx_flit_q[63:62];
     wire       data_flit = accept & expecting_data;
     wire       read_header = accept & ~expecting_data & (header_kind == KIND_READ);

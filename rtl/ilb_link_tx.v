@@ -65,12 +65,13 @@ module ilb_link_tx (
     reg  [3:0] read_pointer_gray;
     reg        ready_down;
     reg        idle_down;
-    wire [6:0] core_sync_q;
+    reg        refused;
+    wire [7:0] core_sync_q;
     wire [4:0] phy_sync_q;
 
-    ilb_sync #(.WIDTH(7)) u_core_sync (
+    ilb_sync #(.WIDTH(8)) u_core_sync (
         .clk (core_free_clk),
-        .d   ({idle_down, ready_down, up, read_pointer_gray}),
+        .d   ({refused, idle_down, ready_down, up, read_pointer_gray}),
         .q   (core_sync_q)
     );
 
@@ -84,6 +85,7 @@ module ilb_link_tx (
     wire       core_up = core_sync_q[4];
     wire       core_ready = core_sync_q[5];
     wire       core_idle = core_sync_q[6];
+    wire       core_refused = core_sync_q[7];
     wire [3:0] phy_write_pointer_gray = phy_sync_q[3:0];
     wire       phy_enable = phy_sync_q[4];
 
@@ -129,16 +131,28 @@ module ilb_link_tx (
     // Core-side link state
     // --------------------------------------------------------------------------
 
-    // The settle wait lets the last received count cross after lnk_up falls
+    // The raise is a four-phase handshake. The enable is held until the PHY
+    // side refuses it, which it does once a reset has ended with the enable
+    // high, and rises again only after refused has fallen. A ready flag that
+    // predates a PHY reset can therefore raise only an enable that the PHY
+    // side answers, by lnk_up or by refused, whatever the pulse width and
+    // clock phase. The settle wait lets the last received count cross after
+    // lnk_up falls.
+    wire raise = (state == LINK_DOWN) & ~raise_enable & core_ready & ~core_refused & core_phy_reset_n & drained;
+    wire raise_failed = ~core_up & (~core_phy_reset_n | core_refused);
+
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             state <= LINK_DOWN;
             settle_count <= 2'd0;
             raise_enable <= 1'b0;
         end else begin
+            if (core_refused) begin
+                raise_enable <= 1'b0;
+            end
             case (state)
                 LINK_DOWN: begin
-                    if (core_ready & drained) begin
+                    if (raise) begin
                         state <= LINK_RAISE;
                         raise_enable <= 1'b1;
                     end
@@ -146,17 +160,15 @@ module ilb_link_tx (
                 LINK_RAISE: begin
                     if (core_up) begin
                         state <= LINK_UP;
-                    end else if (!core_phy_reset_n) begin
+                    end else if (raise_failed) begin
                         state <= LINK_SETTLE;
                         settle_count <= 2'd0;
-                        raise_enable <= 1'b0;
                     end
                 end
                 LINK_UP: begin
                     if (!core_up) begin
                         state <= LINK_SETTLE;
                         settle_count <= 2'd0;
-                        raise_enable <= 1'b0;
                     end
                 end
                 default: begin
@@ -169,7 +181,7 @@ module ilb_link_tx (
         end
     end
 
-    wire went_down = ((state == LINK_UP) & ~core_up) | ((state == LINK_RAISE) & ~core_up & ~core_phy_reset_n);
+    wire went_down = ((state == LINK_UP) & ~core_up) | ((state == LINK_RAISE) & raise_failed);
 
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
@@ -184,15 +196,17 @@ module ilb_link_tx (
     assign link_up = state == LINK_UP;
     assign link_hold = ((state == LINK_DOWN) & core_ready) | (state == LINK_RAISE);
     assign error_mode = (state == LINK_DOWN) | (state == LINK_RAISE);
-    assign rebase = (state == LINK_DOWN) & core_ready & drained;
+    assign rebase = raise;
     assign core_attention = (state == LINK_SETTLE) | (state == LINK_RAISE) | ((state == LINK_UP) != core_up) |
-                            ((state == LINK_DOWN) & core_ready) | (awaiting_idle & core_idle) | (inflight != 2'd0);
+                            ((state == LINK_DOWN) & core_ready) | (awaiting_idle & core_idle) | (inflight != 2'd0) |
+                            (raise_enable & core_refused);
 
     // --------------------------------------------------------------------------
     // PHY-side flit packer
     // --------------------------------------------------------------------------
 
     reg        idle_sampled;
+    reg        up_sampled;
     reg [3:0]  read_pointer;
     reg [1:0]  flit_index;
     reg        armed;
@@ -209,9 +223,14 @@ module ilb_link_tx (
     wire [63:0]  flit = (flit_index == 2'd0) ? {entry[183:176], 8'd0, entry[175:128]} :
                         (flit_index == 2'd1) ? entry[63:0] : entry[127:64];
 
+    // lnk_up as the adapter saw it at the edge that sampled idle, so that an
+    // idle taken while lnk_up was still high never counts as idle while down
     always @(posedge phy_free_clk) begin
         idle_sampled <= idle;
+        up_sampled <= up;
     end
+
+    wire idle_while_down = idle_sampled & ~up_sampled;
 
     always @(posedge phy_clk) begin
         if (!phy_any_reset_n) begin
@@ -251,20 +270,24 @@ module ilb_link_tx (
     // --------------------------------------------------------------------------
 
     // lnk_up rises once the core has dropped and raised its enable after the
-    // last reset, and only while the adapter reports idle
-    wire up_next = up | (armed & phy_enable & idle_sampled);
+    // last reset, and only while the adapter reports idle. An enable that is
+    // high when a reset ends is refused until the core drops it.
+    wire up_next = up | (armed & phy_enable & idle_while_down);
     wire armed_next = armed | ~phy_enable;
-    wire ready_down_next = ~up_next & idle_sampled;
+    wire ready_down_next = ~up_next & idle_while_down;
+    wire refused_next = phy_enable & ~armed_next & ~up_next;
 
     always @(posedge phy_clk) begin
         if (!phy_any_reset_n) begin
             up <= 1'b0;
             armed <= 1'b0;
             ready_down <= 1'b0;
+            refused <= 1'b0;
         end else begin
             up <= up_next;
             armed <= armed_next;
             ready_down <= ready_down_next;
+            refused <= refused_next;
         end
     end
 
@@ -278,6 +301,6 @@ module ilb_link_tx (
     end
 
     assign phy_attention = ~fifo_empty | tx_valid | (flit_index != 2'd0) | (up_next != up) | (armed_next != armed) |
-                           (ready_down_next != ready_down) | (ready_down_next != idle_down);
+                           (ready_down_next != ready_down) | (ready_down_next != idle_down) | (refused_next != refused);
 
 endmodule

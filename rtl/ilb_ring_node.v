@@ -122,9 +122,11 @@ module ilb_ring_node (
     reg  [41:0] transfer_mask1;
     reg         update_acknowledge_core;
     reg         config_loaded_core;
+    reg         update_rest_core;
 
     wire        update_acknowledge_ring;
     wire        config_loaded_ring;
+    wire        update_rest_ring;
 
     ilb_sync u_update_acknowledge_sync (
         .clk (ring_clk),
@@ -138,9 +140,19 @@ module ilb_ring_node (
         .q   (config_loaded_ring)
     );
 
+    ilb_sync u_update_rest_sync (
+        .clk (ring_clk),
+        .d   (update_rest_core),
+        .q   (update_rest_ring)
+    );
+
     // A transfer starts only with the handshake at rest and ends once the
     // acknowledge has fallen again, so the pending flag covers the whole of it.
-    wire update_start  = update_pending & ~update_request & ~update_returning & ~update_acknowledge_ring;
+    // After a core reset the core takes only a request that it has seen rise,
+    // so a transfer that it has not acknowledged is withdrawn, and the update
+    // starts again from the mask registers once the core has seen it fall.
+    wire update_start  = update_pending & ~update_request & ~update_returning & ~update_acknowledge_ring &
+                         update_rest_ring;
     wire update_finish = update_returning & ~update_acknowledge_ring;
 
     // A core reset leaves config_loaded low until the next load, which asks
@@ -154,7 +166,7 @@ module ilb_ring_node (
             update_returning <= 1'b0;
         end else begin
             update_pending   <= update_pending_next;
-            update_request   <= update_start | (update_request & ~update_acknowledge_ring);
+            update_request   <= update_start | (update_request & ~update_acknowledge_ring & update_rest_ring);
             update_returning <= update_acknowledge_ring & (update_request | update_returning);
         end
     end
@@ -186,17 +198,20 @@ module ilb_ring_node (
         .q   (update_request_core)
     );
 
-    wire update_take = core_reset_n & update_request_core & ~update_acknowledge_core & update_allowed;
+    wire update_take = core_reset_n & update_rest_core & update_request_core & ~update_acknowledge_core &
+                       update_allowed;
 
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             update_acknowledge_core <= 1'b0;
             config_loaded_core      <= 1'b0;
             mask_load_core          <= 1'b0;
+            update_rest_core        <= 1'b0;
         end else begin
             update_acknowledge_core <= update_take | (update_acknowledge_core & update_request_core);
             config_loaded_core      <= config_loaded_core | update_take;
             mask_load_core          <= update_take;
+            update_rest_core        <= update_rest_core | ~update_request_core;
         end
     end
 
@@ -217,10 +232,12 @@ module ilb_ring_node (
     // Status handshake, core side
     // --------------------------------------------------------------------------
 
-    // Each side of the status handshake is reset by its own domain, so the
-    // loop starts from a known state; the holding register has no reset, so no
-    // reset changes it under a sample. The ring side filters its acknowledge,
-    // so the loop also settles from any start state within a few ring cycles.
+    // The ring reset starts the loop from a known state, and the core side
+    // follows the acknowledge alone, so the loop runs through a core reset
+    // and the snapshot shows the core's reset values. The holding register has
+    // no reset, so no reset changes it under a sample. The ring side filters
+    // its acknowledge, so the loop also settles from any start state within a
+    // few ring cycles.
     reg          status_request;
     reg  [144:0] status_hold;
     reg          status_acknowledge_ring;
@@ -234,13 +251,7 @@ module ilb_ring_node (
     );
 
     always @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            status_request <= 1'b0;
-        end else if (status_acknowledge_core) begin
-            status_request <= 1'b0;
-        end else begin
-            status_request <= 1'b1;
-        end
+        status_request <= ~status_acknowledge_core;
     end
 
     always @(posedge core_clk) begin

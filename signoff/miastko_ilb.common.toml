@@ -65,10 +65,11 @@ output_ns = [0.0, 5.0]
 scheme = "synchroniser"
 from   = ["g_link[*].u_tx.write_pointer_gray", "g_link[*].u_tx.read_pointer_gray", "g_link[*].u_rx.received_gray",
           "g_link[*].u_rx.line_pointer", "g_link[*].u_rx.protocol_error", "g_link[*].u_tx.up",
-          "g_link[*].u_tx.raise_enable", "g_link[*].u_tx.idle_down", "g_link[*].u_tx.ready_down",
-          "u_ring_node.update_request", "u_ring_node.update_acknowledge_core", "u_ring_node.config_loaded_core",
-          "u_ring_node.status_request", "u_ring_node.status_acknowledge_ring", "u_ring_node.error_clear_q"]
-reason = "Gray-coded FIFO pointers and received count, a line pointer that is read only while its link is down and idle, level flags of link state, the request and acknowledge of the mask and status handshakes, and the protocol-error clear, a level that lasts one ring cycle, each bit through two flops"
+          "g_link[*].u_tx.raise_enable", "g_link[*].u_tx.refused", "g_link[*].u_tx.idle_down",
+          "g_link[*].u_tx.ready_down", "u_ring_node.update_request", "u_ring_node.update_acknowledge_core",
+          "u_ring_node.config_loaded_core", "u_ring_node.update_rest_core", "u_ring_node.status_request",
+          "u_ring_node.status_acknowledge_ring", "u_ring_node.error_clear_q"]
+reason = "Gray-coded FIFO pointers and received count, a line pointer that is read only while its link is down and idle, level flags of link state, among them the raise enable, which the core holds until the PHY side answers it, the request, acknowledge and reset flag of the mask handshake, the request and acknowledge of the status handshake, and the protocol-error clear, a level that lasts one ring cycle, each bit through two flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -35,6 +35,9 @@ module ilb_link_adapter #(
   // lnk_up must return within this many cycles of its resets ending with lnk_idle high
   localparam int UP_BOUND_CYCLES = 4000;
 
+  // lnk_up may fall only this long after a reset pin was last seen low
+  localparam realtime RESET_TO_FALL_NS = 20.0;
+
   int           cycle               = 0;
   logic         sampled_valid       = 0;
   logic [63:0]  sampled_flit        = 0;
@@ -46,6 +49,8 @@ module ilb_link_adapter #(
   bit           armed               = 0;
   realtime      edge_ns             = 0;
   bit           bad_header_sent     = 0;
+  bit           down_header_sent    = 0;
+  realtime      reset_low_ns        = 0;
 
   bit           assembling          = 0;
   int           data_flits          = 0;
@@ -198,11 +203,21 @@ module ilb_link_adapter #(
 
   function automatic void drive_response();
     rx_valid = 0;
+    down_header_sent = 0;
     if (link_knobs[LINK].random_idle_payload)
       rx_flit = {$urandom(), $urandom()};
 
     if (!sending && in_flight.size() != 0 && in_flight[0].ready_cycle <= cycle)
       start_response();
+
+    // Headers while the link is down and the adapter idle, which the
+    // bridge must ignore up to and including the edge at which lnk_up rises
+    if (!sending && link_knobs[LINK].down_header_kind >= 0 && !sampled_up && idle) begin
+      rx_valid = 1;
+      rx_flit  = {2'(link_knobs[LINK].down_header_kind), 6'($urandom()), 56'h0};
+      down_header_sent = 1;
+      return;
+    end
 
     if (!sending) begin
       if (link_knobs[LINK].inject_bad_header && sampled_up &&
@@ -272,6 +287,9 @@ module ilb_link_adapter #(
       fail($sformatf("link %0d tx flit %h withdrawn or changed while tx_ready was low",
                      LINK, sampled_flit));
 
+    if (sampled_valid && tx_ready && sampled_up && up === 1'b0)
+      link_status[LINK].taken_at_fall++;
+
     previous_up   = sampled_up;
     sampled_valid = tx_valid;
     sampled_flit  = tx_flit;
@@ -285,6 +303,8 @@ module ilb_link_adapter #(
     end
 
     // reset and protocol checks
+    if (!phy_reset_n || !core_reset_n)
+      reset_low_ns = $realtime;
     if ($isunknown(up) || $isunknown(tx_valid))
       fail($sformatf("link %0d control output unknown: up %b tx_valid %b", LINK, up, tx_valid));
     if (tx_valid === 1'b1 && $isunknown(tx_flit))
@@ -299,7 +319,13 @@ module ilb_link_adapter #(
       if (!idle)
         fail($sformatf("link %0d lnk_up rose while lnk_idle was low", LINK));
       scoreboard.link_up_rose(LINK);
+      if (down_header_sent)
+        link_status[LINK].rise_headers++;
     end
+
+    if (!sampled_up && previous_up && $realtime - reset_low_ns > RESET_TO_FALL_NS)
+      fail($sformatf("link %0d lnk_up fell %0.1f ns after a reset pin was last low",
+                     LINK, $realtime - reset_low_ns));
 
     if (!sampled_up && previous_up)
       start_drain();

@@ -109,6 +109,7 @@ package ilb_ref_model_pkg;
     bit release_pause;
     bit inject_bad_header;
     bit inject_when_busy;
+    int down_header_kind;
     bit random_idle_payload;
     bit scramble_id;
   } link_knobs_t;
@@ -120,6 +121,8 @@ package ilb_ref_model_pkg;
     int taken;
     int answered;
     int answered_down;
+    int rise_headers;
+    int taken_at_fall;
   } link_status_t;
 
   link_knobs_t  link_knobs  [LINKS];
@@ -138,6 +141,7 @@ package ilb_ref_model_pkg;
     link_knobs[link].release_pause         = 0;
     link_knobs[link].inject_bad_header     = 0;
     link_knobs[link].inject_when_busy      = 0;
+    link_knobs[link].down_header_kind      = -1;
     link_knobs[link].random_idle_payload   = 1;
     link_knobs[link].scramble_id           = 0;
   endfunction

@@ -1037,6 +1037,7 @@ module miastko_ilb_tb;
       ring.noise_percent = 10;
       wait_for(DRAINED, 0, 50000.0, "traffic across ring reset");
     end
+    core_reset_meets_update();
 
     ring.apply_masks(DEFAULT_MASK0, DEFAULT_MASK1, 400);
     ring.noise_percent = 0;
@@ -1149,6 +1150,7 @@ module miastko_ilb_tb;
       issue_random(50, 8);
       wait_for(DRAINED, 0, 50000.0, "random core reset");
     end
+    status_during_core_reset();
 
     check_status(4'b0000, 0);
   endtask
@@ -1301,11 +1303,12 @@ module miastko_ilb_tb;
     for (int round = 0; round < 6; round++) begin
       issue_random(150, 8);
       core_cycles($urandom_range(200, 10));
-      phy_reset(round % 2, $urandom_range(16, 6));
+      phy_reset_ns(round % 2, random_phy_low_ns(16.0));
       issue_random(30, 8);
       present_next = 1;
       wait_for(DRAINED, 0, 50000.0, "random phy reset");
     end
+    sweep_short_reset_at_drain();
     wait_all_up(5000.0);
     check_status(4'b0000, 0);
   endtask
@@ -1328,7 +1331,7 @@ module miastko_ilb_tb;
           issue_random(20, 8);
         end
         1, 2: begin
-          phy_reset(kind - 1, $urandom_range(20, 6));
+          phy_reset_ns(kind - 1, random_phy_low_ns(20.0));
           issue_random(20, 8);
           present_next = 1;
         end
@@ -1712,15 +1715,268 @@ module miastko_ilb_tb;
         fail($sformatf("the request latency sweep met no acknowledge of link %0d three edges before a header", link));
   endtask
 
+  // Shortest PHY reset pulse of the Interface, section 7.1
+  localparam realtime PHY_RESET_MIN_NS = 4.71;
+
+  // Starts at once, so the pulse can begin and end at any phase of phyP_clk
+  task automatic phy_reset_ns(int phy, realtime low_ns);
+    assert_phy_reset(phy);
+    #(low_ns);
+    release_phy_reset(phy);
+  endtask
+
+  function automatic realtime random_phy_low_ns(realtime longest_ns);
+    return PHY_RESET_MIN_NS + (longest_ns - PHY_RESET_MIN_NS) * $urandom_range(1000) / 1000.0;
+  endfunction
+
+  // Link 2 stays in recovery after a reset of phy1, because its error beats
+  // for one ID wait behind a read of that ID that adapter 0 holds. Once
+  // adapter 0 answers, a short second reset of phy1, 4.71 ns to 5.92 ns
+  // long, is swept in steps of 0.1 ns across the moment at which link 2
+  // drains. Link 2 must then come up and serve every later request normally.
+  task automatic sweep_short_reset_at_drain();
+    int tries = 0;
+
+    set_quiet_knobs();
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 4, 40);
+    link_knobs[2].drain_answer_percent = 0;
+    link_knobs[2].drain_delay_min      = 0;
+    link_knobs[2].drain_delay_max      = 0;
+    wait_for(DRAINED, 0, 20000.0, "before the short resets at the drain");
+
+    for (int attempt = 0; attempt < 250; attempt++) begin
+      realtime    delay_ns = 0.1 * attempt;
+      realtime    low_ns   = PHY_RESET_MIN_NS + 0.11 * (attempt % 12);
+      logic [5:0] id       = 6'($urandom());
+      string      where    = $sformatf("phy1 reset of %0.2f ns, %0.2f ns after link 0 answered",
+                                       low_ns, delay_ns);
+      ilb_request held, last_ahead, last_other;
+      int         errors;
+      tries++;
+
+      // read held by adapter 0, then its ID on link 2 and other IDs on link 3
+      set_latency(2, 2000, 2000);
+      link_knobs[0].pause_after_flits = 7;
+      issue(0, id, address_on(0));
+      for (int i = 0; i < 3; i++)
+        issue(chance(50), id, address_on(2));
+      for (int i = 0; i < 3; i++)
+        issue(chance(50), 6'(id + 1 + i), address_on(3));
+      wait_for(TAKEN, 0, 2000.0, where);
+      held       = recent[recent.size() - 7];
+      last_ahead = recent[recent.size() - 4];
+      last_other = recent[recent.size() - 1];
+      wait_for(PAUSED, 0, 2000.0, where);
+      wait_until_sent(last_ahead, where);
+      wait_until_sent(last_other, where);
+
+      // link 3 recovers, link 2 waits for the held read
+      phy_reset(1, 12);
+      set_latency(2, 4, 40);
+      wait_link_up(3, 2000.0);
+      if (link_up[2] !== 1'b0 || held.answered) begin
+        fail($sformatf("%s: lnk2_up rose before link 0 answered, the case was not reached", where));
+        break;
+      end
+
+      // The answer is set on a phy0_clk falling edge, so the poll looks
+      // just after each one to time the second reset from it.
+      link_knobs[0].release_pause = 1;
+      for (int cycles = 0; !held.answered && cycles < 2000; cycles++) begin
+        @(negedge phy0_clk);
+        #0.01;
+      end
+      if (!held.answered) begin
+        fail($sformatf("%s: adapter 0 never answered the held read", where));
+        break;
+      end
+      if (held.answered_time + delay_ns > $realtime)
+        #(held.answered_time + delay_ns - $realtime);
+      phy_reset_ns(1, low_ns);
+
+      wait_link_up(2, 3000.0);
+      wait_link_up(3, 3000.0);
+      wait_for(DRAINED, 0, 5000.0, where);
+
+      // service on link 2 once it is up
+      errors = scoreboard.errors_total;
+      issue(1, 6'($urandom()), address_on(2));
+      issue(0, 6'($urandom()), address_on(2));
+      wait_for(DRAINED, 0, 5000.0, where);
+      if (scoreboard.errors_total != errors) begin
+        fail($sformatf("%s: lnk2_up is high, but %0d of 2 requests to link 2 got error beats",
+                       where, scoreboard.errors_total - errors));
+        phy_reset(1, 10);
+        wait_link_up(2, 3000.0);
+        wait_link_up(3, 3000.0);
+        break;
+      end
+    end
+
+    restore_drain(2);
+    note($sformatf("short phy1 resets at the drain of link 2: %0d tries", tries));
+  endtask
+
+  // Adapters of the links in links present headers of one kind at every
+  // edge while their links are down and idle, up to the edge at which
+  // lnkN_up rises, across a reset of phy or, with phy at -1, a core reset
+  task automatic down_headers_across_reset(logic [1:0] kind, int phy, bit [3:0] links,
+                                           string where);
+    int rises [LINKS];
+
+    wait_for(DRAINED, 0, 5000.0, where);
+    for (int link = 0; link < LINKS; link++) begin
+      rises[link] = link_status[link].rise_headers;
+      if (links[link])
+        link_knobs[link].down_header_kind = kind;
+    end
+    if (phy < 0) begin
+      core_reset(8);
+      wait_for(READY, 0, 5000.0, where);
+    end else
+      phy_reset(phy, 10);
+    wait_all_up(3000.0);
+
+    // the adapters see lnkN_up on the falling edge after the rise
+    core_cycles(4);
+    for (int link = 0; link < LINKS; link++)
+      if (links[link]) begin
+        link_knobs[link].down_header_kind = -1;
+        if (link_status[link].rise_headers == rises[link])
+          fail($sformatf("%s: no header at the edge at which lnk%0d_up rose, the case was not reached",
+                         where, link));
+      end
+  endtask
+
+  // The adapter holds each write for 100 cycles, so an acknowledge that the
+  // bridge counted while the link was down would leave first
+  task automatic writes_after_down_acknowledges(bit [3:0] links, string where);
+    ilb_request writes [$];
+    bit         early = 0;
+
+    for (int link = 0; link < LINKS; link++)
+      if (links[link]) begin
+        set_latency(link, 100, 100);
+        issue(1, 6'(link * 16 + $urandom_range(15)), address_on(link));
+      end
+    wait_for(TAKEN, 0, 2000.0, where);
+    for (int i = $countones(links); i > 0; i--)
+      writes.push_back(recent[recent.size() - i]);
+    for (int cycles = 0; cycles < 2000; cycles++) begin
+      bit waiting_answer = 0;
+      foreach (writes[i]) begin
+        if (writes[i].responded && !writes[i].answered && !early) begin
+          fail($sformatf("%s: write to link %0d acknowledged before its adapter answered",
+                         where, $clog2(writes[i].allowed)));
+          early = 1;
+        end
+        waiting_answer |= !writes[i].answered;
+      end
+      if (!waiting_answer)
+        break;
+      @(negedge core_clk);
+    end
+    wait_for(DRAINED, 0, 5000.0, where);
+    for (int link = 0; link < LINKS; link++)
+      if (links[link])
+        set_latency(link, 8, 16);
+  endtask
+
+  // Protocol-error headers and write acknowledges presented while a link is
+  // down, after a PHY reset and after a core reset
+  task automatic check_headers_while_down();
+    for (int reset = 0; reset < 3; reset++) begin
+      int       phy   = reset < 2 ? reset : -1;
+      bit [3:0] links = reset == 0 ? 4'b0011 : reset == 1 ? 4'b1100 : 4'b1111;
+      string    name  = reset < 2 ? $sformatf("phy%0d", reset) : "core";
+
+      down_headers_across_reset(reset == 1 ? 2'b11 : 2'b00, phy, links,
+                                $sformatf("protocol-error headers while down across a %s reset", name));
+      check_flags(4'b0000, $sformatf("protocol-error headers while down across a %s reset", name));
+
+      down_headers_across_reset(2'b10, phy, links,
+                                $sformatf("write acknowledges while down across a %s reset", name));
+      writes_after_down_acknowledges(links,
+                                     $sformatf("write acknowledges while down across a %s reset", name));
+    end
+
+    down_headers_across_reset(2'b11, -1, 4'b1111, "protocol-error headers of kind 11 across a core reset");
+    check_flags(4'b0000, "protocol-error headers of kind 11 across a core reset");
+  endtask
+
+  // Adapter 1 holds a read header at its port while a hash-mask update is
+  // made pending, and takes it at an edge near the one at which a phy0 reset
+  // drops lnk1_up, at best at that edge while lnk1_idle is still high there.
+  // Its drain then keeps lnk1_idle low for 600 cycles, and the update must
+  // stay pending until lnk1_idle is high again.
+  task automatic update_after_idle_at_fall();
+    int at_fall = 0;
+
+    set_latency(1, 4, 40);
+    link_knobs[1].drain_answer_percent = 0;
+    link_knobs[1].drain_delay_min      = 600;
+    link_knobs[1].drain_delay_max      = 600;
+    for (int round = 0; round < 16; round++) begin
+      int          edges = round % 4;
+      realtime     phase = 0.1 + 0.3 * (round / 4);
+      realtime     start;
+      logic [31:0] value;
+      string       where = $sformatf("update pending across a phy0 reset, read taken %0d edges after the pin, phase %0.1f ns",
+                                     edges, phase);
+      int          taken  = link_status[1].taken_at_fall;
+
+      wait_for(DRAINED, 0, 5000.0, where);
+      if (ring.pending_state != 0)
+        ring.wait_update(400);
+      link_knobs[1].tx_ready_percent = 0;
+      core_cycles(4);
+      issue(0, 6'($urandom()), address_on(1));
+      wait_for(TAKEN, 0, 2000.0, where);
+      while (tx_valid[1] !== 1'b1)
+        @(negedge phy0_clk);
+      ring.write_register(8'h04, 1);
+
+      // The knob is set just after a falling edge, so tx_ready rises at the next one.
+      @(negedge phy0_clk);
+      #(phase);
+      start = $realtime;
+      assert_phy_reset(0);
+      repeat (edges) @(negedge phy0_clk);
+      #0.01;
+      link_knobs[1].tx_ready_percent = 100;
+      #(start + 10.0 - $realtime);
+      release_phy_reset(0);
+      at_fall += link_status[1].taken_at_fall - taken;
+
+      while (link_idle[1] !== 1'b1) begin
+        ring.read_register(8'h04, value);
+        if (!value[0] && link_idle[1] !== 1'b1) begin
+          fail($sformatf("%s: update applied while lnk1_idle was still low after lnk1_up fell", where));
+          break;
+        end
+      end
+      ring.wait_update(400);
+      wait_all_up(3000.0);
+    end
+    restore_drain(1);
+    note($sformatf("update pending across a phy0 reset: %0d of 16 reads taken at the edge at which lnk1_up fell",
+                   at_fall));
+    if (at_fall == 0)
+      fail("no read was taken at the edge at which lnk1_up fell, the case was not reached");
+  endtask
+
   task automatic test_directed();
     set_quiet_knobs();
     check_alternating_rate();
     sweep_completion_meeting();
     sweep_recovery_request();
     sweep_second_phy_reset();
+    check_headers_while_down();
     fill_queue_behind_slow_link();
     check_links_after_core_reset();
     sweep_request_latency();
+    update_after_idle_at_fall();
     check_status(4'b0000, 0);
   endtask
 
@@ -2601,6 +2857,173 @@ module miastko_ilb_tb;
       "pipeline_retire_credit":      pipeline_retire_credit();
       default:                       found = 0;
     endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset against a pending hash-mask update
+  // ---------------------------------------------------------------------------
+
+  // A line whose link under the new masks differs from its link under both
+  // older mask pairs
+  function automatic logic [47:0] line_apart(logic [41:0] new0, logic [41:0] new1,
+                                             logic [41:0] old0, logic [41:0] old1,
+                                             logic [41:0] older0, logic [41:0] older1);
+    logic [47:0] address;
+    int          link;
+    for (int tries = 0; tries < 4000; tries++) begin
+      address = random_address() & ~48'h3F;
+      link    = hash_link(address, new0, new1);
+      if (link != hash_link(address, old0, old1) && link != hash_link(address, older0, older1))
+        return address;
+    end
+    fail("no line leaves both older mask pairs");
+    return 0;
+  endfunction
+
+  // Each link must take exactly the requests that the given masks send it,
+  // counted from the core reset just released
+  task automatic check_masks_in_force(logic [41:0] mask0, logic [41:0] mask1,
+                                      logic [41:0] old0, logic [41:0] old1,
+                                      logic [41:0] older0, logic [41:0] older1, string where);
+    logic [47:0] lines [16];
+    int          expected [LINKS] = '{default: 0};
+    foreach (lines[i])
+      lines[i] = line_apart(mask0, mask1, old0, old1, older0, older1);
+    for (int i = 0; i < 200; i++) begin
+      logic [47:0] address = lines[$urandom_range(15)] | 48'($urandom_range(63));
+      issue(chance(50), 6'($urandom_range(7)), address);
+      expected[hash_link(address, mask0, mask1)]++;
+    end
+    present_next = 1;
+    wait_for(DRAINED, 0, 50000.0, where);
+    for (int link = 0; link < LINKS; link++)
+      if (link_status[link].taken_since_core_reset != expected[link])
+        fail($sformatf("%s: lnk%0d took %0d requests, the mask registers send it %0d", where, link,
+                       link_status[link].taken_since_core_reset, expected[link]));
+  endtask
+
+  task automatic core_reset_meets_update();
+    logic [41:0] first0, first1, second0, second1, third0, third1, fourth0, fourth1;
+    logic [31:0] value;
+    link_knobs_t saved [LINKS] = link_knobs;
+    int          link = $urandom_range(3);
+
+    first0  = random_mask();
+    first1  = random_mask();
+    second0 = random_mask();
+    second1 = random_mask();
+    third0  = random_mask();
+    third1  = random_mask();
+    fourth0 = random_mask();
+    fourth1 = random_mask();
+    ring.wait_update(100);
+
+    // a write held by its adapter keeps the update pending while new masks are written
+    set_latency(link, 3000, 3000);
+    link_knobs[link].drain_answer_percent = 0;
+    issue(1, 6'($urandom()), address_on(link));
+    wait_for(TAKEN, 0, 5000.0, "write that holds the update");
+    ring.write_masks(first0, first1);
+    ring.write_register(8'h04, 1);
+    ring.write_masks(second0, second1);
+    ring.read_register(8'h04, value);
+    if (!value[0])
+      fail("HASH_UPDATE reads 0 while a held write keeps the update waiting");
+    #100.0;
+    core_reset(42);
+    link_knobs = saved;
+    check_masks_in_force(second0, second1, first0, first1, first0, first1,
+                         "core reset while an update was pending");
+    ring.wait_update(100);
+
+    // second core reset while the adapters still delay the reload of the first
+    for (int target = 0; target < LINKS; target++) begin
+      link_knobs[target].drain_delay_min = 500;
+      link_knobs[target].drain_delay_max = 500;
+    end
+    ring.write_masks(third0, third1);
+    core_reset(8);
+
+    // Writes within 8 ring cycles of the release may still be applied by the first reset
+    repeat (7) @(negedge ring_clk);
+    ring.write_masks(fourth0, fourth1);
+    ring.read_register(8'h04, value);
+    if (!value[0])
+      fail("HASH_UPDATE reads 0 while draining adapters delay the reload after a core reset");
+    link_knobs = saved;
+    core_reset(8);
+    check_masks_in_force(fourth0, fourth1, third0, third1, second0, second1,
+                         "second core reset while the reload of the first was pending");
+    ring.wait_update(100);
+
+    // core reset with no update pending
+    ring.write_masks(first0, first1);
+    core_cycles(20);
+    core_reset(8);
+    check_masks_in_force(first0, first1, fourth0, fourth1, fourth0, fourth1,
+                         "core reset with the mask registers written and no update pending");
+    ring.wait_update(100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Status snapshot during a core reset
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] STATUS_IN_CORE_RESET = 32'h0000_1000;
+
+  task automatic check_counts_cleared(string where);
+    logic [31:0] value;
+    for (int link = 0; link < LINKS; link++) begin
+      ring.read_register(8'h10 + 8'(link), value);
+      if (value != 0)
+        fail($sformatf("%s: LINK_REQUESTS%0d reads %0d", where, link, value));
+    end
+  endtask
+
+  // The pin falls at points spread over three ring cycles, so the reset meets
+  // the status refresh in each of its phases
+  task automatic status_during_core_reset();
+    logic [31:0] value;
+    string       where;
+    for (int round = 0; round < 10; round++) begin
+      realtime offset = 0.1 + 3.1 * round;
+
+      // traffic, a protocol-error header, idle
+      for (int i = 0; i < 12; i++)
+        issue(chance(50), 6'($urandom_range(7)), address_on(i % LINKS));
+      wait_for(DRAINED, 0, 20000.0, "traffic before a core reset");
+      send_bad_headers(4'b0001 << (round % LINKS));
+      repeat (20) @(negedge ring_clk);
+
+      @(negedge ring_clk);
+      #(offset);
+      assert_core_reset();
+      where = $sformatf("core reset %0d, pin low %0.1f ns after a ring edge", round, offset);
+
+      // more than 16 ring cycles after the reset acted
+      repeat (20) @(negedge ring_clk);
+      ring.read_register(8'h08, value);
+      if (value != STATUS_IN_CORE_RESET)
+        fail($sformatf("%s: STATUS reads %h during the reset, expected %h", where, value,
+                       STATUS_IN_CORE_RESET));
+      check_counts_cleared(where);
+      ring.read_register(8'h08, value);
+      if (value != STATUS_IN_CORE_RESET)
+        fail($sformatf("%s: STATUS reads %h 30 ring cycles into the reset, expected %h", where,
+                       value, STATUS_IN_CORE_RESET));
+      @(negedge ring_clk);
+      #0.1;
+      release_core_reset();
+
+      // Link and update bits may already move, the others hold their reset values
+      ring.read_register(8'h08, value);
+      if ((value & ~32'h0000_1F00) != 0)
+        fail($sformatf("%s: STATUS reads %h just after the reset", where, value));
+      check_counts_cleared($sformatf("%s, just after the reset", where));
+      wait_for(READY, 0, 5000.0, where);
+      wait_all_up(5000.0);
+      check_status(4'b0000, 1);
+    end
   endtask
 
   task automatic test_counterexamples();
