@@ -205,7 +205,8 @@ whichever links they used. Between different IDs the order is free.
 
 The bridge takes one request and returns one response beat per core cycle
 while its order queue has room. The queue holds ORDER_QUEUE_DEPTH requests
-from the hash stage until their responses leave, so writes keep full rate
+from the hash stage until their responses enter the output FIFO of five
+beats, so writes keep full rate
 while their round trip stays within that many core cycles, and reads, which
 return four beats each, within four times as many. The links must also
 carry the flits. Each carries one flit per ns at both speed grades, so full
@@ -329,8 +330,9 @@ following rules hold for each link.
   adapter has done so, including the adapters of a PHY that stays in reset
   (section 7.2).
 * lnkN_up is low while the link's PHY reset or core_rst_n is asserted, and
-  stays low after the reset until the bridge has returned the link's error
-  beats and re-based its pointers (section 7.2).
+  stays low after the reset until the bridge has issued the link's error
+  beats into the output FIFO, where they may still wait for rsp_ready, and
+  re-based its pointers (section 7.2).
 
 ================
 6. Register ring
@@ -409,7 +411,7 @@ ignored.
      - RW
      - [0]
      - write 1 to apply the four mask registers, reads 1 while an update is
-       pending
+       pending. A write of 0 has no effect.
      - 1, until the defaults are loaded
    * - 0x08
      - STATUS
@@ -470,11 +472,13 @@ bit of ERROR_CLEAR (section 6.4).
 
 An update is made pending by a write of 1 to HASH_UPDATE, by a ring reset
 (which applies the defaults) and by a core reset (which applies the values
-then held in the four mask registers). A core reset replaces an update that
-is pending when it comes, and applies the values that the four mask
-registers hold after core_rst_n has risen: a mask write received before
-core_rst_n rises is applied by it, and one received more than 8 ring_clk
-cycles after it rises takes effect at the next update. A pending update is applied only when
+then held in the four mask registers). A ring reset cancels an update that
+has not been applied. Requests continue with the masks in force until the
+defaults are loaded. A core reset replaces an update that is pending when it
+comes, and applies the values that the four mask registers hold after
+core_rst_n has risen: a mask write received before core_rst_n rises is
+applied by it, and one received more than 8 ring_clk cycles after it rises
+takes effect at the next update. A pending update is applied only when
 the request pipeline and the order queue are empty and every link that has
 gone down has reported lnkN_idle high since it went down. A link whose PHY is
 still in reset does not delay the update once its adapter has reported
@@ -573,10 +577,12 @@ Where a clear meets another event, the outcome is as follows.
 Each reset pin is sampled in every domain that it resets by two plain flops,
 for assertion and for release alike. A reset therefore takes effect, and
 likewise ends, two or three cycles of the destination clock after the pin
-changes. The outputs driven from the gated branch of a clock tree (rsp_valid,
-rsp_last, rsp_write, rsp_error, lnkN_tx_valid and lnkN_up) take their reset
-values one cycle later, within four cycles, because the synchronized reset
-first opens the root gate of its domain. A reset pulse must last at least 4 cycles of the slowest clock into
+changes. An output driven from the gated branch of a clock tree (rsp_valid,
+rsp_last, rsp_write, rsp_error, lnkN_tx_valid and lnkN_up) takes its reset
+value at the edge at which the reset acts while the root gate of its domain
+is open, and one edge later when the gate was closed (lnkN_up of a quiet
+PHY), because the synchronized reset first opens the gate, so within four
+cycles. A reset pulse must last at least 4 cycles of the slowest clock into
 which it is synchronized, as listed below.
 
 ========== ============= =================
@@ -665,12 +671,13 @@ links 2 and 3).
      - Boundary at the ports
    * - core_rst_n falls
      - rsp_valid and req_ready are low from the core_clk edge at which the
-       reset acts. A response whose last beat was transferred before then is
-       complete. Every other accepted request is dropped, with the beats of
+       reset acts, as section 7.1 gives it. A response whose last beat was
+       transferred before then is complete. Every other accepted request is dropped, with the beats of
        its response that have not yet left.
    * - phyP_rst_n falls
-     - lnkN_up falls at the phyP_clk edge at which the reset acts, and no
-       request flit is transferred after that edge. A request of that link
+     - lnkN_up falls at the phyP_clk edge at which the reset acts, as
+       section 7.1 gives it, and no request flit is transferred after that
+       edge. A request of that link
        returns normally exactly when the last flit of its response arrived
        (lnkN_rx_valid high) at a rising edge at least two phyP_clk cycles
        before that edge. Every other
@@ -799,8 +806,8 @@ cycles. The result on each channel is listed below.
      - The beat holds and no beat is lost. Once the order queue is full,
        req_ready falls.
    * - Link transmit (lnkN_tx_ready low)
-     - The flit holds. When the link's transmit FIFO is full, requests for
-       that link wait as in section 8.1.
+     - The flit holds. When the link's transmit FIFO, which holds 8
+       requests, is full, requests for that link wait as in section 8.1.
    * - Link receive
      - None. Buffer space is reserved when a request is issued, so the bridge
        takes every flit while lnkN_up is high.
