@@ -1130,6 +1130,16 @@ ungated branch, which is short, so that branch is delayed to the mean arrival
 of its gated branch. The tree builder balances gated against free branches
 coarsely, so this is checked after every tree.
 
+The tree builder's result moves with every netlist, and on layout r8's
+netlist it left core_clk's mean about 20 ps later than on r7. A step after the tree
+therefore brings the mean back to release 1.2's. While the mean at SS, before
+repair, is later than 314 ps, the buffers above the first branch of the gated
+tree take the SLVT cell of their footprint, one level at a time from the
+root, and the delay chain of the ungated branch follows while its latest
+register comes after the gated tree's latest. On r8 the step moved five gated
+and three ungated buffers, and the routed mean is 307.5 ps at SS, 0.6 ps
+earlier than release 1.2's, with the latest register at 321.5 ps.
+
 12.4 Hold estimate
 ------------------
 

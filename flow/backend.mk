@@ -22,6 +22,11 @@ export CTS_CLUSTER_SIZE        = 24
 # took 1,717, for the same netlist and placement.
 export CTS_CLUSTER_DIAMETER    = 40
 
+# core_clk's mean register arrival at SS that the tree is brought back to,
+# in ps: release 1.2's 308.1 ps with room for routing and the last repair's
+# spread step, which move it by a few ps
+export CTS_MEAN_TARGET         = 314
+
 # Macro clock pins run this far ahead of the registers that drive them (ps)
 export MACRO_CLOCK_LEAD        = 40
 export MACRO_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L

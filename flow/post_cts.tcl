@@ -197,6 +197,9 @@ set macro_table_head [format "  %-28s %-10s %9s %9s %9s %9s %6s" pin clock regis
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] tree_mean.tcl]
+tune_core_mean $::env(CTS_MEAN_TARGET) $corner
+
 set ::macro_clock_buffers {}
 set macro_buffers {}
 set buffer_cell [get_lib_cells [lindex $::env(MACRO_CLOCK_BUFFERS) 0]]
