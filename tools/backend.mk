@@ -51,7 +51,8 @@ $(BACKEND_RESULTS)/3_place.odb: $(BACKEND_PLACED)
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/reports/common.tcl \
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/tree_mean.tcl flow/shift_hold.tcl \
+                              flow/reports/common.tcl \
                               flow/reports/slack.tcl $(BACKEND_SETTINGS)
 	$(BACKEND_MAKE) do-4_1_cts do-4_cts
 	$(BACKEND_RUN) RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold \
