@@ -1539,6 +1539,44 @@ module miastko_ilb_tb;
     end
   endtask
 
+  // A lone request for link 3 is issued in each cycle around the one in which
+  // the link starts to hold requests with the refusal of its stale enable
+  // already gone, so that its issue meets the raise. The adapter drains for 32
+  // cycles after lnk3_up falls, which holds lnk3_idle low until well after
+  // that refusal has cleared. The error beat waits behind a full output FIFO
+  // until the link is up again, as in the sweep above.
+  task automatic sweep_issue_at_raise();
+    for (int link = 0; link < LINKS; link++)
+      set_latency(link, 2, 4);
+    link_knobs[3].drain_delay_min = 32;
+    link_knobs[3].drain_delay_max = 32;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 10; offset < 30; offset++) begin
+        logic [47:0] address = address_on(3);
+        rsp_ready_percent = 0;
+        issue(0, 6'($urandom()), address_on(0));
+        issue(0, 6'($urandom()), address_on(0));
+        wait_for(TAKEN, 0, 2000.0, "reads that fill the output FIFO");
+        wait_for(ANSWERED, 0, 2000.0, "reads that fill the output FIFO");
+        core_cycles(12);
+        align_to_phy(0.5 * phase);
+        phy_reset(1, 10);
+        core_cycles(offset);
+        issue(phase, 6'($urandom()), address);
+        present_next = 1;
+        core_cycles(40);
+        rsp_ready_percent = 100;
+        wait_for(DRAINED, 0, 3000.0, "request issued as its link is raised");
+        wait_link_up(2, 3000.0);
+        wait_link_up(3, 3000.0);
+        fill_link_lines(3, 2);
+        issue(0, 6'($urandom()), address);
+        wait_for(DRAINED, 0, 3000.0, "requests after the raise");
+      end
+    link_knobs[3].drain_delay_min = 0;
+    link_knobs[3].drain_delay_max = 0;
+  endtask
+
   // A second reset of phy1 lands in each cycle of the recovery from the first,
   // including the cycles in which links 2 and 3 are being raised
   task automatic sweep_second_phy_reset();
@@ -1971,6 +2009,7 @@ module miastko_ilb_tb;
     check_alternating_rate();
     sweep_completion_meeting();
     sweep_recovery_request();
+    sweep_issue_at_raise();
     sweep_second_phy_reset();
     check_headers_while_down();
     fill_queue_behind_slow_link();
