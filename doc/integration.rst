@@ -790,3 +790,93 @@ rsp_valid to register path +613.9 and +490.1 ps.
 On r7's views ``make integration-read-fails`` and ``make
 feed-points-fails`` saw each of their five cases fail as expected, with the
 texts of section 10's cases, in 14 minutes beside the release build.
+
+=================================
+14. Layout r8 with port repairs
+=================================
+
+Layout r8 mends four faults that release 2.1 shows at the ports (the run
+record Port faults of release 2.1 and layout r8). It is a drop-in for r7:
+outline, ports, pins, pin order, M7 supply straps, feed points, modes,
+clocks, port budgets, register map and sign-off limits are unchanged. The
+parent sees the repaired behaviour of the Interface, sections 5.3, 6.3 and
+7.2, and the scan chains are 23 flops longer in all. The figures below are
+of r8 at each grade (runs o23 and o24, the whole sign-offs of one ``make
+signoff RECORD=1`` in a clean clone of commit bfc2c74), and the views were
+written by ``make handoff`` from that build.
+
+14.1 Views against release 2.1
+------------------------------
+
+The views of r8 were compared file by file with those of r7, which ``make
+handoff`` wrote from r7 rebuilt at commit 9cef59e, whose layout is release
+2.1's.
+
+=============================== =========================================================
+View                            r8 against release 2.1 (r7)
+=============================== =========================================================
+power/feed_points.toml          the same to the byte
+lef/miastko_ilb.lef             obstructions differ; all 983 pins, their shapes and the
+                                supply straps are the same
+netlist/miastko_ilb.v,          differ: the repaired RTL's netlist, with 872 synthesis
+netlist/miastko_ilb_physical.v  clock gates in place of 865, and r8's tree, repair and
+                                scan order; the ports are the same
+scan/miastko_ilb.scandef,       eight chains as before, 23 flops longer in all: 3,402
+scan/scan_chains.txt            core flops on each of chains 0 to 4, 523 on each PHY
+                                chain and 379 on the ring chain (3,400 to 3,401, 517 and
+                                377 on r7), 18,435 scan flops, in a new order
+gds/miastko_ilb.gds,            differ: a new placement, tree and routing
+spef/miastko_ilb_CORNER.spef
+grade_G/lib                     the same pins and arcs (1,965 timing groups in each func
+                                SS model), with new values
+grade_G/sdc                     the same commands; the reference registers of the port
+                                budgets and their arrivals in the header differ
+port_loads.tsv                  the same registers behind each ready input (696 behind
+                                rsp_ready, 75 behind each lnkN_tx_ready), with other
+                                port buffers on lnk0_tx_ready and lnk1_tx_ready
+=============================== =========================================================
+
+A parent that reads release 2.1's views changes only the folder that it
+reads: the file names, library names, ports and formats are the same. A
+tester program takes the new chain lengths from scan/scan_chains.txt.
+
+14.2 Clocks and mean arrival
+----------------------------
+
+The register arrivals of r8 (flow/reports/clock_tree.tcl on the routed
+layout, each midway between early and late) and the insertion of its 950 MHz
+models, with the 5% derates, are below in ps. As on r7 the trees do not
+depend on the core period.
+
+======== ====== ======== ====== ======= ====== ========== ==========
+Clock    Corner Earliest Mean   Latest  Mean,  Model min  Model max
+                                        r7
+======== ====== ======== ====== ======= ====== ========== ==========
+core_clk SS     291.8    307.5  321.5   317.6  246.7      326.7
+core_clk TT     216.7    228.9  240.3   233.6  188.2      245.5
+core_clk FF     170.6    185.4  197.3   186.7  150.7      202.3
+phy0_clk SS     209.0    214.9  227.0   212.0  196.1      227.8
+phy0_clk TT     149.9    155.4  166.0   152.5  141.8      167.1
+phy0_clk FF     117.5    122.5  132.8   119.6  112.3      134.2
+phy1_clk SS     247.4    252.3  259.9   210.9  231.5      258.8
+phy1_clk TT     176.7    182.5  187.3   152.8  166.6      188.0
+phy1_clk FF     137.1    143.5  150.5   120.7  130.6      151.7
+ring_clk SS     215.7    217.7  219.0   203.7  206.7      218.5
+ring_clk TT     156.6    159.0  160.5   147.6  151.0      160.7
+ring_clk FF     122.8    125.8  128.2   115.8  119.3      129.0
+scan_clk SS     \-       \-     \-      \-     280.1      427.8
+scan_clk TT     \-       \-     \-      \-     205.8      320.0
+scan_clk FF     \-       \-     \-      \-     163.2      261.3
+======== ====== ======== ====== ======= ====== ========== ==========
+
+core_clk's mean arrival is 0.6 ps earlier than release 1.2's at SS and 1.4
+and 2.4 ps later at TT and FF (308.1, 227.5 and 183.0 ps), and 10.1, 4.7 and
+1.3 ps earlier than r7's, so a parent tree balanced to release 1.2 needs no
+change. The core registers span 29.7 ps at SS (29.9 ps on r7), and the
+latest of them arrives 14.0 ps after the mean. The top of the core tree
+stands on SLVT buffers of the same footprint (the Specification, section
+12.3). phy1_clk's tree moved most: its mean is 41.4 ps later than r7's at
+SS, and ring_clk's 14.0 ps later. Their port budgets count from their own
+mean arrival inside the block, so the parent's budgets do not change, but a
+parent that balances its PHY and ring trees against the block's insertion
+takes the new figures.

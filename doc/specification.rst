@@ -443,10 +443,11 @@ holds req_ready low. No update is taken while the ring reset, synchronized
 into the core, is asserted.
 
 After a core reset the core takes only a request that it has seen rise after
-the reset, and says so by a flag that crosses to the ring node. While the ring
-node sees that flag low, it starts no update and withdraws a request that the
-core has not acknowledged, and the pending update then starts again from the
-mask registers. A core reset therefore applies the values that the mask
+the reset. A flag, cleared by core reset and set once the core sees the
+request low, crosses to the ring node. While the ring node sees that flag
+low, it starts no update and withdraws a request that the core has not
+acknowledged, and the pending update then starts again from the mask
+registers. A core reset therefore applies the values that the mask
 registers hold when its update starts, after core_rst_n has risen, whatever
 update was pending when it came.
 

@@ -68,6 +68,14 @@ o19    r7 at 950 MHz               sign-off    +48     0      +8.3    0         
 o20    r7 at 850 MHz               sign-off    +73     0      +8.3    0         0      11,285   power_recovery.rst
 o21    r7 at 950 MHz, release run  sign-off    +48     0      +8.3    0         0      11,285   release.rst
 o22    r7 at 850 MHz, release run  sign-off    +73     0      +8.3    0         0      11,285   release.rst
+r8a    mended RTL, r7's flow       ECO         +22     0      +7.8    0         \-     \-       port_faults.rst
+r8b    state gates left out        global rt   \-      \-     \-      1         \-     \-       port_faults.rst
+r8c    r8b, M4 and M6 reserve 5%   global rt   \-      \-     \-      1         \-     \-       port_faults.rst
+r8d    r8b, mean step              global rt   \-      \-     \-      1         \-     \-       port_faults.rst
+r8e    r8d, taps on macro side     global rt   \-      \-     \-      1         \-     \-       port_faults.rst
+r8     mended RTL, mean step       ECO         +91     0      +10.7   0         0      11,298   port_faults.rst
+o23    r8 at 950 MHz               sign-off    +92     0      +10.4   0         0      11,298   port_faults.rst
+o24    r8 at 850 MHz               sign-off    +95     0      +10.4   0         0      11,298   port_faults.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -120,3 +128,9 @@ the release run of r7 at 950 MHz of ``make signoff RELEASE=1`` in a clean
 clone of commit ee534df, and run o22 its release run at 850 MHz, from
 ``make synth place final`` and ``make full-signoff RELEASE=1`` in the same
 clone after the machine had stopped during its first start.
+
+Runs r8a to r8e are the attempts of layout r8, which mends four faults at
+the ports of release 2.1 (the run record Port faults of release 2.1 and
+layout r8). Runs o23 (950 MHz) and o24 (850 MHz) are the whole sign-offs of
+one ``make signoff RECORD=1`` in a clean clone of commit bfc2c74, which wrote
+the figures of both grades into runs/signoff.csv.

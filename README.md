@@ -7,13 +7,13 @@ adapter as 64-bit flits, and the responses of every ID are returned in issue
 order, at one request and one 128-bit response beat per core cycle. The block
 is one flat level, `miastko_ilb`, in ASAP7: ten SRAM macros, five clocks
 (core_clk, phy0_clk and phy1_clk at 1 GHz, ring_clk and scan_clk at 100 MHz)
-and two modes (func, shift). One layout, r7, serves two speed grades, with
+and two modes (func, shift). One layout, r8, serves two speed grades, with
 core_clk at 850 MHz (108.8 Gb/s each way) and at 950 MHz (121.6 Gb/s each way
 while the hash spreads reads over three links or more).
 
 <img src="doc/floorplan.png" alt="Floorplan of miastko_ilb" width="600">
 
-The floorplan of layout r7, drawn by `make floorplan-picture` with routing
+The floorplan of layout r8, drawn by `make floorplan-picture` with routing
 left out. Each unit's cells have a colour of their own, and a cell that
 synthesis or repair named takes the unit of most of the cells that it
 connects to. The request and response ports are on the north edge, the two
@@ -21,7 +21,7 @@ count macros of the tracker in the upper middle, each link's two
 response-buffer macros in one column above its slice on the south edge, and
 the ring and scan ports on the west edge. Each macro is framed, with a black
 bar on its pin edge. The supply pins are M7 straps. doc/layout.png shows the
-routed layout of r7.
+routed layout of r8.
 
 | Colour | Unit |
 |---|---|
@@ -37,76 +37,171 @@ routed layout of r7.
 ## Targets and results
 
 The table gives every target of the specification with its measured figure
-on layout r7 (release 2.1) and layout r6 (release 2.0) at each speed grade,
-and on release 1.2's layout r5c. The r7 figures come from runs o19
-(950 MHz) and o20 (850 MHz) of one `make signoff RECORD=1` from a clean
-checkout of commit 368414a, with the project's own checks of the same
-build. The r6 figures come from runs o13 (950 MHz) and o14 (850 MHz) of one
-`make signoff RECORD=1` from a clean checkout of commit d944595, which the
-release runs o15 and o16 of commit f65157b repeated. The r5c figures are
+on layout r8 and on release 2.1's layout r7 at each speed grade, and on
+release 1.2's layout r5c. The r8 figures come from runs o23 (950 MHz) and
+o24 (850 MHz) of one `make signoff RECORD=1` from a clean checkout of commit
+bfc2c74, with the project's own checks of the same build. The r7 figures
+come from runs o19 (950 MHz) and o20 (850 MHz) of one `make signoff
+RECORD=1` from a clean checkout of commit 368414a, which the release runs
+o21 and o22 of commit ee534df repeated. The r5c figures are
 those of release 1.2's release run o11c (the Run table in runs/). Timing is
 sign-off's, on the extracted layout, the worst of every corner in each mode.
 The project's own checks are the scripts named in the last column, run in
 `make signoff`. A check that reads only the layout gives one figure for both
 grades.
 
-| Target | Limit | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) | r6 at 950 MHz (o13) | r6 at 850 MHz (o14) | r5c (1.2) | Checked by |
+| Target | Limit | r8 at 950 MHz (o23) | r8 at 850 MHz (o24) | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) | r5c (1.2) | Checked by |
 |---|---|---|---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF | >= 0 | +48.3 ps (func, SS) | +72.8 ps (func, SS) | +43.1 ps (func, SS) | +66.0 ps (func, SS) | +59.2 ps (func, SS) | signoff slack |
-| Hold, func and shift, SS, TT and FF | >= 0 | +8.3 ps (func, FF) | +8.3 ps (func, FF) | +10.8 ps (func, FF) | +10.8 ps (func, FF) | +2.2 ps (shift, FF) | signoff slack |
-| Shift hold at FF, scan and port paths | well above +2.2 ps | +12.0 ps | +12.0 ps | +11.8 ps | +11.8 ps | +2.2 ps | signoff slack |
-| Port registers from their domain's mean arrival | <= 30 ps | 14.4 ps (core_clk, SS) | 14.4 ps (core_clk, SS) | 29.3 ps (core_clk, SS) | 29.3 ps (core_clk, SS) | \- | signoff clocks |
+| Setup, func and shift, SS, TT and FF | >= 0 | +92.4 ps (func, SS) | +95.5 ps (func, SS) | +48.3 ps (func, SS) | +72.8 ps (func, SS) | +59.2 ps (func, SS) | signoff slack |
+| Hold, func and shift, SS, TT and FF | >= 0 | +10.4 ps (func, FF) | +10.4 ps (func, FF) | +8.3 ps (func, FF) | +8.3 ps (func, FF) | +2.2 ps (shift, FF) | signoff slack |
+| Shift hold at FF, scan and port paths | well above +2.2 ps | +12.8 ps | +12.8 ps | +12.0 ps | +12.0 ps | +2.2 ps | signoff slack |
+| Port registers from their domain's mean arrival | <= 30 ps | 14.8 ps (core_clk, FF) | 14.8 ps (core_clk, FF) | 14.4 ps (core_clk, SS) | 14.4 ps (core_clk, SS) | \- | signoff clocks |
 | Ports, pins, pin order and outline against release 1.2 | unchanged | 0 changes | 0 changes | 0 changes | 0 changes | \- | signoff frozen |
 | M7 supply straps against release 1.2 | unchanged | 46 of 46 kept | the same | 46 of 46 kept | the same | \- | flow/reports/m7_straps.py |
-| core_clk mean register arrival against release 1.2 (SS, TT, FF) | within 10 ps | +9.5, +6.1, +3.7 ps | the same | +7.9, +4.7, +2.8 ps | the same | 308.1, 227.5, 183.0 ps | flow/reports/clock_tree.tcl |
-| Clock skew within a domain, macro pins included | <= 80 ps | 60.1 ps (core_clk, SS) | the same | 77.7 ps (core_clk, SS) | the same | 66.1 ps | flow/reports/clock_tree.tcl |
-| Insertion delay per functional clock, SS | <= 350 ps | 333.5 ps (core_clk) | the same | 344.6 ps (core_clk) | the same | 320.3 ps | flow/reports/clock_tree.tcl |
+| core_clk mean register arrival against release 1.2 (SS, TT, FF) | within 10 ps | -0.6, +1.4, +2.4 ps | the same | +9.5, +6.1, +3.7 ps | the same | 308.1, 227.5, 183.0 ps | flow/reports/clock_tree.tcl |
+| Clock skew within a domain, macro pins included | <= 80 ps | 62.4 ps (core_clk, SS) | the same | 60.1 ps (core_clk, SS) | the same | 66.1 ps | flow/reports/clock_tree.tcl |
+| Insertion delay per functional clock, SS | <= 350 ps | 321.5 ps (core_clk) | the same | 333.5 ps (core_clk) | the same | 320.3 ps | flow/reports/clock_tree.tcl |
 | Macro supply bars and rails beside macros without a via up | 0 | 0 bars, 0 rail stretches | the same | 0 bars, 0 rail stretches | the same | 0 bars, 0 rail stretches | flow/reports/supply_vias.tcl |
-| Hold buffers, share of standard-cell area | <= 8% | 5.24% | the same | 3.23% | the same | 2.91% | flow/reports/hold_buffers.tcl |
-| Idle standard-cell power against full load | <= 15% | 13.1% (1.89 of 14.39 mW) | 13.7% (1.79 of 13.06 mW) | 10.6% (2.14 of 20.13 mW) | 11.1% (2.02 of 18.14 mW) | 11.6% (2.10 of 18.06 mW) | flow/reports/idle_power.tcl |
-| SLVT share of cells | <= 35% | 1.6% | the same | 2.8% | the same | 4.0% | flow/reports/vt_share.tcl |
-| Utilization of the routed core | <= 60% | 57.4% | the same | 58.8% | the same | \- | flow/reports/utilization.tcl |
-| Static IR drop per rail, from release 1.2's feed points | <= 2% | 1.63% (VSS), 1.56% (VDD) | 1.51% (VSS), 1.44% (VDD) | 1.71% (VSS), 1.70% (VDD) | 1.56% (VSS), 1.54% (VDD) | 1.50%, 1.44% | signoff ir |
+| Hold buffers, share of standard-cell area | <= 8% | 5.47% | the same | 5.24% | the same | 2.91% | flow/reports/hold_buffers.tcl |
+| Idle standard-cell power against full load | <= 15% | 13.2% (1.98 of 14.95 mW) | 13.8% (1.87 of 13.52 mW) | 13.1% (1.89 of 14.39 mW) | 13.7% (1.79 of 13.06 mW) | 11.6% (2.10 of 18.06 mW) | flow/reports/idle_power.tcl |
+| SLVT share of cells | <= 35% | 2.6% | the same | 1.6% | the same | 4.0% | flow/reports/vt_share.tcl |
+| Utilization of the routed core | <= 60% | 57.4% | the same | 57.4% | the same | \- | flow/reports/utilization.tcl |
+| Static IR drop per rail, from release 1.2's feed points | <= 2% | 1.63% (VSS), 1.56% (VDD) | 1.51% (VSS), 1.44% (VDD) | 1.63% (VSS), 1.56% (VDD) | 1.51% (VSS), 1.44% (VDD) | 1.50%, 1.44% | signoff ir |
 | Requests per 1000 core cycles, write phase | >= 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff goals |
 | Read beats per 1000 core cycles, read phase | >= 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff goals |
 | Read beats per 1000 core cycles over two links | reported | 935 | 1000 | 935 | 1000 | \- | make two-links-950 (RTL) |
 | Die area, frozen outline | <= 25,317 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | 25,316.6 um2 | signoff goals |
 | Utilization at the floorplan | 54% | 54.0% | the same | 54.0% | the same | 53.9% (p2) | flow/floorplan.tcl |
-| Placed instances | about 50,000 | 60,559 cells, 4,368 taps, 10 macros | the same | 58,912 cells, 4,368 taps, 10 macros | the same | 58,803 cells | signoff placement |
-| Scan chains flushed | 8 of 8 | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8 | tb/scan (make scan-flush-final) |
+| Placed instances | about 50,000 | 60,662 cells, 4,368 taps, 10 macros | the same | 60,559 cells, 4,368 taps, 10 macros | the same | 58,803 cells | signoff placement |
+| Scan chains flushed | 8 of 8 | 8 of 8, 18,435 flops, no bit wrong | the same | 8 of 8, 18,412 flops, no bit wrong | the same | 8 of 8 | tb/scan (make scan-flush-final) |
 | Control outputs known after reset | all | all, four-state | the same | all, four-state | the same | all | tb/xcheck (make xcheck-final) |
-| Mutants caught, all and control logic | bars of sign-off | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
+| Mutants caught, all and control logic | bars of sign-off | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | signoff routing |
 
 Release 2.1's own targets, which tighten the tree and cut standard-cell
 power against r6, are in the table of the Status section below, checked by
 flow/reports/release_targets.py (`make release-targets`).
 
-Full load under the sustained workload is 65.35 mW at 950 MHz and 60.27 mW
-at 850 MHz on r7 (71.48 and 65.21 mW on r6, 65.13 mW on r5c), 50.96 mW of
+Full load under the sustained workload is 65.94 mW at 950 MHz and 60.58 mW
+at 850 MHz on r8 (65.35 and 60.27 mW on r7, 65.13 mW on r5c), 50.99 mW of
 it at 950 MHz in the ten macros, whose figure rests on their typical-only
 Liberty views and is an estimate (the miastko_ilb Specification, section
-13.1). Standard cells draw 14.39 mW at 950 MHz and 13.06 mW at 850 MHz on
-r7, against 20.13 and 18.14 mW on r6. The split by class, before (r6) and
-after (r7), in mW (`make power-split` on each run):
+13.1). Standard cells draw 14.95 mW at 950 MHz and 13.52 mW at 850 MHz on
+r8, against 14.39 and 13.06 mW on r7. The split by class, in mW (`make
+power-split` on each run):
 
-| Class | r6 at 950 MHz (o13) | r7 at 950 MHz (o19) | r6 at 850 MHz (o14) | r7 at 850 MHz (o20) |
+| Class | r7 at 950 MHz (o19) | r8 at 950 MHz (o23) | r7 at 850 MHz (o20) | r8 at 850 MHz (o24) |
 |---|---|---|---|---|
-| Clock tree | 8.957 | 5.269 | 8.102 | 4.820 |
-| Root clock gates | 0.012 | 0.013 | 0.012 | 0.012 |
-| Synthesis clock gates | 2.299 | 0.517 | 2.055 | 0.464 |
-| Flops behind a gate | 4.904 | 4.850 | 4.411 | 4.369 |
-| Ungated flops | 1.135 | 1.123 | 1.054 | 1.046 |
-| Hold and repair buffers | 1.506 | 1.325 | 1.329 | 1.184 |
-| Other logic | 1.246 | 1.253 | 1.104 | 1.124 |
-| Leakage | 0.074 | 0.042 | 0.074 | 0.042 |
-| Standard cells | 20.134 | 14.391 | 18.142 | 13.062 |
+| Clock tree | 5.269 | 5.714 | 4.820 | 5.214 |
+| Root clock gates | 0.013 | 0.012 | 0.012 | 0.012 |
+| Synthesis clock gates | 0.517 | 0.512 | 0.464 | 0.458 |
+| Flops behind a gate | 4.850 | 4.832 | 4.369 | 4.351 |
+| Ungated flops | 1.123 | 1.149 | 1.046 | 1.067 |
+| Hold and repair buffers | 1.325 | 1.417 | 1.184 | 1.246 |
+| Other logic | 1.253 | 1.264 | 1.124 | 1.119 |
+| Leakage | 0.042 | 0.052 | 0.042 | 0.052 |
+| Standard cells | 14.391 | 14.951 | 13.062 | 13.519 |
 
-The four-state check runs the locked testbench's own core period of
-1.17647 ns, since the testbench is locked and the check's outcome does not
-depend on the period.
+The clock tree of r8 draws 0.45 mW more than r7's at 950 MHz: its top
+levels stand on SLVT buffers, and it has eight more synthesis gates.
 
 ## Status
+
+Layout r8 (commit bfc2c74) is signed off at both grades. It mends four faults
+that release 2.1 shows at the ports, each at its cause in the RTL and each
+with a bench scenario that fails on release 2.1's RTL and passes on r8's
+(the run record Port faults of release 2.1 and layout r8):
+
+* a PHY reset of 5 or 6 ns as a recovering link drains no longer leaves
+  lnkN_up high while the core answers the link with error beats: the raise
+  is a four-phase handshake with a refusal from the PHY side (the
+  Specification, section 9.4);
+* a flit at the edge at which lnkN_up rises is ignored, and lnkN_idle at the
+  edge at which it falls does not count as idle while down;
+* a core reset while a mask update waits applies the masks then held in the
+  registers (the Interface, section 6.3);
+* STATUS and LINK_REQUESTS show their reset values during a core reset.
+
+The Interface also closes six points that a reader of the ports had to
+guess (sections 3.5, 5.3, 6.2, 6.3, 7.1, 7.3 and 8.2). r8 is a drop-in for r7:
+the same outline, ports, pins, pin order, M7 supply straps, feed points,
+modes, clocks, port budgets, register map and locked limits. Its netlists,
+scan chains (18,435 flops, 23 more), Liberty values, SPEF, GDS and LEF
+obstructions differ, as the Integration Notes, section 14, list. Release 2.1
+(commit ee534df, layout r7) stays the release until r8's release runs pass;
+they have not been made.
+
+One `make signoff RECORD=1` in a clean clone of commit bfc2c74 rebuilt r8 and
+passed every step (20 passed, 0 failed) in 3 h 26 min: the own checks of the routed
+database, the whole sign-offs o23 (950 MHz) and o24 (850 MHz), their idle
+runs and the release-target check with its failing cases (the run record
+Port faults of release 2.1 and layout r8, section 5):
+
+    SIGNOFF PASS miastko_ilb_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS miastko_ilb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 2.1's own targets hold on r8 (`make release-targets`):
+
+| Figure of release 2.1 | Target | r7 at 950 MHz (o19) | r7 at 850 MHz (o20) | r8 at 950 MHz (o23) | r8 at 850 MHz (o24) |
+|---|---|---|---|---|---|
+| Standard-cell power at full load | at most 18.12 / 16.33 mW | 14.39 mW | 13.06 mW | 14.95 mW | 13.52 mW |
+| Idle standard-cell power | no higher than r6, at most 15% | 1.89 mW, 13.1% | 1.79 mW, 13.7% | 1.98 mW, 13.2% | 1.87 mW, 13.8% |
+| core_clk register spread, SS | at most 32 ps | 29.9 ps | the same | 29.7 ps | the same |
+| Skew with macro pins, core_clk | at most 75 ps | 60.1 ps | the same | 62.4 ps | the same |
+| Macro clock leads | 30 to 50 ps, phy0 write ports no less than r6 | 34.3 to 45.6 ps | the same | 30.4 to 47.9 ps | the same |
+| core_clk insertion | at most 335 ps | 333.5 ps | the same | 321.5 ps | the same |
+| Port registers from the mean | at most 20 ps | 14.4 ps | 14.4 ps | 14.8 ps | 14.8 ps |
+| core_clk mean against release 1.2 (SS, TT, FF) | within 10 ps | +9.5, +6.1, +3.7 | the same | -0.6, +1.4, +2.4 | the same |
+| Shift hold at FF | no lower than +11.8 ps | +12.0 ps | +12.0 ps | +12.8 ps | +12.8 ps |
+
+Closed in this work:
+
+* The four faults, at ORDER_QUEUE_DEPTH 96 in sign-off's bench and at 192 on
+  copies of the RTL and testbench; PHY resets in the bench are drawn from
+  their 4.71 ns minimum at any phase, and the adapters fail any fall of
+  lnkN_up without a reset. The Design Review gains DR-44 to DR-47.
+* A new sweep in the directed run that catches a surviving mutant of the
+  drained check, which the four-phase raise had put out of the old sweep's
+  reach.
+* Layout r8: a new layout from the mended RTL with r7's flow and one new
+  step after the tree, which moves the top of core_clk's tree to SLVT cells
+  of the same footprint until its mean is back on release 1.2's (the
+  Specification, section 12.3); attempts r8a to r8e, each with its cause,
+  are in the run record.
+* Hand-off views of r8 at both grades and their integration read (the
+  Integration Notes, section 14).
+* CI's steps, each run on its own in the development checkout (function,
+  bench-950, bench, bench-named, two-links-950, two-links-fails, place,
+  equivalence-placed, early, the floorplan checks and their cases, the strap
+  case and bench-faults): every one passed. One `.ci/run` as a whole was
+  not run on the final commit.
+
+Open, and weaknesses found:
+
+* Sign-off's mutant check catches 29 of 30 and 20 of 20 in both grades
+  (the bars are 26 and 14). The survivor holds 'inflight != 2'd0' at 0 in
+  link 0's core attention; inflight counts link 0's requests in S3 to S5,
+  whose valid flags are terms of the same gate enable, so the term never
+  changes the enable, and all twelve runs pass with it forced. No test can
+  catch it; sign-off's proof did not decide it.
+* r8's phy1_clk tree is 41.4 ps and ring_clk's 14.0 ps later than r7's at
+  SS (insertion 259.9 and 219.0 ps, within 350). The port budgets count
+  from each domain's own mean, but a parent that balances its PHY and ring
+  trees against the block's insertion takes the new figures.
+* Hold buffers take 5.47% of standard-cell area (5.24% on r7) and SLVT 2.6%
+  of cells (1.6%); standard-cell power rose 0.56 mW at 950 MHz against r7,
+  within release 2.1's targets.
+* r8's release runs have not been made, so release 2.1 stays the release.
+* The weaknesses of release 2.1 that r8 does not change stand: CI timed
+  alone at 27.6 minutes on release 2.1, sign-off's constraint audit of
+  about 80 minutes a grade, the testbench's hang at a core period of 1.0 ns
+  (DR-36), the macros' typical-only power and the empty macro cells in the
+  GDS.
+
+### Release 2.1 (layout r7)
+
+The text below is release 2.1's status, kept as it was.
+
 
 Release 2.1 (commit ee534df, layout r7) is the release; release 2.0
 (commit f65157b, layout r6) is the one before it. r7 is a drop-in for
@@ -355,7 +450,7 @@ that joins every macro supply bar to the grid. Release 1.0 is commit
 | Folder | Contents |
 |---|---|
 | rtl/ | hand-written Verilog, one module per file |
-| tb/ | self-checking testbench, transaction-level reference model, macro models (locked for release 2.0) |
+| tb/ | self-checking testbench, transaction-level reference model, macro models |
 | designs/ | the design file of the 950 MHz grade, beside design.json at 850 MHz |
 | model/ | Murphi models of the link messages and the tracker pipeline (`make model`) |
 | constraints/ | SDC for the func and shift modes, by clock and interface, with the core period from CORE_PERIOD_PS |
