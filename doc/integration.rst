@@ -880,3 +880,53 @@ SS, and ring_clk's 14.0 ps later. Their port budgets count from their own
 mean arrival inside the block, so the parent's budgets do not change, but a
 parent that balances its PHY and ring trees against the block's insertion
 takes the new figures.
+
+14.3 Power, supply currents and IR drop
+---------------------------------------
+
+Full load and idle are taken as in section 13.3. r7's figures are those of
+runs o19 and o20.
+
+=============================== ================ ================ ================ ================
+Figure                          r7, 850 MHz      r8, 850 MHz      r7, 950 MHz      r8, 950 MHz
+=============================== ================ ================ ================ ================
+Full load, whole block          60.27 mW         60.58 mW         65.35 mW         65.94 mW
+Full load, macros               47.21 mW         47.06 mW         50.96 mW         50.99 mW
+Full load, standard cells       13.06 mW         13.52 mW         14.39 mW         14.95 mW
+Idle, standard cells            1.79 mW, 13.7%   1.87 mW, 13.8%   1.89 mW, 13.1%   1.98 mW, 13.2%
+Static IR drop, VDD             1.44% (10.1 mV)  1.44% (10.1 mV)  1.56% (10.9 mV)  1.56% (10.9 mV)
+Static IR drop, VSS             1.51% (10.6 mV)  1.51% (10.6 mV)  1.63% (11.4 mV)  1.63% (11.4 mV)
+=============================== ================ ================ ================ ================
+
+The largest drop on both rails stays at link 3's even macro. The currents
+through the feed points are listed point by point in each grade's folder of
+the views and summarised below.
+
+=============================== ====================== ======================
+Figure                          850 MHz (o24)          950 MHz (o23)
+=============================== ====================== ======================
+Rail current, VDD and VSS       86.5 mA                94.2 mA
+Mean per point                  2.16 mA                2.36 mA
+Range per point, VDD            0.58 to 4.85 mA        0.65 to 5.25 mA
+Range per point, VSS            0.45 to 4.59 mA        0.50 to 4.97 mA
+Busiest VDD point               (110.720, 61.080)      (110.720, 61.080)
+Busiest VSS point               (110.080, 38.080)      (110.080, 38.080)
+Busiest row of five, VDD        18.8 mA at y = 61.080  20.3 mA at y = 61.080
+Busiest column of eight, VDD    20.5 mA at x = 83.720  22.4 mA at x = 83.720
+=============================== ====================== ======================
+
+Against r7 the rail current at 950 MHz rises from 93.4 to 94.2 mA and the
+busiest point from 5.22 to 5.25 mA on VDD; the points that carry the most
+are the same. A parent grid sized for r6's currents serves r8.
+
+14.4 Integration read of r8
+---------------------------
+
+``make integration-read`` read r8's views at both grades, after runs o23
+and o24, and passed every check of section 10 in 337 s on 4 threads: in
+each grade six fresh timing sessions read clean, with the worst slack and
+every port within 1.0 ps of sign-off and no negative setup or hold slack.
+In the parent session at SS the register to req_valid path had +978.4 ps of
+setup slack at 850 MHz and +854.6 ps at 950 MHz, and the rsp_valid to
+register path +588.1 and +464.3 ps. The read's failing cases
+(``make integration-read-fails``) were not run on r8's views.
