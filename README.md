@@ -396,6 +396,11 @@ Open, and weaknesses found:
 
 ## Release
 
+Layout r8 of commit bfc2c74 mends four faults at the ports of release 2.1
+and is signed off at both grades (runs o23 and o24), with its hand-off views
+read at both grades. Its release runs have not been made, so it is not yet a
+release.
+
 Release 2.1 is commit ee534df, and its layout is r7, signed off at 850 and
 950 MHz. Its release runs passed in a clean clone of it with the locked
 limits beside it: o21 at 950 MHz and o22 at 850 MHz. The hand-off views of
@@ -466,8 +471,8 @@ that joins every macro supply bar to the grid. Release 1.0 is commit
 The project needs the installed sign-off command `signoff`,
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD and
 KLayout, and the tools listed in the Tools document of tools/. Only
-`SIGNOFF PASS` from `signoff run signoff/miastko_ilb.toml` (r7 at 850 MHz)
-and `signoff run signoff/miastko_ilb_950.toml` (r7 at 950 MHz) counts as
+`SIGNOFF PASS` from `signoff run signoff/miastko_ilb.toml` (r8 at 850 MHz)
+and `signoff run signoff/miastko_ilb_950.toml` (r8 at 950 MHz) counts as
 signed off.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -489,20 +494,21 @@ prints its wall time.
 
 Other targets: `make bench` and `make bench-four-state` (all bench runs in
 each simulator), `make synth`, `make place`, `make final` (clock trees,
-routing, the last timing repair, GDS and the own reports of r7), `make
+routing, the last timing repair, GDS and the own reports of r8), `make
 supply-vias`, `make m7-straps`, `make backend-checks-fail`, `make
 two-links-950`, `make model`, `make floorplan-picture`, `make
 unit-placement`, `make signoff` (`RECORD=1` to record the figures,
-`RELEASE=1` for release runs), which rebuilds r7 from a clean checkout to
+`RELEASE=1` for release runs), which rebuilds r8 from a clean checkout to
 GDS and runs the two whole sign-offs one after another with the project's
-own checks, `make handoff`, which writes the hand-off views of r7 at both
+own checks, `make handoff`, which writes the hand-off views of r8 at both
 grades into build/handoff, and `make integration-read`, which reads them as
 the parent would (the miastko_ilb Integration Notes), `make power-split`
 (the power of a sign-off run by class, unit and clock domain) and `make
 release-targets` (release 2.1's targets against r6's figures).
 
 The layouts of earlier releases are rebuilt from their own commits, each with
-its own locked limits beside the checkout: `git checkout f65157b && make
+its own locked limits beside the checkout: `git checkout ee534df && make
+signoff RELEASE=1` rebuilds release 2.1 (r7), `git checkout f65157b && make
 signoff RELEASE=1` rebuilds release 2.0 (r6), `git checkout 928b5dc && make
 signoff RELEASE=1` rebuilds release 1.2 (r5, r5e and r5c), b5645cb release
 1.1 (r5 and r5e) and 1046b69 release 1.0 (r5).
