@@ -806,8 +806,9 @@ cycles. The result on each channel is listed below.
      - The beat holds and no beat is lost. Once the order queue is full,
        req_ready falls.
    * - Link transmit (lnkN_tx_ready low)
-     - The flit holds. When the link's transmit FIFO, which holds 8
-       requests, is full, requests for that link wait as in section 8.1.
+     - The flit holds. The link's transmit FIFO holds 8 requests. A request
+       leaves the FIFO when its last flit is presented on lnkN_tx_flit. When
+       the FIFO is full, requests for that link wait as in section 8.1.
    * - Link receive
      - None. Buffer space is reserved when a request is issued, so the bridge
        takes every flit while lnkN_up is high.

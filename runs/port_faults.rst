@@ -249,9 +249,12 @@ A write of 0 to HASH_UPDATE         write_update needs data bit 0, so a 0 change
 A ring reset with an update         The ring reset sets update_pending and clears the request, so
 pending                             an update not yet applied is dropped, the core keeps the masks
                                     in force, and the defaults load after the reset.
-Transmit FIFO capacity              Eight entries (storage[0:7], tx_free from 8). The directed
-                                    run checks that a held link takes exactly that many, with three
-                                    more in S1 and the skid buffer.
+Transmit FIFO capacity              Eight entries (storage[0:7], tx_free from 8). A request leaves
+                                    the FIFO when its last flit is presented on lnkN_tx_flit (pop =
+                                    send & entry_last_flit), so a read leaves with its only flit and
+                                    a write with its third. The directed run checks, with writes,
+                                    that a held link takes exactly eight, with three more in S1 and
+                                    the skid buffer.
 Error beats before lnkN_up rises    The link drains once its error beats have left the merge for
                                     the output FIFO, so lnkN_up can rise while they still wait
                                     there for rsp_ready.
@@ -260,6 +263,23 @@ Order-queue entry lifetime          An entry retires when the merge reads its re
                                     rsp_ready low, that the bridge takes the queue's depth and the
                                     requests ahead of it, and that STATUS shows the depth.
 ==================================  ==============================================================
+
+The first wording of the transmit FIFO point in section 8.2 gave the FIFO's
+eight entries and no more, and a reader who counted a held link's requests
+at the ports would expect the ninth to wait. That holds only while the
+oldest request is a write. A read leaves the FIFO at the edge that presents
+its only flit on lnkN_tx_flit, before lnkN_tx_ready has taken it, so with a
+read first the FIFO takes nine of that link's requests. Section 8.2 now says
+where a request leaves the FIFO. The sentence was read against the packer in
+ilb_link_tx.v and then run once on a scratch copy of the bench that is not
+committed: the directed run's held-link step, started after a core reset
+with lnk1_tx_ready low and 16 requests for link 1, took 11 requests at the
+port when the first was a write (8 in the FIFO and 3 ahead of it) and 12
+when the first was a read (9 and 3), on the bench as sign-off builds it
+(Verilator, seed 9). The same step's check that both links of a PHY come up
+together failed in that copy, because the copy ran the step alone with the
+bench's drain delays of 0 to 20 cycles, which the directed run's earlier
+steps set to 0. No test was added and no layout run was needed.
 
 5. Sign-off from a clean checkout
 =================================
