@@ -19,7 +19,12 @@ BENCH_RUNS      = $(call BENCH_JSON,[print(args) for args in design["bench"]["pl
 BENCH_CELLS     = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
                   SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 BENCH_SOURCES   = $(BENCH_CELLS) $(BENCH_RTL) $(shell grep -v '^//' $(BENCH_LIST))
-BENCH_BINARY    = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# The binary's folder and design file. A list of runs with a log folder of
+# its own can run another folder's binary, since plusargs are not built in.
+BENCH_BUILD_DIR    ?= $(BENCH_DIR)
+BENCH_BUILD_DESIGN ?= $(BENCH_DESIGN)
+BENCH_BINARY        = $(BENCH_BUILD_DIR)/verilator/V$(BENCH_TOP)
 
 # A run passes when its last line is BENCH PASS and no line reports BENCH FAIL.
 # Verilator's closing report ("- ...") and Poppy's warning summary ("poppy: ...")
@@ -75,8 +80,8 @@ endef
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_DESIGN)
-	$(call BENCH_VERILATE,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_SOURCES))
+$(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_BUILD_DESIGN)
+	$(call BENCH_VERILATE,$(BENCH_TOP),$(BENCH_BUILD_DIR),$(BENCH_SOURCES))
 
 bench: $(BENCH_BINARY)
 	$(call BENCH_LOOP,verilator,$(BENCH_BINARY))
