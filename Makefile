@@ -75,11 +75,10 @@ endef
 # lane's log kept apart and printed when both have ended. The project's own
 # bench runs add the checks that sign-off's bench can't hold, such as the
 # order-queue index bounds, each protocol-model counterexample as a run of its
-# own, and the planted faults that each must fail, which end the layout lane
-# to even out the two lanes' times.
-CI_FUNCTION_STEPS = function bench-950 bench bench-named two-links-950 two-links-fails
-CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails supply-vias-floorplan m7-straps-case \
-                    bench-faults
+# own, and the planted faults that each must fail. The last two run the
+# binary that the bench step builds, so they follow it in the same lane.
+CI_FUNCTION_STEPS = function bench-950 bench bench-named bench-faults two-links-950 two-links-fails
+CI_LAYOUT_STEPS   = place equivalence-placed early check-floorplan check-floorplan-fails supply-vias-floorplan m7-straps-case
 CI_LOGS           = $(BUILD)/ci
 
 .PHONY: ci-function ci-layout bench-faults bench-named m7-straps-case two-links-950 two-links-fails status-idle \

@@ -6,7 +6,7 @@
 # Usage: sh tb/run_faults.sh [make target of a simulator's bench] [make variables]
 # Each line of the case list gives a run's plusargs and the failure it must
 # print. The runs go through the bench's make target, bench by default, from a
-# copy of design.json that lists only them.
+# copy of design.json that lists only them, on the binary of build/bench.
 
 set -u
 
@@ -14,6 +14,7 @@ target=${1:-bench}
 [ $# -gt 0 ] && shift
 cases=${BENCH_FAULTS_CASES:-tests/cases/bench_faults.txt}
 dir=${BENCH_FAULTS_DIR:-build/bench_faults}/$target
+build=${BENCH_BUILD_DIR:-build/bench}
 mkdir -p "$dir"
 
 python3 - "$cases" "$dir/design.json" <<'PYTHON' || exit 1
@@ -30,7 +31,8 @@ design["bench"]["plusargs"] = runs
 json.dump(design, open(sys.argv[2], "w"), indent=2)
 PYTHON
 
-make --no-print-directory "$target" BENCH_DESIGN="$dir/design.json" BENCH_DIR="$dir" "$@" \
+make --no-print-directory "$target" BENCH_DESIGN="$dir/design.json" BENCH_DIR="$dir" \
+    BENCH_BUILD_DIR="$build" BENCH_BUILD_DESIGN=design.json "$@" \
     > "$dir/runs.log" 2>&1
 
 passed=0

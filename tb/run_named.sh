@@ -6,7 +6,7 @@
 # Usage: sh tb/run_named.sh [make target of a simulator's bench] [make variables]
 # Each line of the list holds one run's plusargs. The runs go through the
 # bench's make target, bench by default, from a copy of design.json that
-# lists only them, and every run must pass.
+# lists only them, on the binary of build/bench, and every run must pass.
 
 set -u
 
@@ -14,6 +14,7 @@ target=${1:-bench}
 [ $# -gt 0 ] && shift
 list=${BENCH_NAMED_RUNS:-tb/named_runs.txt}
 dir=${BENCH_NAMED_DIR:-build/bench_named}/$target
+build=${BENCH_BUILD_DIR:-build/bench}
 mkdir -p "$dir"
 
 python3 - "$list" "$dir/design.json" <<'PYTHON' || exit 1
@@ -29,8 +30,5 @@ design["bench"]["plusargs"] = runs
 json.dump(design, open(sys.argv[2], "w"), indent=2)
 PYTHON
 
-# The copy differs from design.json only in its runs, which the binary does
-# not depend on, so it takes design.json's time to avoid a rebuild.
-touch -r design.json "$dir/design.json"
-
-make --no-print-directory "$target" BENCH_DESIGN="$dir/design.json" BENCH_DIR="$dir" "$@"
+make --no-print-directory "$target" BENCH_DESIGN="$dir/design.json" BENCH_DIR="$dir" \
+    BENCH_BUILD_DIR="$build" BENCH_BUILD_DESIGN=design.json "$@"
