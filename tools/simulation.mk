@@ -53,10 +53,14 @@ define BENCH_LOOP
 	test $$failed -eq 0
 endef
 
-# Builds top module $(1) from the sources $(3) into folder $(2)
+# Builds top module $(1) from the sources $(3) into folder $(2). Every file
+# compiles at -O0, because the testbench becomes one C++ file of about 10 MB,
+# whose compile alone took 66 s at -O0 and 778 s at -O1 on a loaded machine.
+# The twelve runs then take 97 s in all instead of 11 s, with the same logs.
 define BENCH_VERILATE
 	@mkdir -p $(2)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -Wno-fatal -Wno-lint -Wno-style \
+	    -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
 	    -j $(BENCH_THREADS) --top-module $(1) -Mdir $(2)/verilator \
 	    $(3) > $(2)/verilator.log 2>&1 \
 	    || { tail -n 20 $(2)/verilator.log; exit 1; }
