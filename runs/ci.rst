@@ -197,3 +197,53 @@ took no less time alone than with a whole sign-off beside them (657 and
 bench itself, not the machine's load; a shared build of the testbench for
 the three steps is the change that would bring CI back near 20 minutes, and
 it is not made in this release.
+
+The landing of layout r8's records passed CI on the CI machine in 2,513 s
+(41.9 minutes), more than any landing before it, and its step times were
+not kept. The bench step had become the longest one: one ``.ci/run`` in a
+fresh clone of commit 4b788e6, with an empty HOME and release run o25's
+constraint audit beside it (load 2 to 5 on 15 cores), took 1,170 s for the bench step alone and
+1,617 s in all. Most of that step is the simulator's build. The testbench
+becomes one C++ file of about 10 MB, and the generated makefile compiles it
+at -Os on one core, while the rest of the build is done in the first two
+minutes. Sign-off's own bench build compiles the same testbench in under
+two minutes, because its build lists that file among the slow classes,
+which the makefile compiles without optimization.
+
+Two changes follow. The named runs and the planted-fault runs now run the
+binary of the bench step, which they share with it, in place of a build of
+their own (commit 4b788e6), and bench-faults moves to the function lane
+after the bench step so that no two steps build the binary at once. The
+simulator's builds compile at -O0 (commit 8e6d39d). Compiled alone on the
+loaded machine, the 10 MB file took 66 s at -O0 and 778 s at -O1. The
+twelve runs of the bench take 97 s together instead of 11 s, and each run's
+log is unchanged but for the simulator's closing report.
+
+One ``.ci/run`` in a fresh clone of commit 8e6d39d, with an empty HOME and
+release run o26 beside it in its first half hour (load 2 to 12 on 15
+cores), passed all 14 steps in 697 s (11.6 minutes).
+
+==========================  ==========  ==================  ==================
+Step                        Lane        4b788e6 (s)         8e6d39d (s)
+==========================  ==========  ==================  ==================
+function                    function    280                 298
+bench-950                   function    121                 118
+bench                       function    1,170               148
+bench-named                 function    4                   5
+bench-faults                function    10                  26
+two-links-950               function    26                  23
+two-links-fails             function    4                   11
+place                       layout      133                 157
+equivalence-placed          layout      87                  83
+early                       layout      454                 446
+check-floorplan             layout      3                   2
+check-floorplan-fails       layout      3                   3
+supply-vias-floorplan       layout      4                   3
+m7-straps-case              layout      3                   2
+Whole run                               1,617               697
+==========================  ==========  ==================  ==================
+
+The layout lane, at about 700 s, now sets CI's time, and early sign-off's
+constraint audit, at 446 s, is its longest step. Both runs had a sign-off
+beside them, so neither is a time on an idle machine, and the CI machine's
+time after these changes is not known until the next landing.
