@@ -928,5 +928,7 @@ each grade six fresh timing sessions read clean, with the worst slack and
 every port within 1.0 ps of sign-off and no negative setup or hold slack.
 In the parent session at SS the register to req_valid path had +978.4 ps of
 setup slack at 850 MHz and +854.6 ps at 950 MHz, and the rsp_valid to
-register path +588.1 and +464.3 ps. The read's failing cases
-(``make integration-read-fails``) were not run on r8's views.
+register path +588.1 and +464.3 ps. The views of release 2.2, written from the release
+clone of commit 1bdd7b1, passed the same read with the same figures in
+405 s, and on them ``make integration-read-fails`` saw each of its four
+cases fail as expected.

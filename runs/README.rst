@@ -76,6 +76,8 @@ r8e    r8d, taps on macro side     global rt   \-      \-     \-      1         
 r8     mended RTL, mean step       ECO         +91     0      +10.7   0         0      11,298   port_faults.rst
 o23    r8 at 950 MHz               sign-off    +92     0      +10.4   0         0      11,298   port_faults.rst
 o24    r8 at 850 MHz               sign-off    +95     0      +10.4   0         0      11,298   port_faults.rst
+o25    r8 at 950 MHz, release run  sign-off    +92     0      +10.4   0         0      11,298   release.rst
+o26    r8 at 850 MHz, release run  sign-off    +95     0      +10.4   0         0      11,298   release.rst
 =====  ==========================  ==========  ======  =====  ======  ========  =====  =======  ====================
 
 Runs p1 and r1 took the RTL at ORDER_QUEUE_DEPTH 128 on the planning outline.
@@ -133,4 +135,6 @@ Runs r8a to r8e are the attempts of layout r8, which mends four faults at
 the ports of release 2.1 (the run record Port faults of release 2.1 and
 layout r8). Runs o23 (950 MHz) and o24 (850 MHz) are the whole sign-offs of
 one ``make signoff RECORD=1`` in a clean clone of commit bfc2c74, which wrote
-the figures of both grades into runs/signoff.csv.
+the figures of both grades into runs/signoff.csv. Runs o25 (950 MHz) and o26
+(850 MHz) are the release runs of r8, from one ``make signoff RELEASE=1`` in
+a clean clone of commit 1bdd7b1, release 2.2.

@@ -632,3 +632,89 @@ took about 82 minutes a grade on r7 against about 25 on r6, for a cause
 that was not traced. The testbench's hang at a core period of exactly
 1.0 ns, the macros' power from typical-only views and the empty macro cells
 in the GDS stay as in release 2.0.
+
+
+6. Release 2.2
+==============
+
+Release 2.2 holds layout r8, which mends four faults that release 2.1 shows
+at the ports and is signed off at 850 and 950 MHz (the run record Port
+faults of release 2.1 and layout r8). Its record run is the ``make signoff
+RECORD=1`` of commit bfc2c74 in that record, section 5, with the whole
+sign-offs o23 (950 MHz) and o24 (850 MHz), whose figures commit 067cce9
+holds in runs/signoff.csv. Release 2.2 is commit 1bdd7b1, which adds only
+documents and records to bfc2c74.
+
+6.1 The release runs
+--------------------
+
+``make signoff RELEASE=1`` in a clean clone of commit 1bdd7b1, with the
+locked limits beside it and an empty build folder, rebuilt r8 (synthesis,
+placement and the routed, repaired database in 7 min 26 s), ran every own
+check of the routed database again, and made the whole sign-offs release
+runs, one after another on 14 cores. All 20 steps passed (20 passed, 0
+failed) in 4 h 28 min, the idle runs and the release-target check with its
+failing cases among them. Run o25, r8 at 950 MHz, passed in
+5,997 s and run o26, r8 at 850 MHz, in 6,934 s, longer than o23 and o24
+because the hand-off views, two CI runs and bench builds shared the machine
+with them. Each of the 20 figures of each report's figures line equals
+the record in runs/signoff.csv to the recorded digits, and the record
+check found every main figure within 2% of the record:
+
+.. code-block:: text
+
+   o25, 950 MHz
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed       setup +92.4 ps, hold +10.4 ps
+   PASS  ir           2 of 2 items passed         VDD 1.56%, VSS 1.63% (at most 2)
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  goals        3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   o26, 850 MHz
+   PASS  slack        36 of 36 items passed       setup +95.5 ps, hold +10.4 ps
+   PASS  ir           2 of 2 items passed         VDD 1.44%, VSS 1.51% (at most 2)
+   PASS  mutants      4 of 4 items passed         29 of 30 caught, 20 of 20 in control logic
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS miastko_ilb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The surviving mutant is the one of the record run, in link 0's core
+attention, which the README and the run record Port faults of release 2.1
+and layout r8 describe.
+
+6.2 Hand-off views and their integration read
+---------------------------------------------
+
+``make handoff`` wrote r8's views at both grades from the release clone's
+routed database in 1,349 s on 4 threads, beside run o25, and wrote the
+notes again with both grades' sign-off figures after run o26.
+``make integration-read`` then read both grades of the release clone's views
+and passed in 405 s, every session's worst slack and every port within
+1.0 ps of its grade's sign-off figure, with the parent session's figures of
+the Integration Notes, section 14.4 (register to req_valid +978.4 ps of
+setup slack at 850 MHz and +854.6 ps at 950 MHz, rsp_valid to register
++588.1 and +464.3 ps):
+
+.. code-block:: text
+
+   pass  850 MHz: constraints in fresh timing sessions: 6 sessions read clean, worst slack and every port within 1.0 ps of sign-off
+   pass  950 MHz: constraints in fresh timing sessions: 6 sessions read clean, worst slack and every port within 1.0 ps of sign-off
+   INTEGRATION READ PASS
+   integration read took 405 s
+
+``make integration-read-fails`` on the same views saw each of its four
+cases fail as expected in 1,654 s (a core period of the other grade, a late
+output, a moved pin and an unmatched port), the first run of the read's
+failing cases on r8's views.
+
+6.3 What the release leaves open
+--------------------------------
+
+The weaknesses that the README lists for r8 stay: the survivor above, which
+no test can catch, r8's phy1_clk tree 41.4 ps and ring_clk's 14.0 ps later
+than r7's, sign-off's constraint audit of 80 to 100 minutes a grade, the
+testbench's hang at a core period of exactly 1.0 ns, the macros' power from
+typical-only views and the empty macro cells in the GDS. CI's time on the
+CI machine after the changes of the run record CI run time is not yet known.

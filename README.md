@@ -40,7 +40,9 @@ The table gives every target of the specification with its measured figure
 on layout r8 and on release 2.1's layout r7 at each speed grade, and on
 release 1.2's layout r5c. The r8 figures come from runs o23 (950 MHz) and
 o24 (850 MHz) of one `make signoff RECORD=1` from a clean checkout of commit
-bfc2c74, with the project's own checks of the same build. The r7 figures
+bfc2c74, with the project's own checks of the same build, and the release
+runs o25 and o26 of commit 1bdd7b1 (release 2.2) repeated every recorded
+sign-off figure. The r7 figures
 come from runs o19 (950 MHz) and o20 (850 MHz) of one `make signoff
 RECORD=1` from a clean checkout of commit 368414a, which the release runs
 o21 and o22 of commit ee534df repeated. The r5c figures are
@@ -107,7 +109,10 @@ levels stand on SLVT buffers, and it has eight more synthesis gates.
 
 ## Status
 
-Layout r8 (commit bfc2c74) is signed off at both grades. It mends four faults
+Release 2.2 (commit 1bdd7b1, layout r8) is the release, signed off at both
+grades: its release runs o25 (950 MHz) and o26 (850 MHz) passed in a clean
+clone of it with the locked limits beside it, every recorded figure equal
+to the record run's (the run record Releases, section 6). r8 mends four faults
 that release 2.1 shows at the ports, each at its cause in the RTL and each
 with a bench scenario that fails on release 2.1's RTL and passes on r8's
 (the run record Port faults of release 2.1 and layout r8):
@@ -127,9 +132,7 @@ guess (sections 3.5, 5.3, 6.2, 6.3, 7.1, 7.3 and 8.2). r8 is a drop-in for r7:
 the same outline, ports, pins, pin order, M7 supply straps, feed points,
 modes, clocks, port budgets, register map and locked limits. Its netlists,
 scan chains (18,435 flops, 23 more), Liberty values, SPEF, GDS and LEF
-obstructions differ, as the Integration Notes, section 14, list. Release 2.1
-(commit ee534df, layout r7) stays the release until r8's release runs pass;
-they have not been made.
+obstructions differ, as the Integration Notes, section 14, list.
 
 One `make signoff RECORD=1` in a clean clone of commit bfc2c74 rebuilt r8 and
 passed every step (20 passed, 0 failed) in 3 h 26 min: the own checks of the routed
@@ -170,11 +173,20 @@ Closed in this work:
   are in the run record.
 * Hand-off views of r8 at both grades and their integration read (the
   Integration Notes, section 14).
-* CI's steps, each run on its own in the development checkout (function,
-  bench-950, bench, bench-named, two-links-950, two-links-fails, place,
-  equivalence-placed, early, the floorplan checks and their cases, the strap
-  case and bench-faults): every one passed. One `.ci/run` as a whole was
-  not run on the final commit.
+* The release runs o25 and o26 of r8, from one `make signoff RELEASE=1` in
+  a clean clone of commit 1bdd7b1 that rebuilt r8 from an empty build
+  folder and passed all 20 steps in 4 h 28 min, and the integration read of
+  that clone's views at both grades (405 s).
+* CI passed all 14 steps in 697 s (11.6 minutes) in one `.ci/run` of commit
+  8e6d39d in a fresh clone with an empty HOME, beside release run o26, down
+  from 1,617 s for commit 4b788e6: the named and planted-fault runs share
+  the bench step's binary, and the simulator's builds compile at -O0, since
+  the testbench's one 10 MB C++ file had taken most of every build (the run
+  record CI run time).
+* The Interface, section 8.2, says that a request leaves a link's transmit
+  FIFO when its last flit is presented on lnkN_tx_flit, so a held link
+  takes 9 requests past the hash stage when the oldest is a read (the run
+  record Port faults of release 2.1 and layout r8, section 4).
 
 Open, and weaknesses found:
 
@@ -191,12 +203,14 @@ Open, and weaknesses found:
 * Hold buffers take 5.47% of standard-cell area (5.24% on r7) and SLVT 2.6%
   of cells (1.6%); standard-cell power rose 0.56 mW at 950 MHz against r7,
   within release 2.1's targets.
-* r8's release runs have not been made, so release 2.1 stays the release.
-* The weaknesses of release 2.1 that r8 does not change stand: CI timed
-  alone at 27.6 minutes on release 2.1, sign-off's constraint audit of
-  about 80 minutes a grade, the testbench's hang at a core period of 1.0 ns
-  (DR-36), the macros' typical-only power and the empty macro cells in the
-  GDS.
+* CI took 41.9 minutes on the CI machine at the landing of r8's records,
+  before the changes above, and it has not yet run there since. Both local
+  runs had a sign-off beside them, so CI has not been timed on an idle
+  machine after the changes.
+* The weaknesses of release 2.1 that r8 does not change stand: sign-off's
+  constraint audit of 80 to 100 minutes a grade, the testbench's hang at a
+  core period of 1.0 ns (DR-36), the macros' typical-only power and the
+  empty macro cells in the GDS.
 
 ### Release 2.1 (layout r7)
 
@@ -396,10 +410,21 @@ Open, and weaknesses found:
 
 ## Release
 
-Layout r8 of commit bfc2c74 mends four faults at the ports of release 2.1
-and is signed off at both grades (runs o23 and o24), with its hand-off views
-read at both grades. Its release runs have not been made, so it is not yet a
-release.
+Release 2.2 is commit 1bdd7b1, and its layout is r8, signed off at 850 and
+950 MHz. Its release runs o25 (950 MHz) and o26 (850 MHz) passed in a clean
+clone of it with the locked limits beside it, after one `make signoff
+RECORD=1` of commit bfc2c74 had recorded the figures (runs o23 and o24),
+and the hand-off views of that clone passed their integration read at both
+grades.
+
+Against release 2.1, release 2.2 mends four faults at the ports in the RTL,
+each with a bench scenario, and lays the mended RTL out again as r8 with
+one new step after the clock tree, which moves the top of core_clk's tree
+to SLVT cells until its mean is back on release 1.2's. The outline, ports,
+pins, pin order, M7 straps, feed points, modes, clocks, port budgets,
+register map and locked limits are release 2.1's; the netlists, scan
+chains, Liberty values, SPEF, GDS and LEF obstructions differ, and the
+Integration Notes, section 14, list them with the figures of both grades.
 
 Release 2.1 is commit ee534df, and its layout is r7, signed off at 850 and
 950 MHz. Its release runs passed in a clean clone of it with the locked
@@ -507,7 +532,8 @@ the parent would (the miastko_ilb Integration Notes), `make power-split`
 release-targets` (release 2.1's targets against r6's figures).
 
 The layouts of earlier releases are rebuilt from their own commits, each with
-its own locked limits beside the checkout: `git checkout ee534df && make
+its own locked limits beside the checkout: `git checkout 1bdd7b1 && make
+signoff RELEASE=1` rebuilds release 2.2 (r8), `git checkout ee534df && make
 signoff RELEASE=1` rebuilds release 2.1 (r7), `git checkout f65157b && make
 signoff RELEASE=1` rebuilds release 2.0 (r6), `git checkout 928b5dc && make
 signoff RELEASE=1` rebuilds release 1.2 (r5, r5e and r5c), b5645cb release
